@@ -1,0 +1,578 @@
+Interface
+=========
+
+The k-space engine (``kspace_engine``) takes weight blocks and row sets on its
+ingress stream, fills the skipped target row of every coil, and sends the
+acquired rows and the filled rows on its egress stream. A register ring on its
+own clock gives firmware the engine's status. This page gives what you see at
+the ports and registers, fully enough to verify the engine from. The numbers
+that depend on ``LANES`` (lanes per partition, 5 unless the specification's
+sizing section says otherwise) are given as formulas.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` except the ring ports, which are
+synchronous to ``ring_clk``, and the two resets, which are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 1.41 GHz (709 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - register-ring clock, 125 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - reset of the ``ring_clk`` domain, active low
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ingress data, eight samples a beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ingress beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ingress ready, driven from a register
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a block
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - bit 0 marks a header beat
+   * - ``m_axis_tdata``
+     - out
+     - 256
+     - egress data, driven from registers
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - egress beat valid, driven from a register
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - egress ready
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - last beat of a block
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - bit 0 marks a header beat
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring word valid
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring word valid, driven from a register
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring word, driven from a register
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 56
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 56
+     - scan chain outputs, low until the chains are stitched
+
+Chains 0 to 6 of the top run on ``clk`` and chain 7 on ``ring_clk``. Chain
+8 + 12p + k is chain k of partition ``u_group<p>``.
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which ``tvalid``
+and ``tready`` are both high at the rising edge of ``clk``. The engine never
+lowers ``m_axis_tvalid`` or changes ``m_axis_tdata``, ``m_axis_tlast`` or
+``m_axis_tuser`` while a beat waits, except through a ``clk`` reset.
+
+Sample and beat formats
+-----------------------
+
+A sample is a complex number of two 16-bit two's complement values. In every
+32-bit sample field, I is in bits 15 to 0 and Q in bits 31 to 16. A beat holds
+samples 0 to 7, sample s in ``tdata[32s+31:32s]``. A weight has the same
+format and is read as Q1.15.
+
+Every block on either stream starts with one header beat, with ``tuser[0]``
+high, and ends with ``tlast`` on its last beat. Only the header beat has
+``tuser[0]`` high. The header fields are these; bits not listed are zero on
+egress and ignored on ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Weight block (kind 1)
+     - Row set (kind 2)
+     - Acquired row (kind 3)
+     - Filled row (kind 4)
+   * - 3:0
+     - kind
+     - 1
+     - 2
+     - 3
+     - 4
+   * - 4
+     - copy A
+     - ignored
+     - forward row A
+     - 0
+     - 0
+   * - 5
+     - copy B
+     - ignored
+     - forward row B
+     - 0
+     - 0
+   * - 15:8
+     - exponent
+     - weight exponent
+     - row-set exponent
+     - row-set exponent
+     - output exponent
+   * - 23:16
+     - row
+     - ignored
+     - target row
+     - row number (A or B)
+     - target row
+   * - 31:24
+     - row A
+     - ignored
+     - number of row A
+     - 0
+     - 0
+   * - 39:32
+     - row B
+     - ignored
+     - number of row B
+     - 0
+     - 0
+
+Exponents are 8-bit two's complement. The output exponent is the row-set
+exponent plus the weight exponent that was valid when the row set started to
+compute, in 8 bits, so it wraps modulo 256. On ingress only kinds 1 and 2 are
+known. Kinds 0 and 3 to 15 are unknown there.
+
+Weight block
+~~~~~~~~~~~~
+
+A weight block is its header and 640 payload beats, 5,120 weights in all.
+Weight w of the block (sample ``w mod 8`` of payload beat ``w div 8``) is the
+weight for
+
+- target coil ``tc = w div 320``,
+- source row ``r = (w div 160) mod 2`` (0 is row A, 1 is row B),
+- channel ``ch = (w div 5) mod 32``,
+- kernel column ``k = w mod 5``.
+
+The engine takes one weight a cycle, so it accepts about one weight beat in
+eight cycles.
+
+Row set
+~~~~~~~
+
+A row set is its header and 2,048 payload beats. Payload beat n carries coil
+``n mod 16``, columns ``8b`` to ``8b+7`` with ``b = (n div 16) mod 32``, of
+row slot ``q = n div 512``: 0 is row A, 1 row B, 2 row A' and 3 row B'. Rows
+A' and B' are the rows at the point-reflected positions of A and B, in natural
+column order, as acquired. Column x of a row is sample ``x mod 8`` of its beat.
+
+Acquired row
+~~~~~~~~~~~~
+
+For each of rows A and B whose copy flag is set, the engine sends an acquired
+row block while the row set loads: a header and the row's 512 payload beats,
+exactly as they came in (same order, same data, ``tuser[0]`` low). The header
+goes out with the row's first payload beat, so a row set cut before a row
+starts sends no block for that row. Row A's block is sent before row B's.
+``tlast`` is on the 512th payload beat. Beats past the 2,048th of an overlong
+row set are consumed and not copied.
+
+Filled row
+~~~~~~~~~~
+
+For each row set that computes, the engine sends one filled-row block: a
+header and then, for each group g of ``GROUPS = ceil(256 / LANES)`` groups, 16
+beats. Group g covers columns ``c = g * LANES`` to ``c + LANES - 1``. Its beats
+are in the order in which the partitions drain them: for local coil t from 0
+to 3, for partition p from 0 to 3, target coil ``4p + t``. In each beat,
+sample j (j below ``LANES``) is the filled sample of column ``c + j``, or zero
+where ``c + j`` is above 255. Samples ``LANES`` to 7 are zero. ``tlast`` is on
+the last beat of the last group, so the block has ``1 + 16 * GROUPS`` beats
+(833 at five lanes).
+
+Computation
+-----------
+
+The filled sample of target coil tc at column x is
+
+.. math::
+
+   y(tc, x) = \mathrm{sat}\Big(\big\lfloor \tfrac{a}{2^{15}} + \tfrac12 \big\rfloor\Big),
+   \quad a = \sum_{r=0}^{1} \sum_{ch=0}^{31} \sum_{k=0}^{4}
+   w(tc, r, ch, k)\, s(r, ch, x + k - 2)
+
+with complex products, computed on I and Q alike. The window sample
+``s(r, ch, p)`` is
+
+- for ``ch`` below 16: sample p of coil ch in row A (r = 0) or B (r = 1),
+- for ``ch`` of 16 and above: the conjugate of sample ``256 - p`` of coil
+  ``ch - 16`` in row A' (r = 0) or B' (r = 1), where the conjugate negates Q
+  and saturates, so that a Q of -32768 becomes +32767,
+- zero where p is outside 0 to 255, and zero for virtual channels at p = 0
+  (its reflection, 256, is outside the row too), so mirror column 0 is never
+  read.
+
+The sum a is kept in 40-bit two's complement and wraps modulo 2^40. No wrap can
+occur while every I and Q of the weights and samples lies within ±29,308
+(320 complex products, each part at most 2 x 29,308^2, stay below 2^39).
+Rounding is half up: bit 14 of a is added to bits 39 to 15 without a wrap (26
+bits), and the result is saturated to -32768 to +32767.
+
+Timing at the ports
+-------------------
+
+While a row set computes, each group takes exactly 1,280 cycles unless the
+egress is back-pressured. A row set sent back to back with its weight block
+already loaded takes about ``2048 + 1280 * GROUPS`` cycles.
+
+``s_axis_tready`` is low
+
+- while ``rst_n`` is low and for the cycles given under resets,
+- at every header while a row set is loading or computing, until the last
+  slot of its computation has left the lanes,
+- on weight payload, seven cycles in eight on average,
+- while the egress cannot take the beats of an acquired row.
+
+The engine never holds a payload beat of a row set without a copy flag.
+
+Block rules
+-----------
+
+The ingress decodes the beat after a ``tlast`` as a header. ``tuser[0]`` is
+read only there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - header beat without ``tuser[0]``, or of an unknown kind
+     - the block is consumed up to its ``tlast`` and ``block_error`` is set
+   * - weight header
+     - ``weights_valid`` is cleared at once
+   * - weight block ending with ``tlast`` on payload beat 640
+     - the weights and exponent are taken, ``weights_valid`` is set
+   * - weight block with ``tlast`` early, or none on beat 640
+     - consumed up to ``tlast``, ``weights_valid`` stays low, ``block_error`` set
+   * - row set whose header arrives with ``weights_valid`` low
+     - loaded without copies, then discarded, ``rowset_dropped`` set
+   * - row set ending with ``tlast`` on payload beat 2,048
+     - computed, if ``weights_valid`` was high at its header
+   * - row set with ``tlast`` early, or none on beat 2,048
+     - consumed up to ``tlast``, discarded, ``block_error`` set (and not
+       ``rowset_dropped``, even if the weights were invalid)
+   * - header beat that carries ``tlast`` itself
+     - a block of one beat, which is short for every kind, so
+       ``block_error`` is set (a weight header also leaves ``weights_valid``
+       low)
+   * - ``tlast`` early inside a row whose copy is open
+     - that beat is copied with ``tlast`` high, which ends the acquired-row
+       block short
+   * - header during a row set's load or computation
+     - held (``s_axis_tready`` low) until the computation ends
+   * - weight block while weights are read
+     - cannot happen: its header is held until the computation ends
+
+A row set whose computation started always sends its full filled-row block. A
+discarded row set sends no filled-row block. Acquired rows forwarded before a
+row set was found short stay as they were sent.
+
+Registers
+---------
+
+The ring carries 32-bit words, one packet a word, with no back-pressure. Each
+node registers the word and passes it on one ``ring_clk`` cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - hops
+     - nodes still to pass; a request with hops of 0 is for this node
+   * - 27
+     - response
+     - 0 request, 1 response
+   * - 26
+     - write
+     - 0 read, 1 write
+   * - 25:24
+     - status
+     - in a response: 0 done, 1 busy, 2 ``clk`` domain in reset, 3 no register
+   * - 23:16
+     - address
+     - register address
+   * - 15:0
+     - data
+     - write data, or read data in a response
+
+A node forwards a response unchanged, and a request with non-zero hops with
+hops less one. It answers a request with hops of 0 in the same slot: the word
+leaves as a response with hops 0, the same write bit and address, its status,
+and the read data (for a read) or the write data (for a write).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - read
+     - bits 15:8 0x4B, bits 7:4 ``LANES``, bits 3:0 revision 1
+   * - 0x01
+     - ``STATUS``
+     - read, write 1 to clear
+     - see below
+   * - 0x02
+     - ``SCRATCH``
+     - read and write
+     - 16 bits in the ring domain, cleared by ``ring_rst_n``
+
+``STATUS`` bits. The ``clk`` domain holds them, and a read returns them through
+two-flop synchronizers, so a read shows a change two to three ``ring_clk``
+cycles late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``weights_valid``
+     - a complete weight block is loaded
+   * - 1
+     - ``lanes_waiting``
+     - live: the lanes have no row set to compute and the ingress took no
+       beat in the last ``clk`` cycle
+   * - 2
+     - ``block_error``
+     - sticky: a malformed block was consumed
+   * - 3
+     - ``rowset_dropped``
+     - sticky: a row set was discarded for lack of valid weights
+   * - 4
+     - reserved
+     - reads 0
+   * - 15:5
+     - reserved
+     - read 0
+
+A write to ``STATUS`` crosses to ``clk`` with a four-phase handshake and clears
+each sticky bit whose data bit is 1. Where a ``clk`` event sets a bit in the
+same cycle as the clear, the bit stays set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to ``STATUS`` while an earlier one is still crossing
+     - no effect, status busy; the earlier write completes unchanged
+   * - access to ``STATUS`` while the ``clk`` domain is in reset
+     - no effect, status ``clk`` in reset, read data 0
+   * - access to an unknown address
+     - no effect, status no register, data 0
+   * - read of ``ID`` or ``SCRATCH``
+     - always answered, in any ``clk`` state
+   * - two requests for this node in consecutive words
+     - each is answered in its own slot
+
+A write to ``STATUS`` takes about three ``ring_clk`` cycles to cross and about
+three more for its handshake to end. Firmware that writes ``STATUS`` twice in
+a row either waits 8 ``ring_clk`` cycles or repeats a write that answers busy.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized to its clock by two
+flops before it acts, in assertion and in release alike, so no output changes
+between clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 64 ``clk`` periods and 5 ``ring_clk`` periods, whichever is longer
+     - ingress, coil memories' control state, sequencer, the four
+       partitions, egress, ``weights_valid``, the sticky ``STATUS`` bits and
+       the ``clk`` side of the ring crossing
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods
+     - the ring node, ``SCRATCH`` and the ring side of the crossing;
+       computation goes on
+
+``s_axis_tready`` and ``m_axis_tvalid`` go low on the third ``clk`` edge at
+which ``rst_n`` is low (two edges to synchronize it, one to clear the pin
+registers). The logic behind them is reset from the next edge on, so no beat
+is taken or offered while it is in reset. A beat that moves at the edge on
+which the pins fall was taken or offered by logic still running, and belongs to
+a block that the reset cuts. Neither pin rises before the fourth ``clk`` edge
+after ``rst_n`` rises.
+
+After a ``clk`` reset the ingress discards beats, with no error, until one
+with ``tuser[0]`` high, which it decodes as a header. An egress block cut by
+the reset ends without ``tlast``, and the next beat that the engine offers is a
+header. A ring access to ``STATUS`` during a ``clk`` reset is answered with
+status 2. A ``ring_clk`` reset alone leaves the ``clk`` domain running and
+``STATUS`` as it was.
+
+The crossing's request returns to zero on a reset of either side. The minimum
+``rst_n`` time lets the ring side see the reset and drop its request before the
+``clk`` side leaves reset, so a write in flight is never repeated.
+
+Partition ports
+---------------
+
+Each ``coil_group`` sees only synchronous ports on ``clk``. ``W = LANES + 4``
+is the window length. All ports sit on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, already synchronous to ``clk``, active low
+   * - ``window_load``
+     - in
+     - 1
+     - load the window register from ``window_data`` at this edge
+   * - ``window_data``
+     - in
+     - 32W
+     - window positions 0 to W-1, position i in bits 32i+31:32i, already
+       reflected, conjugated and zero-padded
+   * - ``step_valid``
+     - in
+     - 1
+     - a slot is issued
+   * - ``step_first``
+     - in
+     - 1
+     - first slot of a target coil: the accumulators restart with its product
+   * - ``step_last``
+     - in
+     - 1
+     - last slot of a target coil: the sums move to the drain registers
+   * - ``step_bank``
+     - in
+     - 3
+     - kernel column k, 0 to 4
+   * - ``step_addr``
+     - in
+     - 8
+     - weight address: local coil t in bits 7:6, row r in bit 5, channel in
+       bits 4:0
+   * - ``weight_write``
+     - in
+     - 1
+     - write ``weight_data`` to bank ``weight_bank`` at ``weight_addr``
+   * - ``weight_bank``
+     - in
+     - 3
+     - bank, 0 to 4
+   * - ``weight_addr``
+     - in
+     - 8
+     - address, as ``step_addr``
+   * - ``weight_data``
+     - in
+     - 32
+     - weight, I in bits 15:0 and Q in bits 31:16
+   * - ``result_valid``
+     - out
+     - 1
+     - a rounded value is on ``result_data``
+   * - ``result_data``
+     - out
+     - 16
+     - rounded and saturated value
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 12
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - chain outputs, low until stitched
+
+``weight_write`` is never high in a cycle in which ``step_valid`` is high.
+The window for a slot arrives three cycles after the slot's ``step_*``: a
+slot with kernel column 0 presented on ``step_*`` in cycle n has its window on
+``window_*``, with ``window_load`` high, in cycle n + 3. Slots with kernel
+columns 1 to 4 follow on consecutive valid steps, and the window register moves
+one position on each of them, so lane j always reads position j. The specification's
+edge table gives each register's edge for one slot.
+
+After the slot with ``step_last``, each partition puts out ``2 * LANES``
+values on consecutive cycles: lane 0 I, lane 0 Q, lane 1 I, and so on to lane
+``LANES - 1`` Q. The first value follows the last slot's step by a fixed number
+of cycles that the edge table gives.
