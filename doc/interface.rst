@@ -423,16 +423,18 @@ same cycle as the clear, the bit stays set.
      - no effect, status busy; the earlier write completes unchanged
    * - access to ``STATUS`` while the ``clk`` domain is in reset
      - no effect, status ``clk`` in reset, read data 0
-   * - access to an unknown address
+   * - access to an unknown address, or a write to ``ID``
      - no effect, status no register, data 0
+   * - ``ring_rst_n`` while a ``STATUS`` write is crossing
+     - the write, already answered done, takes effect once or not at all
    * - read of ``ID`` or ``SCRATCH``
      - always answered, in any ``clk`` state
    * - two requests for this node in consecutive words
      - each is answered in its own slot
 
-A write to ``STATUS`` takes about three ``ring_clk`` cycles to cross and about
-three more for its handshake to end. Firmware that writes ``STATUS`` twice in
-a row either waits 8 ``ring_clk`` cycles or repeats a write that answers busy.
+A write to ``STATUS`` is answered done at once and keeps the crossing busy for
+the next five ``ring_clk`` cycles. Firmware that writes ``STATUS`` twice in a
+row either waits 8 ``ring_clk`` cycles or repeats a write that answers busy.
 
 Resets
 ------

@@ -3,7 +3,7 @@
 package kspace_pkg;
 
   // lanes per partition
-  localparam int LANES = 5;
+  localparam int LANES = 6;
 
   // window length, groups per row
   localparam int WINDOW = LANES + 4;
