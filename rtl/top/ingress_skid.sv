@@ -24,6 +24,7 @@ module ingress_skid
   output logic         head_rowset,
   input  logic         take,
   input  logic         payload_take,
+  input  logic         header_open,
 
   // a beat moved on the pins at the previous edge
   output logic         beat_taken
@@ -146,11 +147,29 @@ module ingress_skid
   assign ready_if_hold = (count_if_hold == 2'd0) | ((count_if_hold == 2'd1) & ~s_axis_tready);
   assign ready_next = take ? ready_if_take : ready_if_hold;
 
+  // Keep the next header off the bus after a block's last beat until the
+  // block state behind the buffer can take it, so that a header that must
+  // wait for a computation waits with s_axis_tready low.
+  logic last_moved;
+  logic header_gate;
+  logic gate_next;
+
+  assign last_moved = s_axis_tvalid & s_axis_tready & s_axis_tlast;
+  assign gate_next = (header_gate | last_moved) & ~header_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_gate <= 1'b0;
+    end else begin
+      header_gate <= gate_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_reset | reset) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next;
+      s_axis_tready <= ready_next & ~gate_next;
     end
   end
 

@@ -61,6 +61,7 @@ module stream_ingress
   logic         head_rowset;
   logic         take;
   logic         payload_take;
+  logic         header_open;
 
   ingress_skid u_skid (
     .clk          (clk),
@@ -80,6 +81,7 @@ module stream_ingress
     .head_rowset  (head_rowset),
     .take         (take),
     .payload_take (payload_take),
+    .header_open  (header_open),
     .beat_taken   (beat_taken)
   );
 
@@ -134,6 +136,9 @@ module stream_ingress
   assign copy_a_request = is_rowset & head_data[4] & weights_valid & ~head_last;
   assign copy_b_request = is_rowset & head_data[5] & weights_valid & ~head_last;
   assign hold = computing | handoff_pending | rowset_ready;
+
+  // the block behind the buffer has ended and a header would be taken now
+  assign header_open = ((state == HEADER) | (state == SYNC)) & ~head_valid & ~hold;
   assign header_take = ~hold & (~copy_a_request | copy_room);
 
   // position in the payload; copy_open and row_b_start are registers that

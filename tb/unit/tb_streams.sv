@@ -835,6 +835,7 @@ module tb_streams;
     // full rate with both copies and without
     valid_percent = 100;
     ready_percent = 100;
+    stall = 0;
     send_rowset(1'b1, 1'b1, 8'd12, 8'd50, ROWSET_BEATS);
     measure("row set with both copies", ROWSET_BEATS + 1, ROWSET_BEATS + 8);
     wait_idle("full-rate row set with copies");
