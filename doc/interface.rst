@@ -358,7 +358,12 @@ node registers the word and passes it on one ``ring_clk`` cycle later.
 A node forwards a response unchanged, and a request with non-zero hops with
 hops less one. It answers a request with hops of 0 in the same slot: the word
 leaves as a response with hops 0, the same write bit and address, its status,
-and the read data (for a read) or the write data (for a write).
+and the read data (for a read) or the write data (for a write). A read that
+is not done returns data 0, and so does a write to an unknown address or to
+``ID``. Words that reach the node while ``ring_clk`` is in reset are dropped
+with no response. The node leaves reset on the third ``ring_clk`` edge after
+``ring_rst_n`` rises, so a word in the first cycle after the reset ends is
+dropped too.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +427,8 @@ same cycle as the clear, the bit stays set.
    * - write to ``STATUS`` while an earlier one is still crossing
      - no effect, status busy; the earlier write completes unchanged
    * - access to ``STATUS`` while the ``clk`` domain is in reset
-     - no effect, status ``clk`` in reset, read data 0
+     - no effect, status ``clk`` in reset (a write keeps its data in the
+       response, a read returns 0)
    * - access to an unknown address, or a write to ``ID``
      - no effect, status no register, data 0
    * - ``ring_rst_n`` while a ``STATUS`` write is crossing
