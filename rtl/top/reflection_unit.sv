@@ -55,6 +55,28 @@ module reflection_unit
     stage_a_mask <= window_mask;
   end
 
+  // Every word of a window is read in the WORDS cycles that end with the
+  // window's last read, so no word waits more than five edges for the
+  // partition window register and the last one waits two.
+  logic [2:0] since_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      since_first <= '0;
+    end else if ((|read_enable) & (read_word == 2'd0)) begin
+      since_first <= 3'd1;
+    end else if (since_first != 3'd0) begin
+      since_first <= since_first + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && window_valid) begin
+      assert ((|read_enable) && (read_word == 2'(WORDS - 1)) && (since_first == 3'(WORDS - 1)))
+      else $error("window words not read in the %0d cycles before the window", WORDS);
+    end
+  end
+
   // select the memory that was read
   logic [127:0] selected;
 
