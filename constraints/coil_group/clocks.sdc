@@ -1,0 +1,5 @@
+# Partition clock
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
