@@ -1,0 +1,159 @@
+# K-space engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+# level and its build folder
+LEVEL ?= coil_group
+BUILD := build/$(LEVEL)
+LEVELS := coil_group kspace_engine
+
+# thresholds that synthesis and layout may use
+VT_FLAVOURS ?= LVT RVT
+export VT_FLAVOURS
+
+# sources of each level
+RTL_coil_group := rtl/lib/kspace_pkg.sv $(filter-out rtl/lib/kspace_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/group/*.sv)))
+RTL_kspace_engine := $(RTL_coil_group) $(sort $(wildcard rtl/top/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+
+# layout stages in order; a level may give its own list and scripts
+STAGES_DEFAULT := floorplan grid scan spares global stitch timed detail clock groute route final
+HELPERS := flow/common/open.tcl flow/common/libraries.tcl flow/common/save.tcl flow/common/supplies.tcl \
+	flow/common/figures.tcl $(LAYOUT_HOOKS)
+CONFIG := flow/$(LEVEL)/config.tcl
+
+# Stage list, last stage and placed DEF of the level, expanded where they are used, so that a
+# level's own make file can set STAGES_<level> (its stage list), STAGE_ENV_<level> (variables that
+# its stages read, such as where the partition's views lie) and STAGE_INPUTS_<level> (more files
+# that its stages read).
+STAGES = $(or $(STAGES_$(LEVEL)),$(STAGES_DEFAULT))
+LAST = $(lastword $(STAGES))
+PLACED = $(if $(filter detail,$(STAGES)),detail,$(LAST))
+PLACED_DEF = $(BUILD)/$(PLACED)/$(PLACED).def
+
+# the top's own targets and settings, when its flow is there
+-include $(sort $(wildcard flow/kspace_engine/*.mk))
+
+# a stage's script: the level's own, else the common one
+script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
+
+# the stage before a stage, and the database that it leaves
+position_of = $(if $(filter $(1),$(firstword $(2))),$(3),$(call position_of,$(1),$(wordlist 2,999,$(2)),$(3) x))
+before = $(word $(words $(call position_of,$(1),$(STAGES),x)),synth $(STAGES))
+result = $(if $(filter synth,$(1)),$(BUILD)/synth/synth.v,$(BUILD)/$(1)/$(1).odb)
+input = $(call result,$(call before,$(1)))
+
+# Run a stage when the SHA-256 of its inputs' contents and settings differs from the sum that
+# its last good run left in inputs.sha256; dates count for nothing.
+# $(call stage,NAME,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@sum=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	stamp=$(BUILD)/$(1)/inputs.sha256; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(LEVEL) $(1): running"; \
+	  start=$$(date +%s); \
+	  $(4); \
+	  echo "$$sum" > $$stamp; \
+	  echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt; \
+	fi
+endef
+
+# a layout stage's command, its settings and its inputs
+layout = LEVEL=$(LEVEL) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(call input,$(1)) $(STAGE_ENV_$(LEVEL)) \
+	$(call PNR_RUN,$(BUILD)/$(1),$(call script,$(1)))
+layout_settings = $(LEVEL) $(VT_FLAVOURS) $(PNR_VERSION)
+layout_inputs = $(call input,$(1)) $(call script,$(1)) $(HELPERS) $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL))
+
+.PHONY: help synth $(STAGES) report picture place early check-floorplan layout gds views final-picture clean
+
+help:
+	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
+	@echo "  coil_group also: gds | views | final-picture | layout (all three)"
+	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
+
+# synthesis
+synth:
+	$(call stage,synth,$(RTL_$(LEVEL)) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_BLOCK_LIBS),$(LEVEL) $(VT_FLAVOURS) $(SYNTH_EFFORT) $(SYNTH_VERSION),\
+	  $(call SYNTH_RUN,$(BUILD)/synth,$(LEVEL)) 2>&1 | tee $(BUILD)/synth/synth.log)
+
+# layout stages, each from the database of the one before
+.SECONDEXPANSION:
+$(STAGES): $$(call before,$$@)
+	$(call stage,$@,$(call layout_inputs,$@),$(layout_settings),$(call layout,$@))
+
+# placed timing at SS and a picture of the placed level
+report: $(PLACED)
+	$(call stage,report,$(call result,$(PLACED)) $(call script,report) $(HELPERS) $(CONFIG) $(CONSTRAINTS),$(layout_settings),\
+	  LEVEL=$(LEVEL) STAGE=report STAGE_DIR=$(BUILD)/report STAGE_IN=$(call result,$(PLACED)) $(STAGE_ENV_$(LEVEL)) \
+	  $(call PNR_RUN,$(BUILD)/report,$(call script,report)))
+
+picture: $(PLACED)
+	$(call stage,picture,$(PLACED_DEF) $(call script,picture) $(CONFIG),$(LEVEL),\
+	  LEVEL=$(LEVEL) STAGE_IN=$(PLACED_DEF) PICTURE=$(BUILD)/picture/placed.png $(STAGE_ENV_$(LEVEL)) \
+	  $(call VIEW_RUN,$(call script,picture)))
+
+place: report picture
+
+# GDS of the final layout, merged with the kit's cells
+GDS_DIR = $(BUILD)/gds
+FINAL_DEF = $(BUILD)/final/final.def
+GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+GDS_CELLS = $(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+gds: final
+	$(call stage,gds,$(FINAL_DEF) flow/common/gds.py,$(LEVEL) $(GDS_LEFS) $(GDS_CELLS),\
+	  $(call GDS_RUN,$(LEVEL),$(FINAL_DEF),$(GDS_DIR)/$(LEVEL).gds,$(GDS_LEFS),$(GDS_CELLS),fakeram) \
+	  2>&1 | tee $(GDS_DIR)/gds.log)
+
+# Abstract and timing views of the partition for the top, each corner in a session of its own
+VIEW_CORNERS := SS TT FF
+views: final
+	$(call stage,views,$(BUILD)/final/final.odb flow/$(LEVEL)/views.tcl flow/common/libraries.tcl $(CONFIG) \
+	  constraints/$(LEVEL)/views.sdc,$(layout_settings) $(VIEW_CORNERS),\
+	  for corner in $(VIEW_CORNERS); do \
+	    mkdir -p $(BUILD)/views/$$corner; \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
+	      $(call PNR_RUN,$(BUILD)/views/$$corner,flow/$(LEVEL)/views.tcl) || exit 1; \
+	  done)
+
+# picture of the final layout
+final-picture: final
+	$(call stage,final-picture,$(FINAL_DEF) $(call script,picture) $(CONFIG),$(LEVEL),\
+	  LEVEL=$(LEVEL) STAGE_IN=$(FINAL_DEF) PICTURE=$(BUILD)/final-picture/final.png $(STAGE_ENV_$(LEVEL)) \
+	  $(call VIEW_RUN,$(call script,picture)))
+
+layout: gds views final-picture
+
+# constraints and taps of the placed level, before routing
+early: $(PLACED)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
+
+# floorplan and scan targets of the placed level
+check-floorplan: $(PLACED)
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(PLACED_DEF) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_floorplan.tcl)
+
+# level-stage shorthand
+coil_group-%:
+	$(MAKE) LEVEL=coil_group $*
+
+kspace_engine-%:
+	$(MAKE) LEVEL=kspace_engine $*
+
+clean:
+	rm -rf $(BUILD)
+
+# project checks: equivalence, scan shift and unknown-value simulation
+-include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
+
+# continuous integration
+-include ci.mk
+
+.DEFAULT_GOAL := help

@@ -1,0 +1,47 @@
+# Continuous integration
+
+CI_OUT := build/ci
+CI_LEVELS := coil_group kspace_engine
+
+.PHONY: ci ci-model ci-lock ci-function ci-layout ci-routed ci-checks
+
+ci: ci-model ci-lock ci-function ci-layout ci-routed ci-checks
+	@echo "ci: every step passed"
+
+# reference model against the formula
+ci-model:
+	python3 model/test_model.py
+
+# locked limits
+ci-lock:
+	$(SIGNOFF) lock
+
+# testbench and mutants on the RTL, at each level
+ci-function:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: function checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+
+# both levels at full size through detailed routing and GDS, with the
+# constraint, tap, floorplan and scan checks of each placed level
+ci-layout:
+	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
+	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
+
+# router violations and slack of each routed level, against signoff/pending
+ci-routed:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: routed checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only routing,slack -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-routed || exit 1; \
+	done
+
+# equivalence of the last netlists, scan shift through every chain, and
+# known control outputs after reset; each shift and unknown-value check is
+# also seen to fail on a broken input
+ci-checks:
+	$(MAKE) equiv-coil_group equiv-kspace_engine
+	$(MAKE) scan-coil_group scan-kspace_engine scan-coil_group-bad scan-kspace_engine-bad
+	$(MAKE) xcheck xcheck-bad

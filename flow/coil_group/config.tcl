@@ -1,0 +1,61 @@
+# Partition settings
+
+set design coil_group
+set memories {fakeram7_256x32}
+
+# outline; utilization counts cells, taps and memories over the core, 66% on the final layout
+# and 64% after detailed placement by the trial below
+set utilization 0.66
+set placed_utilization 0.64
+set utilization_tolerance 0.02
+set aspect 1.5
+# Cell area on the final layout over that of synthesis, taps included. At six lanes 3781 um2 of
+# synthesized cells grew to 4646 um2 on the routed layout with scan flops, spares, taps, port
+# buffers, the clock tree and its split gates, and repair at every stage.
+set growth 1.23
+set core_margin 1.08
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M4
+set supply_pin_layer M6
+
+# memories and taps
+set macro_halo 2.0
+set macro_channel 4.0
+set tap_distance 25
+
+# scan
+set scan_chains 12
+
+# spare clusters
+set spare_pitch 25.0
+set spare_share 0.025
+
+# placement
+set place_density 0.70
+
+# clock tree: LVT buffers, wires priced on M5, skew and slew bounded (the slew at SS, so that
+# the typical corner stays under sign-off's 60 ps at clock pins)
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_limit 25
+set clock_slew_limit 50
+set gate_sinks 64
+set gate_cell ICGx4_ASAP7_75t_L
+
+# repair margins, in ps, before and after detailed routing
+set setup_margin 10
+set hold_margin 8
+set routed_setup_margin 3
+set routed_hold_margin 6
+
+# global routing: share of each signal layer's tracks held back for detailed routing, and the
+# worst setup slack, in ps, with which detailed routing may start (2% of the period)
+set routing_adjustment 0.25
+set route_slack_limit 14
+
+# fill, in each threshold flavour of the rows
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

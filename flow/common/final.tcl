@@ -1,0 +1,42 @@
+# Fill and final layout
+
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/common/open.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Fill every free site with filler cells, which carry only the rails, so that the rows and wells
+# run unbroken; decap cells are left out, since their M1 could touch wires already routed.
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell $fill_cells {
+    lappend fillers ${cell}_[dict get $vt_tags $vt]
+  }
+}
+filler_placement $fillers
+source flow/common/supplies.tcl
+check_placement
+
+# check the routing again with the fill in place
+detailed_route -check_only -output_drc $stage_dir/drc.rpt
+set markers 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set file [open $stage_dir/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set stage_figures [list "router_violations $markers"]
+
+source flow/common/save.tcl
+write_verilog $stage_dir/$stage.v
+
+# time the extracted wires at each corner
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set report $stage_dir/timing.rpt
+report_clock_skew > $report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source flow/common/figures.tcl

@@ -1,0 +1,87 @@
+# Top level settings
+
+set design kspace_engine
+set memories {fakeram_256x128}
+set blocks {coil_group}
+
+# Outline, in um. The channels between the partitions and between a
+# partition and the spine are at most 10 by the specification. The 2 x 267
+# signal pins of a facing pair of coil memories leave their channel on M3, M5
+# and M7 (64 tracks per um), so 12.8 um gives 820 tracks, 65% of them used.
+# The centre band between the memory rows holds the reflection unit,
+# sequencer, broadcast registers and merge, and the edge strips the port
+# registers. The band carries the write data, the read data of all sixteen
+# memories and the window broadcast across the spine: at 25 um it overflowed
+# global routing by 400 to 900 gcell edges, and at 37 um, which makes the die
+# 216 um high as planned, by about 200.
+set partition_row_channel 9.5
+set partition_spine_channel 5.0
+set memory_pair_channel 12.8
+set centre_band 37.0
+set spine_edge_strip 5.4
+
+# Utilization of the core, which the rows give and which is the spine at
+# the top: cells, taps and coil memories. The memories alone fill 56.2% of
+# the 185 x 216 um spine, the placed layout 66.6%, and the clock tree, hold
+# buffers and repair bring the final layout to 67.9%.
+set placed_utilization 0.67
+set utilization 0.68
+set utilization_tolerance 0.02
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M5
+set supply_pin_layer M7
+
+# memories and taps
+set macro_halo 2.0
+set tap_distance 25
+
+# scan: chains by clock, numbered in this order
+set scan_clocks {clk 7 ring_clk 1}
+
+# Spare clusters: at least 2% of the cell area of the final layout. The cell
+# area grew from 2,486 um2 when the spares are made to 3,865 um2 placed, and
+# the clock tree and hold repair add more, so the share counts against 1.8
+# times the area at hand.
+set spare_pitch 30.0
+set spare_share 0.02
+set spare_growth 1.8
+
+# placement
+set place_density 0.60
+
+# Clock tree: LVT buffers, wires priced on M5, skew and slew bounded (the
+# slew at SS, so that the typical corner stays under 60 ps at clock pins).
+# The coil memories hang on the register tree; the partitions stay on it as
+# sinks whose insertion delay their timing views give.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_limit 25
+set clock_slew_limit 50
+
+# Clock each partition three buffers, about 50 ps at SS, later than the
+# tree does. The window broadcast from the centre band into the partitions
+# is the longest path of the top, and the paths out of the partitions have
+# over 80 ps to spare.
+set partition_clock_buffers 3
+set partition_clock_buffer BUFx6f_ASAP7_75t_L
+
+# repair margins, in ps, before and after detailed routing; just under 0
+# stops the padding of ends that meet hold
+set setup_margin 10
+set hold_margin 8
+set groute_hold_margin -0.1
+set routed_setup_margin 3
+set routed_hold_margin 6
+
+# Global routing: share of each layer's tracks held back for detailed
+# routing. The upper layers reach no cell pins and need less. With a quarter
+# held on every layer the router still finished clean from 196 gcell edges
+# over that share, so a fifth is held on M2 to M4.
+set routing_adjustment {M2-M4 0.20 M5-M7 0.10}
+
+# fill, in each threshold flavour of the rows
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -1,0 +1,179 @@
+# Top level floorplan
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set stage_dir $::env(STAGE_DIR)
+source flow/$level/config.tcl
+
+# read the kit, the coil memories and the partition views
+set read_views 1
+source flow/common/libraries.tcl
+
+read_verilog $::env(STAGE_IN)
+link_design $design
+read_sdc constraints/$level/func.sdc
+
+# find the partitions and the coil memories by their cells
+set block [ord::get_db_block]
+set partitions {}
+set coils {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $blocks} {
+    lappend partitions $inst
+  } elseif {$master in $memories} {
+    lappend coils $inst
+  }
+}
+if {[llength $partitions] != 4 || [llength $coils] != 16} {
+  error "floorplan: found [llength $partitions] partitions and [llength $coils] coil memories, expected 4 and 16"
+}
+
+# order the coil memories by the coil number in their names
+proc coil_number {inst} {
+  if {![regexp {(\d+)} [$inst getName] number]} {
+    error "floorplan: no coil number in [$inst getName]"
+  }
+  return [scan $number %d]
+}
+set coils [lsort -command {apply {{a b} {expr {[coil_number $a] - [coil_number $b]}}}} $coils]
+
+# size the die from the partition and the spine
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set memory_master [[lindex $coils 0] getMaster]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+
+# The die is as high as the taller of the partition stack and the spine,
+# whose memory rows, centre band and edge strips are fixed, and as wide as
+# two partitions, their channels to the spine and the spine.
+set site_width 0.054
+set row_height 0.27
+set spine_width [expr {8 * $memory_width + 4 * $memory_pair_channel}]
+set spine_height [expr {2 * $memory_height + $centre_band + 2 * $spine_edge_strip}]
+set stack_height [expr {2 * $partition_height + $partition_row_channel}]
+set die_width [expr {2 * $partition_width + 2 * $partition_spine_channel + $spine_width}]
+set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+set die_height [expr {max($spine_height, $stack_height)}]
+set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+puts [format "floorplan: partition %.3f x %.3f, stack %.3f high, spine %.3f x %.3f, die %.3f x %.3f" \
+  $partition_width $partition_height $stack_height $spine_width $spine_height $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place the partitions 2 x 2 about the spine, about the die's centre line,
+# so that each one's ports sit beside the spine at mid-height.
+set spine_left [expr {$partition_width + $partition_spine_channel}]
+set spine_right [expr {$die_width - $partition_width - $partition_spine_channel}]
+set lower [expr {$die_height / 2 - $partition_row_channel / 2 - $partition_height}]
+set upper [expr {$die_height / 2 + $partition_row_channel / 2}]
+set right [expr {$die_width - $partition_width}]
+set quadrants [dict create \
+  u_group0 [list 0 $lower R0] \
+  u_group1 [list 0 $upper MX] \
+  u_group2 [list $right $lower MY] \
+  u_group3 [list $right $upper R180]]
+foreach inst $partitions {
+  set name [$inst getName]
+  if {![dict exists $quadrants $name]} {
+    error "floorplan: partition $name has no place in the plan"
+  }
+  lassign [dict get $quadrants $name] x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus LOCKED
+}
+
+# place the coil memories in two rows of eight at the spine's ends, in pairs
+# whose pin edges face each other across a channel; read data, in the lower
+# 37 um of the pin edge, faces the centre band in both rows
+set pair_width [expr {2 * $memory_width + $memory_pair_channel}]
+set south_row $spine_edge_strip
+set north_row [expr {$die_height - $spine_edge_strip - $memory_height}]
+foreach inst $coils {
+  set coil [coil_number $inst]
+  set pair [expr {($coil % 8) / 2}]
+  set east [expr {$coil % 2}]
+  set x [expr {$spine_left + $pair * $pair_width \
+    + $east * ($memory_width + $memory_pair_channel)}]
+  if {$coil < 8} {
+    set y $south_row
+    set orientation [lindex {R180 MX} $east]
+  } else {
+    set y $north_row
+    set orientation [lindex {MY R0} $east]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus LOCKED
+}
+
+# cut the rows around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 4
+
+# Keep rows in the spine alone, clipped to its edges: the channels beside
+# the partitions carry wires only, so every row site stays near a spare
+# cluster of the spine.
+set spine_xl [ord::microns_to_dbu $spine_left]
+set spine_xh [ord::microns_to_dbu $spine_right]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $spine_xl && [$box xMax] <= $spine_xh} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$site getWidth]
+  set left [expr {max([$box xMin], [$box xMin] + (($spine_xl - [$box xMin] + $step - 1) / $step) * $step)}]
+  set sites [expr {(min([$box xMax], $spine_xh) - $left) / $step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites * $step >= [ord::microns_to_dbu 4.0]} {
+    odb::dbRow_create $block $name $site $left $y $orient HORIZONTAL $sites $step
+  }
+}
+
+# place well taps
+set tap_cell TAPCELL_ASAP7_75t_[dict get $vt_tags [lindex $vt_flavours 0]]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 4
+
+source flow/$level/power_grid.tcl
+
+# Place the ports by interface on the spine's south and north edges:
+# ingress, clocks, reset and the top's scan inputs south, egress, ring and
+# the top's scan outputs north. A partition's chains enter and leave on the
+# edge nearer to its pins, since at the far edge the wire alone took up the
+# functional mode's scan budget.
+set south_names {s_axis_* clk rst_n scan_en test_mode}
+set north_names {m_axis_* ring_*}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend south_names "scan_in\[$chain\]"
+  lappend north_names "scan_out\[$chain\]"
+}
+foreach {name partition} {u_group0 0 u_group1 1 u_group2 2 u_group3 3} {
+  set edge [expr {[lindex [dict get $quadrants $name] 1] == $lower ? "south" : "north"}]
+  for {set chain [expr {8 + 12 * $partition}]} {$chain < 20 + 12 * $partition} {incr chain} {
+    lappend ${edge}_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set south_ports [get_ports $south_names]
+set north_ports [get_ports $north_names]
+set_io_pin_constraint -region bottom:$spine_left-$spine_right -pin_names $south_ports
+set_io_pin_constraint -region top:$spine_left-$spine_right -pin_names $north_ports
+
+place_pins -hor_layers M4 -ver_layers $pin_layer
+
+# list the macros' places
+foreach inst [concat $partitions $coils] {
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+source flow/common/save.tcl
