@@ -1,0 +1,86 @@
+# coil_group partition: sign-off configuration
+
+include = "signoff/coil_group.limits.toml"
+design = "designs/coil_group.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/coil_group/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coil_group/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# the coil memories of the top, which the testbench instantiates around the partition
+[[macro]]
+name = "fakeram_256x128"
+
+# Port budgets of the partition, estimated from the plan's wire lengths until the top is placed:
+# the broadcast window spends most of the cycle in the spine, step_*, weight_* and rst_n come from
+# top registers, and result_* goes to a top register.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "window_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "step_*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "weight_*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+# scan shift at 100 MHz: half the period outside on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan flops and chains are added to the placed netlist
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has neither; scan_en holds them in functional mode"
+
+[files]
+synth = "build/coil_group/synth/synth.v"
+def = "build/coil_group/final/final.def"
+gds = "build/coil_group/gds/coil_group.gds"
