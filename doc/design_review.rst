@@ -1,0 +1,198 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by readers who had
+only the requirements and the plan. Each finding is a case that fails under
+the plan as it stood, worked through step by step. Findings 1 to 15 come from
+that review. Findings 16 to 18 come from a second review of the plan, made by
+reading alone, with nothing run. The fixes are in the specification and in
+:doc:`the interface specification <interface>`.
+
+The testbench runs are named by their plusargs. The layout checks are the
+placed timing at SS (flow stage ``place``), the floorplan check
+(``make check-floorplan``), the utilization check on the final layout, and the
+sign-off runs of each level. Findings 7 and 8 are covered by the respin's
+equivalence proof, its timing sign-off and a testbench run on the patched
+design, which are planned with the respin and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With ``step_*`` riding alongside the window, the window reached the
+       partition at edge 5 but the lane weight register only at edge 7, so
+       lane j multiplied w(k) by column c + j + k in place of
+       c + j + k - 2.
+     - serious
+     - ``step_*`` is launched ahead of the window by the extra depth of the
+       weight path. The specification gives the edge table for one slot.
+     - ``test=edges`` (non-uniform weights, columns that differ), and the
+       model comparison of every filled-row beat in ``test=workload``,
+       ``test=stalls``, ``test=orders``, ``test=malformed``,
+       ``test=reset_clk`` and ``test=reset_ring``
+   * - 2
+     - A window spans three words of a single-port memory (four for some
+       windows at six lanes), and the five-stage path counted only one, so
+       the window arrived late.
+     - serious
+     - Two stages from the last read, earlier words in holding registers, so
+       every word reaches the window register within 5 cycles. South-row
+       memories turned MX and R180 so their read data faces the centre band.
+     - edge table in the specification, read-to-window latency assertion in
+       the RTL (reflection unit), ``test=edges`` for a late window, placed
+       timing at SS of both window stages
+   * - 3
+     - A filled-row beat mixed two coils in compute order, and the last group
+       computed columns 256 to 259, giving 520 beats per filled row.
+     - serious
+     - Lanes above column 255 are masked, and filled rows leave group by
+       group, one beat per target coil.
+     - ``test=edges``, ``test=workload`` and every run that compares whole
+       filled rows, last group, block length and ``tlast`` included
+   * - 4
+     - With the order W1 R1 W2 R2, W2 overwrote weights still in use. A
+       truncated weight block, or a row set after reset, computed with mixed
+       or stale weights.
+     - serious
+     - ``weights_valid`` is cleared by reset and by a weight header and set
+       only by a correct ``tlast``. Headers are held while a row set loads or
+       computes. A row set without valid weights is discarded with an error
+       bit. The weight exponent is latched at compute start.
+     - ``test=orders`` (W R W R, R before W, truncated weight block), and
+       the testbench's check that no header passes while a row set loads or
+       computes
+   * - 5
+     - A counter behind a clock gate that was closed during reset kept its
+       value, so after reset a header was counted as a payload beat.
+     - serious
+     - The clock-gate wrapper ORs its enable with its domain's reset.
+     - ``test=reset_min,seed=5``, ``test=reset_ring,seed=4``, and the
+       gate-level runs of sign-off from random starts
+   * - 6
+     - After a ``clk`` reset in mid-block, the next ingress beat was decoded
+       as a header, and the egress dropped ``tvalid`` in mid-block.
+     - serious
+     - ``tuser[0]`` marks headers on both streams. After reset the ingress
+       discards beats until a marked one, and a cut egress block ends
+       without ``tlast``.
+     - ``test=reset_clk,seed=3`` (reset in mid-traffic on both streams),
+       ``test=malformed`` (beats without ``tuser`` at the start)
+   * - 7
+     - Round half to even needed about 150 cells, because synthesis removes
+       bits 13 to 0, and gates added to a single rounding stage cost about
+       300 ps on a full path.
+     - serious
+     - The drain register keeps a sticky bit with a written reason, and
+       rounding is split into a select stage and an add stage, so the change
+       is two or three gates in the select stage.
+     - planned with the respin: equivalence proof against the patched RTL,
+       timing sign-off, testbench run of rounding ties on the patched design
+   * - 8
+     - ``lanes_waiting`` was high through every load, so a sticky copy was
+       always set, and a one-cycle wait was missed about 91% of the time by
+       a ``ring_clk`` synchronizer.
+     - moderate
+     - ``lanes_waiting`` means no row set to compute and no beat taken, and
+       is a live bit in the base design. The respin holds the sticky bit in
+       a spare ``clk`` flop and reads it through two spare ``ring_clk``
+       flops.
+     - planned with the respin: equivalence proof, timing sign-off,
+       testbench run on the patched design with a one-cycle gap in the
+       host's stream and with back-to-back row sets. In the base design
+       ``test=ring`` reads the live ``lanes_waiting`` bit.
+   * - 9
+     - A ``rst_n`` pulse of 10 cycles between two ``ring_clk`` edges left the
+       ring's request high, so a write was repeated into freshly reset
+       registers.
+     - moderate
+     - The minimum ``rst_n`` length covers the ring side's view of the
+       handshake, about 3 ``ring_clk`` plus 2 ``clk`` periods, rounded up
+       to 5 ``ring_clk`` periods (interface specification, section Resets).
+     - ``test=reset_min,seed=5`` (minimum length in each phase of a ring
+       access)
+   * - 10
+     - With ``m_axis_tready`` registered at its pin, the output register
+       still held beat k after the edge that took it and sent it twice.
+     - moderate
+     - Ready inputs drive the skid-buffer enables directly, and outputs come
+       from registers.
+     - ``test=stalls,seed=1``, ``test=stalls,seed=2`` (random
+       ``m_axis_tready`` and ``s_axis_tvalid``), the testbench's check that a
+       waiting egress beat does not change, egress port budget in sign-off
+   * - 11
+     - A synchronously reset ``tready`` flop stayed high for up to three
+       edges after ``rst_n`` fell, and the DMA's beat was lost.
+     - moderate
+     - The pin registers are cleared by their domain's reset before the
+       logic behind them. The asynchronous assertion first chosen was later
+       replaced by a synchronized one (finding 18).
+     - testbench assertion on handshakes around ``rst_n`` in every run,
+       ``test=reset_clk,seed=3``
+   * - 12
+     - The plan assumed 50 ps clock-to-output and 560 ps of logic, but
+       SDFHx1 at SS is 55 to 95 ps in LVT, and the derate on unshared clock
+       costs about 30 ps, which leaves about 500 ps.
+     - serious
+     - LVT flops, stages planned at 470 ps, the multiply over three stages,
+       window wire lengths restated at about 170 um and 155 um.
+     - placed timing at SS (flow stage ``place``), then sign-off
+   * - 13
+     - 7,400 um2 of cells and 1,756 um2 of SRAM in 13,824 um2 was 66.2%
+       before spares, and scan, the tree and repair bring it to 72 to 80% on
+       the final layout.
+     - serious
+     - The outline is sized from the grown cell area (about 15,900 um2,
+       154 x 103 um at five lanes), 66% is measured on the final layout, and
+       the die is re-derived (about 513 x 216 um).
+     - ``make check-floorplan``, utilization check on the final layout of
+       each level
+   * - 14
+     - The group figure reads 1,280 by construction, while a row set takes
+       2,048 load cycles plus 52 x 1,280, which is 4.7% slow.
+     - moderate
+     - The group figure stays, because the requirements state the rate for
+       the partitions. The row-set figure is printed beside it with the load
+       and the part-filled last group as its causes. Overlapping the load was
+       not adopted, because each coil memory holds exactly one row set.
+     - ``test=workload`` (prints both figures)
+   * - 15
+     - In the last group, window position 256 of a virtual channel reflects
+       to mirror column 0, which is stored, while the padding rule said zero.
+     - moderate
+     - Positions outside 0 to 255 read zero, and position 0 of a virtual
+       channel reads zero too, so mirror column 0 is never read.
+     - ``test=edges`` (non-zero data in mirror column 0)
+   * - 16
+     - Acquired rows were sent before the row set was known to be good. A row
+       set loaded with the weights invalid still forwarded row A, and an
+       early ``tlast`` left an egress block open.
+     - serious
+     - ``weights_valid`` is checked at the row-set header, and no copies are
+       made when it is low. An early ``tlast`` inside a copied row is copied
+       with ``tlast`` high, which ends the acquired-row block short, as the
+       interface specification's block rules state.
+     - ``test=orders`` (R before W gives no output), ``test=malformed``
+       (early ``tlast`` in a copied row)
+   * - 17
+     - A second ring write that arrived while the ``STATUS`` write handshake
+       was still crossing had nowhere to wait.
+     - moderate
+     - It has no effect and is answered busy, and the held data register
+       keeps its value until the handshake ends.
+     - ``test=ring,seed=6`` (two ``STATUS`` writes in consecutive ring words)
+   * - 18
+     - Asynchronous reset assertion changed ``s_axis_tready`` and
+       ``m_axis_tvalid`` between clock edges, inside the setup window of the
+       neighbours, which were still running.
+     - serious
+     - Both resets are synchronized in assertion as well as release. The pin
+       registers clear first and the logic behind them one edge later. The
+       minimum reset lengths include these cycles.
+     - testbench assertion on handshakes around ``rst_n`` in every run,
+       ``test=reset_clk,seed=3``

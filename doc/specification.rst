@@ -1,0 +1,1036 @@
+Specification
+=============
+
+The k-space engine (``kspace_engine``) fills in the skipped samples of a
+partial-Fourier, undersampled MRI scan taken with 16 receive coils. For each
+coil, every skipped sample of a target row is a complex weighted sum over a
+neighbourhood of two source rows (the acquired rows above and below the target
+row) by five columns, taken over 32 channels. Channels 0 to 15 are the coils.
+Channels 16 to 31 are virtual coils, the complex conjugates of the
+point-reflected k-space of coils 0 to 15. The host solves the weights by
+regularized least squares on the calibration centre band and streams them in
+as a weight block. It then streams row sets, and the engine sends back the
+acquired rows that the host asks it to forward and one filled row per row set.
+
+The engine is built in ASAP7 for 1.41 GHz at the SS corner (0.63 V, 100 C).
+The accelerator carries two engines, so area is paid for twice and the layout
+is planned for density.
+
+The ports, block formats, block rules, registers and the behaviour at the pins
+during reset are given in :doc:`the interface specification <interface>`.
+This page describes how the engine is built and derives its budgets. Where the
+two differ, the interface specification applies.
+
+Figures marked as estimates rest on the SRAMs' models. The SRAMs have only a
+typical timing view (0.7 V, 25 C) and an abstract layout view, so their read
+times and areas are not sign-off data.
+
+Levels and units
+----------------
+
+The engine has two levels. The top level holds the streams, the 16 coil
+memories, the window logic and the sequencer. The partition ``coil_group`` is
+hardened once and placed four times as ``u_group0`` to ``u_group3``.
+Partition p computes target coils 4p to 4p+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+     - Routing
+   * - top
+     - ``kspace_engine``
+     - 1
+     - 30,000
+     - 16 ``fakeram_256x128``
+     - M1 to M7
+   * - partition
+     - ``coil_group``
+     - 4
+     - 67,000 at five lanes
+     - 5 ``fakeram7_256x32`` each
+     - M1 to M6
+
+The plan counted about 30,000 + 4 x 67,000 = 298,000 placed cells and
+16 + 4 x 5 = 36 SRAMs. The measured count at six lanes is about 105,000
+synthesized cells, and the section on sizing gives the corrected plan.
+
+The sizing parameter ``LANES`` sets the number of lanes per partition. It is
+planned at 5 and may lie between 2 and 6. The package ``kspace_pkg`` holds it
+together with ``WINDOW = LANES + 4`` and ``GROUPS = ceil(256 / LANES)``. The
+section on sizing records the value in use.
+
+.. list-table:: Units of the top level
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``stream_ingress``
+     - Decodes headers and checks block lengths. Writes row sets into the coil
+       memories and weights into the partitions, one weight a cycle with one
+       select per partition. Copies acquired rows to the egress.
+   * - ``coil_memory`` x 16
+     - Wrapper of ``fakeram_256x128``, one per coil, four row slots of 64
+       words with four samples a word.
+   * - ``reflection_unit``
+     - Selects the coil memory that was read, holds the words of a window,
+       aligns them, reverses and conjugates virtual channels, pads the edges
+       with zero and broadcasts ``window_*`` to the four partitions.
+   * - ``sequencer``
+     - Schedules row sets, groups and slots, drives the ``step_*`` bus and the
+       coil memory read addresses, and holds ``lanes_waiting``.
+   * - ``merge_egress``
+     - Puts acquired-row blocks and filled-row blocks onto ``m_axis_*`` at
+       block boundaries.
+   * - ``ring_node``
+     - Register ring node on ``ring_clk`` with the ``ID``, ``STATUS`` and
+       ``SCRATCH`` registers. It holds every crossing between ``ring_clk``
+       and ``clk``.
+   * - ``reset_sync`` x 2
+     - One reset synchronizer per clock domain.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``weight_memory`` x 5
+     - Wrapper of ``fakeram7_256x32``. Bank k holds kernel column k of all 256
+       (target coil, row, channel) weights.
+   * - ``weight_path``
+     - Bank read, five-to-one bank select, one distribution register and one
+       register copy beside each lane.
+   * - ``window_register``
+     - Shift register of ``LANES + 4`` samples, loaded straight from the ports
+       and moved one position per slot, so lane j always reads position j.
+   * - ``mac_lane`` x ``LANES``
+     - Complex 16 x 16 multiply over three stages with the products in
+       carry-save form, 40-bit accumulate in one cycle, drain register.
+   * - ``round_saturate``
+     - Two-stage rounding and saturation, one value a cycle.
+   * - ``group_control``
+     - Step decoding, clock-gate enables and the reset pipeline.
+
+SRAMs, clock gates (ASAP7 ``ICGx*``) and synchronizers sit behind wrappers
+(``coil_memory``, ``weight_memory``, ``clock_gate``, ``synchronizer``).
+
+Computation and schedule
+------------------------
+
+The engine computes the 256 columns of a target row in groups of ``LANES``
+adjacent columns. In group g the first column is c = g x ``LANES``, and lane j
+of every partition computes column c + j. In the last group, lanes whose
+column is above 255 are masked, and their results are replaced by zeros at the
+egress.
+
+A group takes 1,280 slots, one slot a cycle. From the outermost loop to the
+innermost, a slot is chosen by target coil t (4 per partition), source row r
+(2), channel ch (32) and kernel column k (5), which gives
+4 x 2 x 32 x 5 = 1,280. In each slot, the partition reads one weight
+w(t, r, ch, k) and every lane multiplies it by window position j + k. The four
+partitions run in lockstep on one ``step_*`` bus and one window broadcast.
+
+The window for one (t, r, ch) holds ``LANES + 4`` samples (nine at five
+lanes), columns c - 2 to c + ``LANES`` + 1. It is loaded once and used for the
+five kernel columns. The window register moves one position toward lane 0 on
+each of the four later slots, so after k moves position j holds column
+c + j + k - 2.
+
+For a coil channel (ch below 16) the window comes from coil memory ch, row
+slot A or B. For a virtual channel it comes from coil memory ch - 16, row slot
+A' or B', read at mirror column 256 - x with Q negated. Positions outside 0
+to 255 read zero, and so does position 0 of a virtual channel. The exact
+rule, the saturation of a negated -32768 and the input bound under which the
+40-bit sum cannot wrap are in the interface specification, section
+Computation.
+
+A coil memory word holds four samples. The word address is q x 64 + x / 4,
+where q is the row slot (0 A, 1 B, 2 A', 3 B'). A window of nine samples
+always spans three words, and at six lanes a window of ten samples spans four
+words when it starts at the last sample of a word. The words of one window
+are read on consecutive cycles from one single-port memory. Consecutive
+windows use different memories, because the channel changes every five slots.
+
+A weight memory word holds one weight. The address is t x 64 + r x 32 + ch and
+the bank is k, so the five banks of a partition hold 5 x 256 = 1,280 weights
+and the four partitions hold all 5,120 of a weight block.
+
+Each lane has one complex accumulator of 40 bits for I and 40 bits for Q.
+The 320 slots of one target coil form a phase. At the end of a phase
+(``step_last``), the sums move to the lane's drain register, and the
+accumulator restarts with the product of the next slot (``step_first``), so a
+group runs without bubbles. The drain register holds bits 39 to 14 of I and Q
+and, for each, a sticky bit that is the OR of bits 13 to 0.
+
+The rounding unit is shared by the lanes of a partition. It takes one value a
+cycle, 2 x ``LANES`` values per phase (10 in 320 cycles at five lanes), in two
+register stages:
+
+1. The select stage picks one drain value and registers bits 39 to 15 with a
+   round-up bit. In the base design the round-up bit is bit 14 (round half
+   up). The selected sticky bit is registered too (see Late change).
+2. The add stage adds the round-up bit, saturates to 16 bits and drives
+   ``result_*``.
+
+Work is issued in slots that carry a valid bit through the window and weight
+pipelines, and the accumulators act only on valid slots. The sequencer holds
+issue only at a phase boundary, when no row set is loaded or when the egress
+cannot take one more phase of results (four beats, 2 x 4 x ``LANES``
+samples). Back-pressure therefore never stops a pipeline in mid-flight.
+
+A row set is loaded at one beat a cycle. The payload has the coil fastest, so
+consecutive beats go to different coil memories. The ingress writes the two
+128-bit halves of a beat into the same memory on two consecutive cycles
+through two write ports, and no memory sees two writes in one cycle. Loading
+and computing never overlap, because each coil memory holds exactly one row
+set. The acquired rows are forwarded to the egress while the row set loads.
+The weight exponent is latched when a row set starts to compute.
+
+Throughput
+----------
+
+The sustained workload reports two figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - At five lanes
+     - Cause
+   * - ``FIGURE group_cycles N``
+     - mean cycles per group over the compute phase of full row sets, from
+       the first group's last result to the last group's last result
+     - 1,280
+     - 4 x 2 x 32 x 5 slots per group, one slot a cycle
+   * - ``FIGURE rowset_cycles N``
+     - cycles per row set with row sets sent back to back, load and the
+       part-filled last group included
+     - about 68,600
+     - 2,048 load cycles plus 1,280 x ``GROUPS``
+
+The requirements state the rate for the partitions (``LANES`` points of all
+16 coils per 1,280 cycles), and the group figure measures it. The row-set
+figure is 2,048 + 1,280 x 52 = 68,608 cycles at five lanes, 4.7% above the
+256 / 5 x 1,280 = 65,536 cycles that full lanes would need. Of the difference,
+2,048 cycles (3.1%) are the load, during which the lanes wait, and 1,024
+cycles (1.6%) are the four masked lanes of the last group, which computes
+only column 255. At 1.41 GHz a group takes 0.91 us and a row set 48.7 us.
+Both figures are reported against the requirement.
+
+Overlapping the load with computation was not adopted, because each coil
+memory holds exactly one row set and the acquired rows are forwarded during
+the load.
+
+Neither stream limits these figures. A filled row is 1 + 16 x 52 = 833 beats
+in 66,560 compute cycles, and the acquired rows are at most 2 x 513 beats
+during a load of 2,048 cycles. A weight block takes about 5,120 cycles, one
+weight a cycle, and is needed only when the weights change.
+
+Timing plan at SS
+-----------------
+
+The main clock period is 709 ps. Setup uncertainty is 21 ps and hold
+uncertainty 8 ps. The on-chip variation derate is 5% early and late. The SRAM
+arcs carry a further 10% derate, because the SRAMs have only a typical
+timing view, and every figure that depends on them is an estimate.
+
+Flops are LVT, because the SDFHx1 clock-to-output at SS is about 70 to 110 ps
+in RVT and 55 to 95 ps in LVT, depending on load. SLVT cells are kept below
+35% of the cells of each level. The stage budget follows from the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 709
+   * - setup uncertainty
+     - -21
+   * - clock-to-output, LVT SDFHx1 at SS, heaviest load
+     - -95
+   * - setup of the capturing SDFHx1 at SS
+     - about -30
+   * - 5% late and early derate on about 300 ps of clock not shared by
+       launch and capture (between levels)
+     - about -30
+   * - left for the data path
+     - about 533
+   * - library delay after the 5% late derate on the path itself (533 / 1.05)
+     - about 508
+   * - library delay that fits in a stage
+     - about 500
+   * - stage plan
+     - 470
+
+The 30 ps between the library delay that fits and the stage plan is kept for
+wire load that synthesis does not see and for repair buffers. A path that
+needs more than 470 ps of library delay is split.
+
+.. list-table:: Planned paths
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Budget
+   * - weight memory read (218 ps typical, 240 ps derated), bank select,
+       distribution register
+     - 1
+     - about 350 ps in all (estimate)
+   * - distribution register to the per-lane weight registers across the
+       partition
+     - 1
+     - wire-limited, one register drives 4 x ``LANES`` multiplier inputs
+       through the lane copies
+   * - multiply, partial products and compression of the two products of a
+       component
+     - 3
+     - 470 ps each
+   * - 40-bit accumulate of the carry-save product
+     - 1
+     - 470 ps, the binding path
+   * - rounding select stage
+     - 1
+     - well below 470 ps, room for the round half to even gates
+   * - rounding add and saturate
+     - 1
+     - 470 ps
+   * - window stage a, the coil memory read (240 ps derated), the select
+       across the spine and about 170 um of wire to the centre band
+     - 1
+     - 470 ps (estimate)
+   * - window stage b, the alignment, reversal and Q negation and about
+       155 um of broadcast wire into each partition's window register
+     - 1
+     - 470 ps, crosses into the partition
+
+After placement, the timing at SS with scan, clock gates, derate and
+uncertainty must come within 5% of the period (35 ps), because the clock tree
+and repair have to close the rest.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours take part of the cycle at the top-level ports. Outputs come
+straight from registers at their pins. Data and valid inputs are registered at
+their pins. Each ready input drives the enables of a skid buffer directly,
+because a registered ready repeats a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside, less 21 ps uncertainty
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser`` (inputs)
+     - ``clk``
+     - 355 ps
+     - 333 ps for the wire to the pin registers and their setup
+   * - ``s_axis_tready`` (output)
+     - ``clk``
+     - 355 ps
+     - 333 ps for clock-to-output and wire
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser`` (outputs)
+     - ``clk``
+     - 285 ps
+     - 403 ps for clock-to-output and wire
+   * - ``m_axis_tready`` (input)
+     - ``clk``
+     - 285 ps
+     - 403 ps, about 400 ps for the skid buffer's enables
+   * - ``ring_in_*`` (inputs), ``ring_out_*`` (outputs)
+     - ``ring_clk``
+     - 3.6 ns
+     - 4.4 ns less uncertainty
+
+The partition port budgets are derived from the top's placement. The window
+ports carry the end of window stage b. The ``step_*``, ``weight_*`` and
+``result_*`` ports are driven from registers on the sending side.
+
+A script of the project checks flat timing across the hierarchy, with each
+level's final netlist and parasitics in one session. It also measures the
+skew at the port registers and the clock insertion delay.
+
+Window path and edge table
+--------------------------
+
+The window path runs from the coil memory reads to the partition window
+registers. It must be at most 5 cycles long, because the partitions read
+their weights in lockstep with it.
+
+A window needs three words of one single-port coil memory (four for some
+windows at six lanes), read on consecutive cycles t to t + 2 (t + 3). The
+words read first wait in holding registers in the centre band. The last word
+goes through two stages. Stage a reads it, selects the memory across the
+spine and registers it in the centre band. Stage b aligns the words, reverses
+and conjugates virtual channels, pads with zero, and drives the broadcast
+wire straight into the window register of each partition. The window register
+loads at t + 5 at the latest, so every word's path from its read to the
+window register is at most 5 cycles, and the last word's path is 2. The
+reflection unit carries an assertion on this read-to-window latency.
+
+The weight path is deeper than the window path. A slot's weight goes through
+the weight memory address, the memory read with the bank select into the
+distribution register, and the copy beside each lane. The sequencer
+therefore launches ``step_*`` ahead of the window by that extra depth. A slot
+with kernel column 0 on ``step_*`` in cycle n has its window on
+``window_*`` in cycle n + 3 (see the interface specification, section
+Partition ports), and each lane's weight register and the window register
+load on the same edge. The sequencer issues the read of window word i with
+the slot of kernel column i, so the reads are spread over the first slots of
+the window that they serve.
+
+The table gives the edge at which each register loads for one window at
+five lanes. Cycle n is the cycle in which the window's slot with kernel
+column 0 is on ``step_*``. Edge e(m) is the rising edge of ``clk`` at the end
+of cycle m, which samples what is present in cycle m. The window's slots with
+kernel columns k = 1 to 4 follow in cycles n + 1 to n + 4, and the next
+window's first slot is in cycle n + 5 unless issue was held at a phase
+boundary. The window's three words are w = 0, 1 and 2. Rows for the top are
+marked T and rows for the partition P.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 6 20 24
+
+   * - Register or event
+     - Level
+     - Present in cycle
+     - Loaded at edge
+   * - sequencer slot counters hold slot k
+     - T
+     - n - 2 + k
+     - e(n - 3 + k)
+   * - step pipeline stage 0 (``g_pipe[0]``, ``pipe_valid[0]``)
+     - T
+     - n - 1 + k
+     - e(n - 2 + k)
+   * - ``phase_issue``, when slot 0 of a phase is issued
+     - T
+     - n - 1
+     - e(n - 2)
+   * - coil memory read address and enable for word w (``read_address``,
+       ``read_enable``, ``read_word``)
+     - T
+     - n - 1 + w
+     - e(n - 2 + w)
+   * - coil memory read of word w (clock edge of the SRAM)
+     - T
+     - data in n + w
+     - e(n - 1 + w)
+   * - ``step_*`` registers, stage 1, driving the four partitions
+     - T
+     - n + k
+     - e(n - 1 + k)
+   * - registered memory select (``u_reflection.select``)
+     - T
+     - n + w
+     - e(n - 1 + w)
+   * - window controls in the sequencer (``window_valid``,
+       ``window_virtual``, ``window_offset``, ``window_mask``), taken with the
+       read of word 2
+     - T
+     - n + 1
+     - e(n)
+   * - holding register of word w (``u_reflection.g_hold[w]``), after the
+       16-way select across the memories (window stage a)
+     - T
+     - n + 1 + w until reloaded
+     - e(n + w)
+   * - step input registers (``slot_valid[1]``, ``slot_bank``,
+       ``slot_address`` in ``group_control``)
+     - P
+     - n + 1 + k
+     - e(n + k)
+   * - weight memory read (clock edge of the SRAM) and the bank select
+       register (``bank_select``)
+     - P
+     - data in n + 2 + k
+     - e(n + 1 + k)
+   * - window controls, stage a (``u_reflection.stage_a_*``)
+     - T
+     - n + 2
+     - e(n + 1)
+   * - distribution register, after the five-to-one bank select
+     - P
+     - n + 3 + k
+     - e(n + 2 + k)
+   * - ``window_load`` register and stage b controls, ``window_data``
+       formed from the holding registers without a register (window
+       stage b)
+     - T
+     - n + 3
+     - e(n + 2)
+   * - lane weight registers (``u_weights.g_lane``)
+     - P
+     - n + 4 + k
+     - e(n + 3 + k)
+   * - window register, loaded for k = 0 and moved one position for k = 1
+       to 4 (``u_window``)
+     - P
+     - n + 4 + k
+     - e(n + 3 + k)
+   * - multiply stages 1, 2 and 3 of every lane
+     - P
+     -
+     - e(n + 4 + k), e(n + 5 + k), e(n + 6 + k)
+   * - accumulators (I and Q, 40 bits), and the drain registers on the
+       slot with ``step_last``
+     - P
+     -
+     - e(n + 7 + k)
+
+A word's path from its read to the window register is 4 cycles for word 0,
+3 for word 1 and 2 for word 2, the last word, which spends one cycle in the
+read and select into the centre band and one in stage b and the broadcast.
+The lane weight registers and the window register load at the same edge,
+e(n + 3 + k).
+
+At six lanes a window spans four words. The slot counters then lead
+``step_*`` by three cycles (one more step pipeline stage), the words are read
+at e(n - 2) to e(n + 1), the window controls are taken with the read of
+word 3, and word 0 takes 5 cycles to the window register. The last word still
+takes 2 cycles, and the window register still loads at e(n + 3).
+
+The slot with ``step_last`` ends a phase. If it is on ``step_*`` in cycle m,
+its sum goes into the drain registers at e(m + 7), and the partition puts out
+the phase as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at edge
+   * - drain registers of every lane
+     - e(m + 7)
+   * - rounding select stage, lane 0 I
+     - e(m + 8)
+   * - ``result_data`` and ``result_valid``, lane 0 I
+     - e(m + 9)
+
+``result_valid`` is high in cycles m + 10 to m + 9 + 2 x ``LANES``, so the
+first value follows the slot's step by 10 cycles. Lane j I
+is on ``result_data`` in cycle m + 10 + 2j and lane j Q in cycle
+m + 11 + 2j.
+
+The accumulator restarts one edge early. At the end of the cycle in which
+the slot with ``step_first`` is in multiply stage 3, the accumulator loads
+zero, and at the same edge the drain registers take the sum of the last slot
+of the previous target coil, if that slot accumulates there. The slot with
+``step_first`` then adds its product to zero at its own e(n + 7 + k). Slots of one target coil may have
+idle cycles between them.
+
+A weight write on ``weight_*`` in cycle m is registered at e(m) and written
+to its bank at e(m + 1). ``weight_write`` and ``step_valid`` are never high in
+the same cycle, and both accesses reach the memories one cycle after their
+ports, so they never meet at a bank.
+
+A row set starts when ``rowset_ready`` is high in cycle r. ``computing`` and
+``filled_start`` are high from cycle r + 1, and ``filled_exponent`` and
+``filled_row`` are loaded at e(r). The slot counters hold the first slot from
+cycle r + 2 at the earliest, so the first coil memory read is at e(r + 3) and
+the first ``step_*`` is in cycle r + 4 (r + 5 at six lanes). The ingress
+writes the odd word of the last beat in cycle r, so reads and writes never
+meet. If the final slot of the row set is on ``step_*`` in cycle m,
+``computing`` is low from cycle m + 8, the cycle after its accumulate.
+
+The testbench compares every filled sample with the model, using non-uniform
+weights and an image whose columns differ, so a weight that is one slot early
+or late gives a wrong sum.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized from its cell count. The planned figures at five lanes
+are these. The section on sizing corrects them from the measured count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 67,000 cells at about 0.11 um2 each
+     - 7,400 um2
+   * - grown 16% for scan flops, the clock tree and repair buffers
+     - 8,580 um2
+   * - plus 2% spare cells
+     - 8,760 um2
+   * - plus five weight memories of 8.36 x 42 um (351 um2 each)
+     - 10,510 um2 (estimate)
+   * - outline at 66% utilization, measured on the final layout
+     - 15,900 um2 (estimate)
+   * - 1.5:1 rectangle
+     - 154 x 103 um (estimate)
+
+At six lanes the flow sizes the partition from the synthesized cell area
+instead: the core is (5,457 um2 of synthesized cells and memories, with the
+cells grown by 23% for scan, the tree, repair and spares) / 0.66, a 1.5:1
+rectangle of 119.7 x 80.5 um, and 121.8 x 82.6 um with its margin. The growth
+of 23% was measured between synthesis and the routed layout of the first
+pass, and the final layout comes out at 66.2% utilization.
+
+The long side runs east to west, so a short edge faces the spine. All ports
+sit on that edge, grouped by interface, in the half nearest the die's
+horizontal centre line. At five lanes the partition has 391 signal pins
+(288 for ``window_data``). In the 51 um of that half edge this is one pin per
+0.13 um, about every third track of M4 (0.048 um pitch), so the pins fit on
+one horizontal layer.
+
+The five weight memories form one group with their pins facing the core. The
+group is placed so that the bank select reaches every lane's weight register
+within the budgets above. The lanes are laid out from the data flow, and they
+get placement regions of their own if the placer scatters them. The partition
+routes on M1 to M6, and its supply pins are M6 straps.
+
+Top level
+~~~~~~~~~
+
+The four partitions sit 2 x 2 about a vertical spine. Their orientations put
+every partition's port cluster beside the spine at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Port edge and half
+   * - ``u_group0``
+     - lower left
+     - R0
+     - east edge, upper half
+   * - ``u_group1``
+     - upper left
+     - MX
+     - east edge, lower half
+   * - ``u_group2``
+     - lower right
+     - MY
+     - west edge, upper half
+   * - ``u_group3``
+     - upper right
+     - R180
+     - west edge, lower half
+
+The die is derived from the partition outline and the spine's content:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - height, two partitions and one channel (2 x 103 + 10)
+     - 216 um
+   * - top cells, 30,000 x 0.11 um2 grown 16% and 2%
+     - 3,900 um2
+   * - 16 coil memories of 16.72 x 84 um
+     - 22,470 um2 (estimate)
+   * - spine area at 66% utilization
+     - 39,950 um2 (estimate)
+   * - spine width (39,950 / 216)
+     - 185 um (estimate)
+   * - width, two partitions, two channels and the spine
+       (2 x 154 + 2 x 10 + 185)
+     - 513 um
+   * - die
+     - about 513 x 216 um (estimate)
+
+At six lanes the partitions are 121.8 x 82.6 um. Two of them and a 9.5 um
+channel give 174.7 um, less than the spine, whose two rows of coil memories
+(2 x 84 um), a centre band of 37 um and two edge strips of 5.4 um set the
+height to 216 um. The spine is 8 x 16.72 um of memories plus four pair
+channels of 12.8 um, 184.96 um. With two 5 um channels between the spine and
+the partitions, the die is 2 x 121.8 + 2 x 5 + 184.96, about 438.6 x 216.0 um.
+A 25 um centre band overflowed at global routing beside the memory pair
+channels, which is why the band is 37 um (see the run records).
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+The spine holds the 16 coil memories in two rows of eight, at its north and
+south ends, in facing pairs whose pin edges share a channel. The two rows take
+2 x 84 = 168 um of the height, which leaves a centre band about 48 um high
+between them for the reflection unit, the sequencer, the window broadcast
+registers and the merge. A coil memory's pins lie on one long edge, with the
+read data in the lower 37 um of that edge. The orientations turn every
+memory's read data toward the centre band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientations in a facing pair
+     - Read data
+   * - north
+     - MY (pins east) and R0 (pins west)
+     - at the south end of the pin edge
+   * - south
+     - R180 (pins east) and MX (pins west)
+     - at the north end of the pin edge
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Notes
+   * - between the upper and lower partition
+     - at most 10 um
+     - no signals planned
+   * - between a partition and the spine
+     - at most 10 um
+     - partition ports at mid-height
+   * - between the memories of a facing pair
+     - about 12.8 um, (185 - 8 x 16.72) / 4
+     - 2 x 266 signal pins, on M4. The memories block M1 to M4 only, so the
+       wires can leave on M5 and above over the memories.
+
+The ingress pins (260 with ``s_axis_tready``) are on the south edge of the
+spine. The egress pins (260 with ``m_axis_tready``) and the ring pins (66) are
+on its north edge. The top routes on M1 to M7. Its supply pins are M7 straps
+over the whole die, which join the partitions' M6 straps and feed the spine's
+M5 and M6 grid.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.41 GHz (709 ps)
+     - 100 MHz
+     - the spine's registers, the 16 coil memories and the clock pins of the
+       four partitions
+   * - ``ring_clk``
+     - 125 MHz (8 ns), asynchronous to ``clk``
+     - 100 MHz
+     - the ring node
+
+The ``clk`` tree of the top accounts for each partition's insertion delay,
+taken from the partition's timing view, so the partitions' registers and the
+spine's registers are balanced. ``ring_clk`` has its own small tree in the
+ring node.
+
+The clocks are asynchronous. Every crossing between them is in the ring node
+and goes through the ``synchronizer`` wrapper or a four-phase handshake whose
+data is held while the request is high. The crossing paths carry timing
+exceptions with their reasons in the constraints.
+
+Every register bank whose enable is not always on is clock-gated through the
+``clock_gate`` wrapper. Its test enable is ``scan_en``, and it opens while its
+domain's reset is asserted (enable OR reset). Control logic uses synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset, and a closed gate
+would keep a gated counter at its old value through reset. Datapath registers
+have no reset.
+
+Scan
+----
+
+The engine has full scan with 56 chains. Each partition has 12 chains and the
+top has 8, of which 7 are on ``clk`` and 1 is on ``ring_clk``. Top-level chain
+8 + 12p + k is chain k of ``u_group<p>``. The chains of a level are balanced
+in length and stitched by location after global placement.
+
+In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz from
+their ports. ``scan_en`` is also the test enable of every clock gate, so the
+gated registers shift.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 3% of the supply per rail. A partition's current
+flows through the top's M7 straps before it reaches the partition's own grid,
+so the two drops add, and the budget is shared between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - partition, from its M6 supply pins
+     - 2.0%
+     - 12.6 mV
+   * - top, from its M7 supply pins to the partitions' pins and the spine
+     - 1.0%
+     - 6.3 mV
+   * - total
+     - 3.0%
+     - 18.9 mV
+
+The partition gets the larger share, because its multiplier arrays draw the
+highest current density and its grid ends at M6.
+
+.. list-table:: SRAM power for the IR analysis
+   :header-rows: 1
+
+   * - SRAM
+     - Each
+     - Count
+     - Total
+   * - ``fakeram_256x128`` (coil memory)
+     - 5 mW
+     - 16 in the top
+     - 80 mW, 127 mA at 0.63 V
+   * - ``fakeram7_256x32`` (weight memory)
+     - 2 mW
+     - 5 per partition
+     - 10 mW per partition, 40 mW in all
+
+The power of the logic is taken from the activity of the sustained workload.
+The SRAM supply pins are M4 stripes, reached from the M5 grid.
+
+Spare cells
+-----------
+
+Spare cells take at least 2% of each level's cell area. They stand in
+clusters, and each cluster holds inverters, NAND2, NOR2, AOI, a 2:1 mux, a
+buffer and a scan flop, with their inputs tied. The ASAP7 library has no 2:1
+mux cell, so a cluster's mux is an AO22 with an inverter for the select.
+
+The clusters are placed at fixed points of a grid before global placement,
+including inside the multiplier arrays, so that no row site is more than
+25 um from a cluster centre. On a square grid the farthest site is at a half
+diagonal, so the pitch is at most 25 x 1.414 = 35.4 um. A partition of
+154 x 103 um takes a grid of 5 x 3 clusters (pitch 30.8 x 34.3 um, farthest
+site 23.1 um). At the planned size 2% of its cell area is about 172 um2, or
+about 11.4 um2 per cluster. In the top the same rule applies to the row sites
+of the spine, and 2% of its cell area is about 77 um2.
+
+The spare flops hang on existing clock leaves, of both clocks in the top and
+of ``clk`` in the partitions, and are stitched into the scan chains.
+
+Late change
+-----------
+
+After the base tapeout, the respin may change only M1 to M7 and the vias
+between them. No cell is added, moved or resized, and every layer below M1
+must match the base GDS by XOR. The respin carries two changes, each under 30
+gates, and the base design is shaped for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Gates
+     - What the base design keeps
+   * - round half to even in place of round half up
+     - select stage of ``round_saturate`` in each partition
+     - two or three
+     - the sticky bit of every drain register and a registered copy of the
+       selected sticky bit in the select stage
+   * - sticky ``STATUS`` bit 4, set when the lanes wait for a row set
+     - one spare ``clk`` flop beside the sequencer, two spare ``ring_clk``
+       flops beside the ring node
+     - under 30 with the three flops
+     - ``STATUS`` bit 4 reserved (reads 0), and ``lanes_waiting``, the
+       ``STATUS`` read select and the write-1-to-clear strobe as nets
+
+For round half to even, the round-up bit becomes bit 14 AND (bit 15 OR
+sticky). In the base design nothing reads the sticky bit, and synthesis would
+remove it together with the OR of bits 13 to 0. Adding that logic back would
+take about 150 cells, far over the limit, and adding gates to a single
+rounding stage would cost about 300 ps on a full path. The registered copy of
+the selected sticky bit in the select stage therefore carries a keep attribute
+with this reason in the RTL, which also keeps the sticky bits of the drain
+registers and the OR of bits 13 to 0. Rounding is split into a select stage,
+which has slack, and an add stage.
+
+For the sticky status bit, the spare ``clk`` flop is set by ``lanes_waiting``,
+so a wait of one cycle is seen. It is cleared through the existing
+write-1-to-clear path and read through two spare ``ring_clk`` flops into bit 4
+of the ``STATUS`` read data. ``lanes_waiting`` already serves bit 1 of the
+base design. The ``STATUS`` read select and the clear of bit 4 (the
+write-1-to-clear strobe AND bit 4 of the held write data) have no reader in
+the base design, so they carry keep attributes in the RTL.
+
+Each change is a patch in ``eco/`` to the frozen RTL and a Tcl script on the
+routed database that rewires spare cells only, on M1 to M7 and their vias. The
+result is proved equivalent to the patched RTL, signed off with a ``[frozen]``
+table, and compared with the base GDS by an XOR of every layer below M1. The
+round half to even change waits for approval of its effect on image quality,
+so the base design ships without it.
+
+Resets and mode changes
+-----------------------
+
+``rst_n`` resets the ``clk`` domain: the ingress, the coil memories' control
+state, the sequencer, the four partitions, the egress, ``weights_valid``, the
+sticky ``STATUS`` bits and the ``clk`` side of the ring crossing.
+``ring_rst_n`` resets the ring node, ``SCRATCH`` and the ring side of the
+crossing, and computation goes on. What each reset does at the ports is given
+in the interface specification, section Resets.
+
+Both reset inputs are asynchronous, and each goes through a two-flop
+synchronizer of its own clock in assertion as well as in release. The
+synchronizer's output (``port_reset``) clears the pin registers, and one edge
+later its registered copy (``reset``) clears the logic behind them. The
+partitions get ``rst_n`` one edge after ``reset``, already synchronous to
+``clk``.
+
+The architecture plan asserted both resets asynchronously. That was replaced by the
+synchronized assertion above, because an asynchronous edge on
+``s_axis_tready`` or ``m_axis_tvalid`` can land inside the setup window of
+the neighbour, which is still running, and static timing does not cover that
+path. The price is two edges of latency before the pins fall, and the
+minimum reset lengths below include those cycles.
+
+The minimum length of ``rst_n`` must cover the ``clk`` domain's own reset
+chain and the ring side's view of the crossing. Edges are counted from the
+first ``clk`` edge at which ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after ``rst_n`` falls
+     - What happens
+   * - 1 and 2
+     - the synchronizer takes ``rst_n``
+   * - 3
+     - ``port_reset`` clears the pin registers
+   * - 4
+     - ``reset`` clears the logic of the top, and the partitions' ``rst_n``
+       goes low
+   * - 5 and 6
+     - the reset pipeline inside the partition (``group_control``)
+   * - 7
+     - the logic of the partitions is cleared
+
+With up to one period between the fall of ``rst_n`` and edge 1, the ``clk``
+chain needs 8 periods. The ring side then has to see the ``clk`` domain in
+reset and drop its request before the ``clk`` side leaves reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``clk`` domain in reset (``reset`` set at edge 3, plus the phase)
+     - 3 ``clk``
+   * - indication seen by the ring side through a two-flop synchronizer, up
+       to one period and two edges
+     - 3 ``ring_clk``
+   * - ring side drops its request
+     - 1 ``ring_clk``
+   * - request seen low on the ``clk`` side, two edges, covered by the
+       three edges that the release takes after ``rst_n`` rises
+     - 0
+
+The ring term is 3 ``clk`` + 4 ``ring_clk`` = 34.1 ns, rounded up to
+5 ``ring_clk`` periods (40 ns) for the phase between the clocks. The
+interface specification sets the minimum at 64 ``clk`` periods and
+5 ``ring_clk`` periods, whichever is longer. At 1.41 GHz 64 periods are
+45.4 ns, so the ``clk`` term binds at any ``clk`` of 1.6 GHz or less and keeps
+a wide margin over the 8 periods of the ``clk`` chain. The testbench applies
+``rst_n`` at this length in each phase of a ring access.
+
+The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` periods. Two edges go
+to the synchronizer, one to the ring pin registers and one to the ring node
+behind them. The ``clk`` side lowers its acknowledge within about three
+``clk`` periods (2.1 ns) of the request dropping, and the ring side sees it
+low through its synchronizer before its own release ends.
+
+Scan shift overwrites every register. After ``shift``, apply both resets at
+their minimum lengths with the functional clocks running before you start
+traffic.
+
+Sizing
+------
+
+``LANES`` is chosen at trial synthesis between 2 and 6, as the value that
+comes nearest to 67,000 cells per partition with 30,000 cells in the top. If
+the nearest value still misses these counts, the planned size is corrected
+here, and the floorplan derivation above is repeated with the measured count.
+
+.. list-table:: What ``LANES`` sets
+   :header-rows: 1
+
+   * - ``LANES``
+     - Window
+     - ``GROUPS``
+     - Row-set cycles
+     - Above 256 / ``LANES`` x 1,280
+   * - 2
+     - 6
+     - 128
+     - 165,888
+     - 1.25%
+   * - 3
+     - 7
+     - 86
+     - 112,128
+     - 2.7%
+   * - 4
+     - 8
+     - 64
+     - 83,968
+     - 2.5%
+   * - 5
+     - 9
+     - 52
+     - 68,608
+     - 4.7%
+   * - 6
+     - 10
+     - 43
+     - 57,088
+     - 4.5%
+
+``LANES`` in use is 6. The first synthesis of the partition gave 19,928
+cells at five lanes and 23,648 at six (about 3,750 cells a lane), so six lanes
+come nearest to the planned 67,000 and still miss it by a factor of almost
+three. The top's own logic gave about 13,000 cells against 30,000. The plan's
+counts were estimates, so the planned size is corrected here, as the table
+shows, and no logic is added to reach them. The outline and die are derived
+from the measured area (see Floorplan), which is why they are smaller than the
+plan's 154 x 103 um and 510 x 216 um.
+
+.. list-table:: Measured size at six lanes
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Corrected plan
+     - Synthesized cells
+     - Placed cells, final layout
+     - Outline (um)
+   * - ``coil_group`` (each)
+     - 67,000
+     - 23,000
+     - 22,977
+     - 28,242
+     - 121.8 x 82.6
+   * - ``kspace_engine``, own logic
+     - 30,000
+     - 13,000
+     - 12,996 (16 SRAMs and 4 partitions counted as cells)
+     - see the run records
+     - 438.6 x 216.0
+   * - engine in all
+     - 298,000
+     - 105,000
+     - about 104,900
+     - about 113,000 in the partitions plus the top's own
+     - 438.6 x 216.0
+
+Synthesized counts are those of the flow's synthesis at the commit that the
+README names. Placed cells exclude fill, decap and tap cells, as the sign-off
+command counts them. The partition's 28,242 placed cells include the scan
+flops, 116 clock gates after splitting, the clock tree, 1,684 hold buffers and
+the spare clusters.
