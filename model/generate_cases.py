@@ -80,8 +80,11 @@ def weight_block(weights, exponent, last_at=None, extra=0, rng=None, noise=0):
     return model.block(header, payload, last_at)
 
 
-def rowset_block(rows, header, last_at=None, noise=0):
-    return model.block(header.pack() | noise, model.rowset_payload(rows), last_at)
+def rowset_block(rows, header, last_at=None, noise=0, extra=0, rng=None):
+    payload = model.rowset_payload(rows)
+    if extra:
+        payload = payload + [rng.getrandbits(256) for _ in range(extra)]
+    return model.block(header.pack() | noise, payload, last_at)
 
 
 def ignored_noise(rng, kind):
@@ -304,6 +307,13 @@ def case_malformed():
     beats += model.block(Header(model.KIND_WEIGHTS, exponent=0x55).pack(),
                          model.weight_payload(impostor), user_on_header=0)
 
+    # row set without tlast on beat 2,048, both rows copied; its own
+    # generator keeps the data of the other blocks as they were
+    overlong_rng = random.Random(4002)
+    rows = uniform(overlong_rng, (4, model.COILS, model.COLUMNS, 2), -25000, 25000)
+    beats += rowset_block(rows, random_header(overlong_rng, 1, 1), last_at=model.ROWSET_BEATS + 3,
+                          extra=3, rng=overlong_rng)
+
     # row set with tuser on a payload beat of row A'
     rows = uniform(rng, (4, model.COILS, model.COLUMNS, 2), -25000, 25000)
     rowset = rowset_block(rows, random_header(rng, 1, 1))
@@ -328,7 +338,8 @@ CASES = [
     ("malformed", case_malformed, 0x0005,
      "Three beats without tuser (discarded), a weight block, unknown kinds 0 and 9, a row set cut "
      "at payload beat 301 inside copied row A, a weight block of 643 payload beats, a weight block, "
-     "a weight header without tuser followed by 640 beats, and a row set with tuser on one payload beat."),
+     "a weight header without tuser followed by 640 beats, a row set of 2,051 payload beats with rows A "
+     "and B copied, and a row set with tuser on one payload beat."),
     ("basic", case_basic, 0x0001,
      "One weight block and one row set with rows A and B copied."),
     ("weights_only", case_weights_only, 0x0001,

@@ -114,6 +114,7 @@ module kspace_engine_tb;
   longint cycle = 0;
   longint ring_cycle = 0;
   int errors = 0;
+  bit reset_acted = 1'b0;
 
   // The engine size comes from its ID register, read after the first reset.
   int lanes = 0;
@@ -349,6 +350,7 @@ module kspace_engine_tb;
   int clk_quiet_edges = 0;
   bit header_guard = 1'b0;
   int computes_loaded = 0;
+  longint held_header_cycle = -1;
   int long_ingress_stalls = 0;
 
   function automatic void queue_beat(input logic [255:0] data, input bit user, input bit last,
@@ -391,6 +393,11 @@ module kspace_engine_tb;
       fail($sformatf("ingress beat %0d, row-set payload without a copy flag, held by s_axis_tready", send_head));
     end
     if (s_axis_tvalid && s_axis_tready) begin
+      // note a header that passes behind an open filled row
+      if (beat[258] && rst_n && filled_open) begin
+        held_header_cycle = cycle;
+      end
+
       // A header may pass only once the last group of the row set before it
       // is in its final cycles. The egress is never held in these runs.
       if (beat[258] && header_guard && rst_n && computes_loaded > filled_blocks) begin
@@ -514,6 +521,11 @@ module kspace_engine_tb;
       end
     end
     if (expected[257] && block_kind == KIND_FILLED) begin
+      if (held_header_cycle >= 0) begin
+        $display("filled row %0d: the header held behind it was taken %0d cycles before its last beat",
+                 filled_blocks, cycle - held_header_cycle);
+        held_header_cycle = -1;
+      end
       last_group_end[filled_blocks % MAX_BLOCKS] = cycle;
       filled_end[filled_blocks % MAX_BLOCKS] = cycle;
       filled_stop_ns = $realtime / 1ns;
@@ -582,11 +594,11 @@ module kspace_engine_tb;
       egress_need_header = 1'b0;
     end
 
-    // compare every beat taken
+    // compare every beat taken once the first reset has acted
     if (m_axis_tvalid && !m_axis_tready) begin
       egress_waits++;
     end
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (m_axis_tvalid && m_axis_tready && reset_acted) begin
       egress_taken++;
       if (expect_head == expect_tail) begin
         fail($sformatf("egress beat not expected: tuser %b tlast %b data %h", m_axis_tuser, m_axis_tlast, m_axis_tdata));
@@ -1041,10 +1053,14 @@ module kspace_engine_tb;
   // ------------------------------------------------------------------
   // Resets
 
+  // Egress beats and the design's own assertions are judged only once the
+  // first reset has acted, because the state before it may be random.
   task automatic initial_reset();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_cycles(clk_min_periods + 36);
+    $asserton;
+    reset_acted = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -1620,6 +1636,7 @@ module kspace_engine_tb;
 
   initial begin : main
     longint period_ps;
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
