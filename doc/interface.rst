@@ -282,6 +282,11 @@ already loaded takes about ``2048 + 1280 * GROUPS`` cycles.
 
 The engine never holds a payload beat of a row set without a copy flag.
 
+A header held by a computation is taken at the earliest ``2 * LANES + 6``
+cycles (18 at six lanes) before the last beat of that computation's
+filled-row block, when ``m_axis_tready`` stays high through the block. By
+then the last slot has left the lanes.
+
 Block rules
 -----------
 

@@ -76,6 +76,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
 
+# test_mode stands in the fixed port list, and no logic of the design reads
+# it: every clock gate takes scan_en as its test enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "port kept for the test interface; the clock gates' test enable is scan_en"
+
 # Crossings between clk and ring_clk, all in the ring node, and the two
 # reset inputs. Every synchronizer is an instance of the two-flop
 # synchronizer wrapper, and every reset synchronizer of the reset wrapper.
@@ -123,6 +130,12 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.u_sync.first"]
 modes = ["func"]
 reason = "asynchronous reset of the ring_clk domain, into its reset synchronizer"
+
+# unreachable default arm
+[[coverage.exclude]]
+module = "stream_ingress"
+text = ["default: state_next = HEADER;"]
+reason = "the block state holds only its five named codes after reset, so no input reaches the default arm of the next-state case"
 
 [files]
 synth = "build/kspace_engine/synth/synth.v"
