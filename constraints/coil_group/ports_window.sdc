@@ -1,11 +1,14 @@
 # Window broadcast
 
 # The top's second window stage aligns, reverses and negates the words in the centre band and drives
-# them over about 155 um of broadcast wire straight into this partition's window register. Estimated
-# from the plan's wire lengths before the top is placed: 95 ps clock-to-output, 150 ps of alignment
-# and negation, 235 ps of repeated wire and its derate, so 480 ps of the cycle lie outside.
-set window_delay [dict get {func 480 shift 5000} $mode]
-set window_ports [get_ports {window_load window_data[*]}]
+# them over about 180 um of broadcast wire straight into this partition's window register. On the
+# routed top the latest window_data pin arrives 487 ps after the mean clock arrival at this
+# partition's registers, so 500 ps lie outside, with room for the next top run. window_load comes
+# from a single register beside the band and arrives by 379 ps, so it gets 390 ps. It also drives
+# the enable of the window register's clock gates, whose clock arrives ahead of the registers.
+set window_data_delay [dict get {func 500 shift 5000} $mode]
+set window_load_delay [dict get {func 390 shift 5000} $mode]
 
-set_input_delay {*}$outside -max $window_delay $window_ports
-set_input_delay {*}$outside -min 0 $window_ports
+set_input_delay {*}$outside -max $window_data_delay [get_ports {window_data[*]}]
+set_input_delay {*}$outside -max $window_load_delay [get_ports window_load]
+set_input_delay {*}$outside -min 0 [get_ports {window_load window_data[*]}]

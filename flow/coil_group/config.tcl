@@ -9,8 +9,8 @@ set utilization 0.66
 set placed_utilization 0.64
 set utilization_tolerance 0.02
 set aspect 1.5
-# Cell area on the final layout over that of synthesis, taps included. At six lanes 3781 um2 of
-# synthesized cells grew to 4646 um2 on the routed layout with scan flops, spares, taps, port
+# Cell area on the final layout over that of synthesis, taps included. At six lanes 3737 um2 of
+# synthesized cells grew to 4619 um2 on the routed layout with scan flops, spares, taps, port
 # buffers, the clock tree and its split gates, and repair at every stage.
 set growth 1.23
 set core_margin 1.08
@@ -46,10 +46,11 @@ set clock_slew_limit 50
 set gate_sinks 64
 set gate_cell ICGx4_ASAP7_75t_L
 
-# repair margins, in ps, before and after detailed routing
+# Repair margins, in ps, before and after detailed routing. The routed setup margin covers the
+# 6 to 8 ps by which sign-off's extraction read the window port paths worse than the flow's.
 set setup_margin 10
 set hold_margin 8
-set routed_setup_margin 3
+set routed_setup_margin 12
 set routed_hold_margin 6
 
 # global routing: share of each signal layer's tracks held back for detailed routing, and the

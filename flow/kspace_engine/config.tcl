@@ -64,8 +64,8 @@ set clock_slew_limit 50
 
 # Clock each partition three buffers, about 50 ps at SS, later than the
 # tree does. The window broadcast from the centre band into the partitions
-# is the longest path of the top, and the paths out of the partitions have
-# over 80 ps to spare.
+# is the longest path of the top, and the paths out of the partitions keep
+# over 50 ps with the delay.
 set partition_clock_buffers 3
 set partition_clock_buffer BUFx6f_ASAP7_75t_L
 
