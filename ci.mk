@@ -16,11 +16,11 @@ ci-model:
 ci-lock:
 	$(SIGNOFF) lock
 
-# testbench and mutants on the RTL, at each level
+# testbench, coverage and mutants on the RTL, at each level
 ci-function:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-function || exit 1; \
 	done
 

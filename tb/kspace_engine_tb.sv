@@ -383,6 +383,7 @@ module kspace_engine_tb;
     logic [260:0] beat;
     if (!rst_n) begin
       clk_quiet_edges = 0;
+      held_header_cycle = -1;
     end else begin
       clk_quiet_edges++;
     end
@@ -393,15 +394,15 @@ module kspace_engine_tb;
       fail($sformatf("ingress beat %0d, row-set payload without a copy flag, held by s_axis_tready", send_head));
     end
     if (s_axis_tvalid && s_axis_tready) begin
-      // note a header that passes behind an open filled row
-      if (beat[258] && rst_n && filled_open) begin
+      // note the first header that passes before a computation's filled row ends
+      if (beat[258] && rst_n && held_header_cycle < 0 && (filled_open || computes_loaded > filled_blocks)) begin
         held_header_cycle = cycle;
       end
 
-      // A header may pass only once the last group of the row set before it
-      // is in its final cycles. The egress is never held in these runs.
+      // A header may pass only in the last group of the row set before it.
+      // The filled row's last beat then checks how late.
       if (beat[258] && header_guard && rst_n && computes_loaded > filled_blocks) begin
-        if (!filled_open || filled_groups < groups - 1 || cycle < last_group_cycle + 1280 - 100) begin
+        if (!filled_open || filled_groups < groups - 1) begin
           fail($sformatf("ingress header beat %0d taken while a row set computes (%0d of %0d groups out)",
                          send_head, filled_open ? filled_groups : 0, groups));
         end
@@ -476,21 +477,27 @@ module kspace_engine_tb;
   int group_intervals = 0;
   realtime filled_start_ns = 0.0;
   realtime filled_stop_ns = 0.0;
+  bit egress_held = 1'b0;
 
   function automatic void expect_beat(input logic [257:0] beat);
     expect_beats[expect_tail % QUEUE_SIZE] = beat;
     expect_tail++;
   endfunction
 
+  // the reset cuts every row set in the engine
   function automatic void drop_egress();
     expect_tail = expect_head;
     block_kind = '0;
     filled_open = 1'b0;
     filled_groups = 0;
+    computes_loaded = filled_blocks;
+    held_header_cycle = -1;
+    egress_held = 1'b0;
   endfunction
 
   function automatic void track_block(input logic [257:0] expected);
     longint interval;
+    string held_note;
     if (expected[256]) begin
       block_kind = expected[3:0];
       block_beat = 0;
@@ -521,11 +528,20 @@ module kspace_engine_tb;
       end
     end
     if (expected[257] && block_kind == KIND_FILLED) begin
+      // A held header passes at the earliest 2 * LANES + 6 cycles before the
+      // last beat, which holds only while m_axis_tready stayed high since the
+      // filled row before.
       if (held_header_cycle >= 0) begin
-        $display("filled row %0d: the header held behind it was taken %0d cycles before its last beat",
-                 filled_blocks, cycle - held_header_cycle);
+        held_note = egress_held ? " (not judged, the egress was held)" : "";
+        $display("filled row %0d: the header held behind it was taken %0d cycles before its last beat, limit %0d%s",
+                 filled_blocks, cycle - held_header_cycle, 2 * lanes + 6, held_note);
+        if (!egress_held && cycle - held_header_cycle > 2 * lanes + 6) begin
+          fail($sformatf("filled row %0d: a header held behind it was taken %0d cycles before its last beat, more than %0d",
+                         filled_blocks, cycle - held_header_cycle, 2 * lanes + 6));
+        end
         held_header_cycle = -1;
       end
+      egress_held = 1'b0;
       last_group_end[filled_blocks % MAX_BLOCKS] = cycle;
       filled_end[filled_blocks % MAX_BLOCKS] = cycle;
       filled_stop_ns = $realtime / 1ns;
@@ -597,6 +613,9 @@ module kspace_engine_tb;
     // compare every beat taken once the first reset has acted
     if (m_axis_tvalid && !m_axis_tready) begin
       egress_waits++;
+    end
+    if (!m_axis_tready && reset_acted) begin
+      egress_held = 1'b1;
     end
     if (m_axis_tvalid && m_axis_tready && reset_acted) begin
       egress_taken++;

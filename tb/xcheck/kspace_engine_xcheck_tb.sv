@@ -172,7 +172,7 @@ module kspace_engine_xcheck_tb;
   bit in_filled = 1'b0;
 
   always @(posedge clk) begin
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    if (checking && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       sent++;
       if (m_axis_tuser[0] === 1'b1) begin
         in_filled = m_axis_tdata[3:0] == 4'd4;
@@ -187,7 +187,7 @@ module kspace_engine_xcheck_tb;
   int ring_answers = 0;
 
   always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
+    if (checking && ring_out_valid === 1'b1) begin
       ring_answers++;
     end
   end
@@ -213,8 +213,10 @@ module kspace_engine_xcheck_tb;
     $timeformat(-9, 3, " ns", 0);
 
     // Hold both resets for their minimum length from power-up. Each has acted after the third edge
-    // of its clock, when the port registers are cleared, so the check starts there and runs to the
-    // end.
+    // of its clock, when the port registers are cleared, so the check, the count of egress beats
+    // and the design's own assertions start there and run to the end. The state before that point
+    // may be anything.
+    $assertoff;
     $display("xcheck: both resets low from power-up");
     fork
       begin
@@ -234,7 +236,8 @@ module kspace_engine_xcheck_tb;
         join
         @(negedge clk);
         checking = 1'b1;
-        $display("xcheck: %t: both resets have acted, checking from here", $realtime);
+        $asserton;
+        $display("xcheck: %t: both resets have acted, checking from here, assertions on", $realtime);
       end
     join
     $display("xcheck: %t: both resets released", $realtime);
