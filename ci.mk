@@ -28,7 +28,7 @@ ci-function:
 # constraint, tap, floorplan and scan checks of each placed level
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
-	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
+	$(MAKE) kspace_engine-gds kspace_engine-final-picture kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
 
 # router violations and slack of each routed level, against signoff/pending
 ci-routed:
