@@ -157,3 +157,11 @@ clean:
 -include ci.mk
 
 .DEFAULT_GOAL := help
+
+# small pictures of both final layouts for the README, from each level's final-picture stage
+.PHONY: doc-pictures
+doc-pictures:
+	@mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  convert build/$$level/final-picture/final.png -resize 1000x doc/images/$$level.png || exit 1; \
+	done
