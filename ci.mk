@@ -45,3 +45,13 @@ ci-checks:
 	$(MAKE) equiv-coil_group equiv-kspace_engine
 	$(MAKE) scan-coil_group scan-kspace_engine scan-coil_group-bad scan-kspace_engine-bad
 	$(MAKE) xcheck xcheck-bad
+
+# Every level rebuilt to GDS and signed off in full, with the project's own
+# checks. It runs outside CI and takes about two hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) coil_group-layout kspace_engine-gds kspace_engine-final-picture
+	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS)
+	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan
+	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck

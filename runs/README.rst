@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is a run that decided something; its record has the same number.
+Slack is at SS for setup and FF for hold, from the flow's own timing unless
+the stage is sign-off. Overflow is global-route overflow after repair, DRC
+the router's violations after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - coil_group, five lanes
+     - detailed placement
+     - +3.5
+     - 0
+     - +15.3 (SS)
+     - not run
+     - not run
+     - core 113.3 x 75.6 um, 64.1%
+   * - 02
+     - kspace_engine
+     - detailed placement
+     - -0.2
+     - -0.2
+     - +16.9 (SS)
+     - not run
+     - not run
+     - die 441.9 x 203.9 um
+   * - 03
+     - coil_group
+     - detailed route
+     - +11.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 65.2%
+   * - 04
+     - coil_group
+     - sign-off run 2 (FAIL: gatesim, record)
+     - +5.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 66.2%, die 121.8 x 82.6 um
+   * - 05
+     - kspace_engine
+     - detailed route
+     - +29.4
+     - 0
+     - +9.8
+     - 2 edges
+     - 0
+     - die 438.6 x 216.0 um
+   * - 06
+     - coil_group, measured budgets
+     - sign-off slack check
+     - +9.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 66.8%
+   * - 07
+     - coil_group
+     - sign-off run 3, PASS
+     - +9.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 66.8%, 10,092 um2
+   * - 08
+     - kspace_engine
+     - sign-off run 1 (FAIL: structure, ir, levels, record); final layout by partial runs
+     - +27.8; +43.4
+     - 0
+     - +9.1; +9.5
+     - 1 edge
+     - 0
+     - die 438.6 x 216.0 um
+
+``signoff.csv`` holds the figures that the record check compares, written by
+the sign-off command's ``--record`` option.
