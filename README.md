@@ -12,7 +12,7 @@ ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 
 ![Routed top level: four partition abstracts about the spine of 16 coil memories](doc/images/kspace_engine.png)
 
-The picture is the routed top of run 06 (see `runs/`), with the partitions
+The picture is the routed top of run 08 (see `runs/`), with the partitions
 drawn as their abstracts. `doc/images/coil_group.png` shows the routed
 partition.
 
