@@ -362,189 +362,9 @@ skew at the port registers and the clock insertion delay.
 Window path and edge table
 --------------------------
 
-The window path runs from the coil memory reads to the partition window
-registers. It must be at most 5 cycles long, because the partitions read
-their weights in lockstep with it.
-
-A window needs three words of one single-port coil memory (four for some
-windows at six lanes), read on consecutive cycles t to t + 2 (t + 3). The
-words read first wait in holding registers in the centre band. The last word
-goes through two stages. Stage a reads it, selects the memory across the
-spine and registers it in the centre band. Stage b aligns the words, reverses
-and conjugates virtual channels, pads with zero, and drives the broadcast
-wire straight into the window register of each partition. The window register
-loads at t + 5 at the latest, so every word's path from its read to the
-window register is at most 5 cycles, and the last word's path is 2. The
-reflection unit carries an assertion on this read-to-window latency.
-
-The weight path is deeper than the window path. A slot's weight goes through
-the weight memory address, the memory read with the bank select into the
-distribution register, and the copy beside each lane. The sequencer
-therefore launches ``step_*`` ahead of the window by that extra depth. A slot
-with kernel column 0 on ``step_*`` in cycle n has its window on
-``window_*`` in cycle n + 3 (see the interface specification, section
-Partition ports), and each lane's weight register and the window register
-load on the same edge. The sequencer issues the read of window word i with
-the slot of kernel column i, so the reads are spread over the first slots of
-the window that they serve.
-
-The table gives the edge at which each register loads for one window at
-five lanes. Cycle n is the cycle in which the window's slot with kernel
-column 0 is on ``step_*``. Edge e(m) is the rising edge of ``clk`` at the end
-of cycle m, which samples what is present in cycle m. The window's slots with
-kernel columns k = 1 to 4 follow in cycles n + 1 to n + 4, and the next
-window's first slot is in cycle n + 5 unless issue was held at a phase
-boundary. The window's three words are w = 0, 1 and 2. Rows for the top are
-marked T and rows for the partition P.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 6 20 24
-
-   * - Register or event
-     - Level
-     - Present in cycle
-     - Loaded at edge
-   * - sequencer slot counters hold slot k
-     - T
-     - n - 2 + k
-     - e(n - 3 + k)
-   * - step pipeline stage 0 (``g_pipe[0]``, ``pipe_valid[0]``)
-     - T
-     - n - 1 + k
-     - e(n - 2 + k)
-   * - ``phase_issue``, when slot 0 of a phase is issued
-     - T
-     - n - 1
-     - e(n - 2)
-   * - coil memory read address and enable for word w (``read_address``,
-       ``read_enable``, ``read_word``)
-     - T
-     - n - 1 + w
-     - e(n - 2 + w)
-   * - coil memory read of word w (clock edge of the SRAM)
-     - T
-     - data in n + w
-     - e(n - 1 + w)
-   * - ``step_*`` registers, stage 1, driving the four partitions
-     - T
-     - n + k
-     - e(n - 1 + k)
-   * - registered memory select (``u_reflection.select``)
-     - T
-     - n + w
-     - e(n - 1 + w)
-   * - window controls in the sequencer (``window_valid``,
-       ``window_virtual``, ``window_offset``, ``window_mask``), taken with the
-       read of word 2
-     - T
-     - n + 1
-     - e(n)
-   * - holding register of word w (``u_reflection.g_hold[w]``), after the
-       16-way select across the memories (window stage a)
-     - T
-     - n + 1 + w until reloaded
-     - e(n + w)
-   * - step input registers (``slot_valid[1]``, ``slot_bank``,
-       ``slot_address`` in ``group_control``)
-     - P
-     - n + 1 + k
-     - e(n + k)
-   * - weight memory read (clock edge of the SRAM) and the bank select
-       register (``bank_select``)
-     - P
-     - data in n + 2 + k
-     - e(n + 1 + k)
-   * - window controls, stage a (``u_reflection.stage_a_*``)
-     - T
-     - n + 2
-     - e(n + 1)
-   * - distribution register, after the five-to-one bank select
-     - P
-     - n + 3 + k
-     - e(n + 2 + k)
-   * - ``window_load`` register and stage b controls, ``window_data``
-       formed from the holding registers without a register (window
-       stage b)
-     - T
-     - n + 3
-     - e(n + 2)
-   * - lane weight registers (``u_weights.g_lane``)
-     - P
-     - n + 4 + k
-     - e(n + 3 + k)
-   * - window register, loaded for k = 0 and moved one position for k = 1
-       to 4 (``u_window``)
-     - P
-     - n + 4 + k
-     - e(n + 3 + k)
-   * - multiply stages 1, 2 and 3 of every lane
-     - P
-     -
-     - e(n + 4 + k), e(n + 5 + k), e(n + 6 + k)
-   * - accumulators (I and Q, 40 bits), and the drain registers on the
-       slot with ``step_last``
-     - P
-     -
-     - e(n + 7 + k)
-
-A word's path from its read to the window register is 4 cycles for word 0,
-3 for word 1 and 2 for word 2, the last word, which spends one cycle in the
-read and select into the centre band and one in stage b and the broadcast.
-The lane weight registers and the window register load at the same edge,
-e(n + 3 + k).
-
-At six lanes a window spans four words. The slot counters then lead
-``step_*`` by three cycles (one more step pipeline stage), the words are read
-at e(n - 2) to e(n + 1), the window controls are taken with the read of
-word 3, and word 0 takes 5 cycles to the window register. The last word still
-takes 2 cycles, and the window register still loads at e(n + 3).
-
-The slot with ``step_last`` ends a phase. If it is on ``step_*`` in cycle m,
-its sum goes into the drain registers at e(m + 7), and the partition puts out
-the phase as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Loaded at edge
-   * - drain registers of every lane
-     - e(m + 7)
-   * - rounding select stage, lane 0 I
-     - e(m + 8)
-   * - ``result_data`` and ``result_valid``, lane 0 I
-     - e(m + 9)
-
-``result_valid`` is high in cycles m + 10 to m + 9 + 2 x ``LANES``, so the
-first value follows the slot's step by 10 cycles. Lane j I
-is on ``result_data`` in cycle m + 10 + 2j and lane j Q in cycle
-m + 11 + 2j.
-
-The accumulator restarts one edge early. At the end of the cycle in which
-the slot with ``step_first`` is in multiply stage 3, the accumulator loads
-zero, and at the same edge the drain registers take the sum of the last slot
-of the previous target coil, if that slot accumulates there. The slot with
-``step_first`` then adds its product to zero at its own e(n + 7 + k). Slots of one target coil may have
-idle cycles between them.
-
-A weight write on ``weight_*`` in cycle m is registered at e(m) and written
-to its bank at e(m + 1). ``weight_write`` and ``step_valid`` are never high in
-the same cycle, and both accesses reach the memories one cycle after their
-ports, so they never meet at a bank.
-
-A row set starts when ``rowset_ready`` is high in cycle r. ``computing`` and
-``filled_start`` are high from cycle r + 1, and ``filled_exponent`` and
-``filled_row`` are loaded at e(r). The slot counters hold the first slot from
-cycle r + 2 at the earliest, so the first coil memory read is at e(r + 3) and
-the first ``step_*`` is in cycle r + 4 (r + 5 at six lanes). The ingress
-writes the odd word of the last beat in cycle r, so reads and writes never
-meet. If the final slot of the row set is on ``step_*`` in cycle m,
-``computing`` is low from cycle m + 8, the cycle after its accumulate.
-
-The testbench compares every filled sample with the model, using non-uniform
-weights and an image whose columns differ, so a weight that is one slot early
-or late gives a wrong sum.
+The window path and the edge table for one slot, which the testbench and the
+RTL assertions are held to, are given in the interface specification
+(section "Window path and edge table").
 
 Floorplan
 ---------
