@@ -59,6 +59,11 @@ in the flow, no router violation, and sign-off's partial runs gave +43.4 ps
 setup, +9.5 ps hold, clean ``structure`` and ``electrical``, and an IR drop
 of 0.79% (limit 1.0%).
 
+A clean checkout of the flow with this grid and the partition of run 07
+routed the top with +27.9 ps of setup slack and +10.7 ps of hold in the
+flow, no router violation, and sign-off's slack check read +30.2 ps setup
+and +10.5 ps hold.
+
 Not run on that layout: a whole sign-off run, so ``drc`` with the new cut
 pitch, ``lvs``, ``levels`` against the partition's passing run and
 ``record`` are still to be confirmed.

@@ -28,8 +28,8 @@ that rest on the SRAMs' typical-only views are estimates.
 | Target | Required | Partition `coil_group` | Top `kspace_engine` |
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | **PASS**, 27 checks [07] | **not passed**: run 1 failed `structure`, `ir`, `levels`, `record` [08]; fixes checked by partial runs |
-| Setup slack at SS, 709 ps | >= 0 | +9.9 ps [07] | +27.8 ps [08]; +43.4 ps on the final layout (slack check) [08] |
-| Hold slack at FF | >= 0 | +10.1 ps [07] | +9.1 ps [08]; +9.5 ps on the final layout [08] |
+| Setup slack at SS, 709 ps | >= 0 | +9.9 ps [07] | +27.8 ps [08]; +30.2 ps on the final layout of a clean checkout of `b69047d` (slack check) |
+| Hold slack at FF | >= 0 | +10.1 ps [07] | +9.1 ps [08]; +10.5 ps on that final layout |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
 | Cells | planned 67,000 / 30,000 | 22,977 synthesized, 29,108 placed [07] | 12,976 synthesized (SRAMs and partitions counted) |
