@@ -21,7 +21,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 
 # layout stages in order; a level may give its own list and scripts
 STAGES_DEFAULT := floorplan grid scan spares global stitch timed detail clock groute route final
-HELPERS := flow/common/open.tcl flow/common/libraries.tcl flow/common/save.tcl flow/common/supplies.tcl \
+COMMON_SCRIPTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/save.tcl flow/common/supplies.tcl \
 	flow/common/figures.tcl $(LAYOUT_HOOKS)
 CONFIG := flow/$(LEVEL)/config.tcl
 
@@ -69,7 +69,7 @@ endef
 layout = LEVEL=$(LEVEL) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(call input,$(1)) $(STAGE_ENV_$(LEVEL)) \
 	$(call PNR_RUN,$(BUILD)/$(1),$(call script,$(1)))
 layout_settings = $(LEVEL) $(VT_FLAVOURS) $(PNR_VERSION)
-layout_inputs = $(call input,$(1)) $(call script,$(1)) $(HELPERS) $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL))
+layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL))
 
 .PHONY: help synth $(STAGES) report picture place early check-floorplan layout gds views final-picture clean
 
@@ -90,7 +90,7 @@ $(STAGES): $$(call before,$$@)
 
 # placed timing at SS and a picture of the placed level
 report: $(PLACED)
-	$(call stage,report,$(call result,$(PLACED)) $(call script,report) $(HELPERS) $(CONFIG) $(CONSTRAINTS),$(layout_settings),\
+	$(call stage,report,$(call result,$(PLACED)) $(call script,report) $(COMMON_SCRIPTS) $(CONFIG) $(CONSTRAINTS),$(layout_settings),\
 	  LEVEL=$(LEVEL) STAGE=report STAGE_DIR=$(BUILD)/report STAGE_IN=$(call result,$(PLACED)) $(STAGE_ENV_$(LEVEL)) \
 	  $(call PNR_RUN,$(BUILD)/report,$(call script,report)))
 

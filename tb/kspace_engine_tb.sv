@@ -955,7 +955,7 @@ module kspace_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic tasks
 
   function automatic logic [255:0] header_word(input logic [3:0] kind, input logic [1:0] copy,
                                                input logic [7:0] exponent, input logic [7:0] row);

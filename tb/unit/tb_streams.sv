@@ -699,7 +699,7 @@ module tb_streams;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic send_block(logic user, logic [255:0] header, int last_at);
     send_queue.push_back(make_beat(user, last_at == 0, header));
     for (int n = 1; n <= last_at; n++) begin
