@@ -52,12 +52,16 @@ compared grids.
      - 0.65%
      - 0.64%
 
-The grid now puts a VSS and VDD pair astride every partition's middle at a
-pitch that divides the distance between the west and east middles. The
-routed top with that grid had +42.3 ps of setup slack and +10.2 ps of hold
-in the flow, no router violation, and sign-off's partial runs gave +43.4 ps
-setup, +9.5 ps hold, clean ``structure`` and ``electrical``, and an IR drop
-of 0.79% (limit 1.0%).
+A first new grid, 1.2 um straps astride each partition's middle, read
+0.79% in sign-off's partial power and IR run, but the kit's deck, run on
+windows of its GDS, found M7.W.2 (M7 at most 0.64 um wide) on every strap,
+which no stock block breaks. The grid now puts a pair of 0.544 um VSS and VDD
+straps astride every partition's middle, at a pitch that divides the
+distance between the west and east middles, with the M6 to M7 cuts at
+0.078 um. The harness reads 0.64% on both nets, and the same window check
+found no V6 or M7 marker beyond the stock ones. Sign-off's own IR check has
+not been run on this grid yet. The routed top with it had +36.3 ps of setup
+slack and +10.9 ps of hold in the flow, with no router violation.
 
 A clean checkout of the flow with this grid and the partition of run 07
 routed the top with +27.9 ps of setup slack and +10.7 ps of hold in the
