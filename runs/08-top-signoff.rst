@@ -58,7 +58,8 @@ windows of its GDS, found M7.W.2 (M7 at most 0.64 um wide) on every strap,
 which no stock block breaks. The grid now puts a pair of 0.544 um VSS and VDD
 straps astride every partition's middle, at a pitch that divides the
 distance between the west and east middles, with the M6 to M7 cuts at
-0.078 um. The harness reads 0.64% on both nets, and the same window check
+0.078 um. The harness, a trial analysis kept in the build folder and not in the
+project, reads 0.64% on both nets, and the same window check
 found no V6 or M7 marker beyond the stock ones. Sign-off's own IR check has
 not been run on this grid yet. The routed top with it had +36.3 ps of setup
 slack and +10.9 ps of hold in the flow, with no router violation.
