@@ -60,8 +60,9 @@ straps astride every partition's middle, at a pitch that divides the
 distance between the west and east middles, with the M6 to M7 cuts at
 0.078 um. The harness, a trial analysis kept in the build folder and not in the
 project, reads 0.64% on both nets, and the same window check
-found no V6 or M7 marker beyond the stock ones. Sign-off's own IR check has
-not been run on this grid yet. The routed top with it had +36.3 ps of setup
+found no V6 or M7 marker beyond the stock ones. Sign-off's power and IR
+checks on a clean checkout with this grid then read 0.65% on VDD and 0.64%
+on VSS (limit 1.0%), with 376.7 mW on the workload. The routed top with it had +36.3 ps of setup
 slack and +10.9 ps of hold in the flow, with no router violation.
 
 A clean checkout of the flow with this grid and the partition of run 07
@@ -70,5 +71,5 @@ flow, no router violation, and sign-off's slack check read +30.2 ps setup
 and +10.5 ps hold.
 
 Not run on that layout: a whole sign-off run, so ``drc`` with the new cut
-pitch, ``lvs``, ``levels`` against the partition's passing run and
-``record`` are still to be confirmed.
+pitch and strap width, ``lvs``, ``levels`` against the partition's passing
+run and ``record`` are still to be confirmed.

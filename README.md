@@ -38,7 +38,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Channels | <= 10 um | | 9.5 um between partitions, 5.0 um to the spine |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
-| Static IR drop | 2.0% / 1.0% of 3% | 0.63% [07] | 2.82% VDD, 3.21% VSS in run 1 [08]; 0.64% on both nets with the final grid in a trial analysis that is not part of the project, not yet by sign-off |
+| Static IR drop | 2.0% / 1.0% of 3% | 0.63% [07] | 2.82% VDD, 3.21% VSS in run 1 [08]; 0.65% VDD, 0.64% VSS with the final grid (sign-off's power and IR checks on a clean checkout of `b69047d`) |
 | SLVT share | <= 35% of cells | 0% | 0% |
 | Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on clk (637 to 638), 1 on ring_clk (180) |
 | Spare cells | >= 2% of cell area, 25 um | 20 clusters, 112 um2 (2.4% of the final cell area), farthest site 15.7 um | 56 clusters, 167 um2 (3.7%), farthest site 23.4 um |
@@ -50,8 +50,8 @@ that rest on the SRAMs' typical-only views are estimates.
 
 - The top has not passed a whole sign-off run. Run 1 [08] failed four
   checks. `structure` is fixed and passes in a partial run; the M7 grid was
-  rebuilt for `ir` and read 0.64% in a trial analysis outside the project, but sign-off's
-  own `ir`, `drc` and `lvs` have not run on it yet; `levels` needs the
+  rebuilt for `ir`, which sign-off's partial run then passed at 0.65%, but
+  `drc` and `lvs` have not run on the new grid yet; `levels` needs the
   partition's passing run in the same build, which `make signoff` gives; and
   `record` waits for the next whole run. `signoff/pending` lists `record`.
 - The project's own check of the spare cells (share, distance and kinds on
