@@ -70,6 +70,9 @@ routed the top with +27.9 ps of setup slack and +10.7 ps of hold in the
 flow, no router violation, and sign-off's slack check read +30.2 ps setup
 and +10.5 ps hold.
 
-Not run on that layout: a whole sign-off run, so ``drc`` with the new cut
-pitch and strap width, ``lvs``, ``levels`` against the partition's passing
-run and ``record`` are still to be confirmed.
+A third whole run (72 minutes) on the top with the final grid, but routed
+against the partition of run 04, ended ``SIGNOFF FAIL`` with 28 checks
+passed, ``drc`` and ``lvs`` among them: setup +35.9 ps, hold +10.6 ps.
+``levels`` failed because that build's partition run was the failing run 2,
+and ``record`` stayed open. Not run yet: a whole run of the top built with
+the partition of run 07 in the same build, which ``make signoff`` gives.

@@ -50,8 +50,9 @@ that rest on the SRAMs' typical-only views are estimates.
 
 - The top has not passed a whole sign-off run. Run 1 [08] failed four
   checks. `structure` is fixed and passes in a partial run; the M7 grid was
-  rebuilt for `ir`, which sign-off's partial run then passed at 0.65%, but
-  `drc` and `lvs` have not run on the new grid yet; `levels` needs the
+  rebuilt for `ir`, which sign-off's partial run then passed at 0.65%. A third
+  whole run with the new grid, routed against an older partition, passed 28
+  checks including `drc` and `lvs` and failed only `levels` [08]; `levels` needs the
   partition's passing run in the same build, which `make signoff` gives; and
   `record` waits for the next whole run. `signoff/pending` lists `record`.
 - The project's own check of the spare cells (share, distance and kinds on
