@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $memory_pins] memory clock pins held off the tree"
 
+# hold the spare flops off the tree too
+source flow/common/spare_clocks.tcl
+set spare_pins [hold_spare_clocks $block]
+
 # Split each clock gate that clocks more than gate_sinks registers into copies of gate_cell, one
 # for each group of nearby registers, cut in halves along the longer side until each is small
 # enough. A copy stands among its registers and drives them as a leaf, so its enable gets back the
@@ -93,6 +97,9 @@ if {$copies} {
 # build the tree for clk
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[tool_options clock_tree_synthesis]
+
+# hang the spare flops on the registers' leaves
+hang_spare_clocks $block $spare_pins
 
 # the driver of a net, or nothing
 proc driver_of {net} {

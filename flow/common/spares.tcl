@@ -7,8 +7,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # One cluster holds the gates that a metal-only change needs, with their inputs tied low: AO22
-# serves as the 2:1 mux, with an inverter for the select. The scan flop sits on the clock root, so
-# the tree gives it a leaf, and joins a scan chain when the chains are stitched.
+# serves as the 2:1 mux, with an inverter for the select. The scan flop sits on the clock root until
+# the clock stage hangs it on a leaf of the tree, and joins a scan chain when the chains are stitched.
 set cluster_cells {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
   AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L BUFx2_ASAP7_75t_L

@@ -28,9 +28,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $memory_pins] memory clock pins held off the tree, [llength $partition_pins] partition clock pins on it"
 
+# hold the spare flops of both clocks off the trees too
+source flow/common/spare_clocks.tcl
+set spare_pins [hold_spare_clocks $block]
+
 # build the trees of clk and ring_clk
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[tool_options clock_tree_synthesis]
+
+# hang the spare flops on the registers' leaves
+hang_spare_clocks $block $spare_pins
 
 # the driver of a net, or nothing
 proc driver_of {net} {

@@ -49,6 +49,11 @@ set spare_pitch 30.0
 set spare_share 0.02
 set spare_growth 1.8
 
+# Clusters within this distance of a ring register move one spare flop of
+# each set to ring_clk, when the chains are stitched. One pitch keeps those
+# flops among the ring node's leaves; half a pitch reached one cluster alone.
+set ring_spare_reach 30.0
+
 # placement
 set place_density 0.60
 

@@ -6,14 +6,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # One cluster set holds the gates of a metal-only change, inputs tied low
-# (AO22 with an inverter makes the 2:1 mux), and a scan flop on each clock.
-# The flops sit on the clock roots, so that the tree gives them leaves.
+# (AO22 with an inverter makes the 2:1 mux), and two scan flops on clk. The
+# stitch stage moves one flop of each set to ring_clk where the ring node's
+# registers are near, and the clock stage hangs the flops on the leaves of
+# their trees.
 set cluster_gates {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
   AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
 set cluster_flop SDFHx1_ASAP7_75t_L
-set spare_clocks {clk ring_clk}
+set cluster_flops 2
 set tie_cell TIELOx1_ASAP7_75t_L
 
 proc area_of {master} {
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_of $master]}]
   }
 }
-set set_cells [concat $cluster_gates [lrepeat [llength $spare_clocks] $cluster_flop]]
+set set_cells [concat $cluster_gates [lrepeat $cluster_flops $cluster_flop]]
 set set_area 0.0
 foreach cell $set_cells {
   set set_area [expr {$set_area + [area_of [$db findMaster $cell]]}]
@@ -107,10 +109,7 @@ proc place_near {inst x y} {
 }
 
 # make, tie, connect and place each cluster, largest cells first
-set clock_nets {}
-foreach clock $spare_clocks {
-  lappend clock_nets [[$block findBTerm $clock] getNet]
-}
+set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set centres {}
 set added 0
@@ -135,9 +134,9 @@ for {set line 0} {$line < $lines} {incr line} {
         lappend members $inst
         incr index
       }
-      foreach clock $spare_clocks net $clock_nets {
-        set inst [odb::dbInst_create $block [$db findMaster $cluster_flop] ${prefix}_${copy}_$clock]
-        [$inst findITerm CLK] connect $net
+      for {set flop 0} {$flop < $cluster_flops} {incr flop} {
+        set inst [odb::dbInst_create $block [$db findMaster $cluster_flop] ${prefix}_${copy}_flop$flop]
+        [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SE] connect $scan_enable
         [$inst findITerm D] connect $tie
         lappend members $inst

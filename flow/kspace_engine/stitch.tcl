@@ -32,6 +32,60 @@ proc clock_root {term} {
   return {}
 }
 
+# Move the second spare flop of each set to ring_clk in the clusters that lie
+# within reach of a ring register, now that placement gives the ring node its
+# place. Farther out a ring_clk flop would need a long branch of its own.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_places {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clock_root [$inst findITerm CLK]] eq "ring_clk"} {
+    lappend ring_places [$inst getLocation]
+  }
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set reach [ord::microns_to_dbu $ring_spare_reach]
+set moved 0
+set near 0
+dict for {cluster members} $clusters {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set nearest 1e12
+  foreach place $ring_places {
+    set nearest [expr {min($nearest, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
+  }
+  if {$nearest > $reach} {
+    continue
+  }
+  incr near
+  foreach inst $members {
+    if {[string match *_flop1 [$inst getName]]} {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $ring_net
+      incr moved
+    }
+  }
+}
+if {!$moved} {
+  error "stitch: no spare cluster lies within $ring_spare_reach um of a ring register"
+}
+puts "stitch: $moved spare flops of $near clusters moved to ring_clk, [llength $ring_places] ring registers"
+
 # gather the scan flops of each clock with their places
 set domains [dict create]
 foreach inst [$block getInsts] {
