@@ -75,6 +75,7 @@ layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFI
 
 help:
 	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
+	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad"
 	@echo "  coil_group also: gds | views | final-picture | layout (all three)"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
 
@@ -139,6 +140,29 @@ early: $(PLACED)
 # floorplan and scan targets of the placed level
 check-floorplan: $(PLACED)
 	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(PLACED_DEF) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_floorplan.tcl)
+
+# the same check on the final layout, with its own utilization target
+.PHONY: check-floorplan-final check-spares check-spares-bad
+check-floorplan-final: final
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_floorplan.tcl)
+
+# spare clusters of the final layout
+check-spares: final
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_spares.tcl)
+
+# The spare check must fail on a copy of the final layout whose first
+# cluster has lost its AO22s and scan flops.
+STRIPPED := build/check_final/$(LEVEL)/stripped_cluster
+check-spares-bad: final
+	@mkdir -p $(dir $(STRIPPED))
+	python3 scripts/strip_cluster.py $(FINAL_DEF) $(STRIPPED).def spare_0_0 AO22 SDF
+	@if CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(STRIPPED).def $(STAGE_ENV_$(LEVEL)) \
+	    $(call CHECK_RUN,scripts/check_spares.tcl) > $(STRIPPED).log 2>&1; then \
+	  echo "check-spares-bad: the check passed a cluster without mux and scan flop"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(STRIPPED).log
+	@grep -q '^FAIL kinds .*spare_0_0 lacks mux, scan flop' $(STRIPPED).log
+	@echo "check-spares-bad: the check failed the stripped cluster, as it must"
 
 # level-stage shorthand
 coil_group-%:
