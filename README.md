@@ -64,7 +64,14 @@ that rest on the SRAMs' typical-only views are estimates.
   only LANES = 2 would reach, an inverted clock into a drain register whose
   data is stable, a write enable stuck on for a coil memory that is never
   read after such a write, and a clock gate of the rounding stage stuck
-  open. Four survivors of the partition's draw are not examined yet.
+  open. Four survivors of the partition's draw were examined and have no
+  test that the interface specification allows: a reset value of the bank
+  select and a clock gate held shut during reset (the first slot after reset
+  clears whatever those registers took in), the reset term of the slot
+  shift register (it empties within five edges, and `rst_n` lasts at least
+  64), and the rounding stage's gate with its reset term inverted, which
+  leaves an old value on `result_data` while `result_valid` is low, where
+  the interface specification leaves the pins undefined.
 - RTL assertions are judged only after the first reset; from a random start
   state they would fire before the reset synchronizer has cleared.
 - The respin (round half to even, the sticky waiting bit) is planned in the
