@@ -20,8 +20,8 @@ proc hold_spare_clocks {block} {
   return $held
 }
 
-# the clock net that a net reaches through buffers alone, or nothing
-proc buffered_root {net} {
+# the clock port's net that a net comes from, through tree buffers and clock gates, or nothing
+proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return $net
@@ -32,61 +32,134 @@ proc buffered_root {net} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return {}
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return {}
+    }
   }
   return {}
 }
 
-# Hang each held pin on the nearest leaf of its clock that clocks working registers: a net that
-# a tree buffer drives, ungated, to register clock pins.
+# Hang each held pin on a leaf of its clock: a net that a tree buffer or a clock gate drives to
+# the clock pins of working registers. Most registers of the partition sit behind clock gates,
+# and a free-running leaf can lie 60 um from a cluster among the weight memories; the leaf whose
+# nearest register is closest takes the flop, with 3 um added for each spare flop that it took
+# already, so that a cluster spreads over the leaves around it.
 proc hang_spare_clocks {block held} {
-  set leaves {}
-  set seen {}
+  set sinks {}
+  set sources [dict create]
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [$net getName] in $seen} {
+    if {$net eq "NULL"} {
       continue
     }
-    lappend seen [$net getName]
-    set driver {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+    if {![dict exists $sources $net]} {
+      set driver {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [[$term getInst] getMaster]
+        }
       }
+      set source {}
+      if {$driver ne "" && [regexp {^(BUF|ICG)} [$driver getName]]} {
+        set source [clock_source $net]
+      }
+      dict set sources $net $source
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set root [buffered_root $net]
-    if {$root ne ""} {
-      lappend leaves [list $net $root {*}[$driver getLocation]]
+    set source [dict get $sources $net]
+    if {$source ne ""} {
+      lappend sinks [list $net $source {*}[$inst getLocation]]
     }
   }
 
+  set taken [dict create]
+  set step [ord::microns_to_dbu 3.0]
   foreach entry $held {
-    lassign $entry pin root
-    lassign [$pin getAvgXY] found x y
-    set best {}
-    foreach leaf $leaves {
-      lassign $leaf net leaf_root lx ly
-      if {$leaf_root ne $root} {
+    lassign $entry pin source
+    lassign [[$pin getInst] getLocation] x y
+    set nearest [dict create]
+    foreach sink $sinks {
+      lassign $sink net sink_source sx sy
+      if {$sink_source ne $source} {
         continue
       }
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {![dict exists $nearest $net] || $distance < [dict get $nearest $net]} {
+        dict set nearest $net $distance
+      }
+    }
+    set best {}
+    dict for {net distance} $nearest {
+      set cost [expr {$distance + $step * ([dict exists $taken $net] ? [dict get $taken $net] : 0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net]
       }
     }
     if {$best eq ""} {
-      error "clock: no leaf of [$root getName] for [[$pin getInst] getName]"
+      error "clock: no leaf of [$source getName] for [[$pin getInst] getName]"
     }
-    $pin connect [lindex $best 1]
+    set net [lindex $best 1]
+    $pin connect $net
+    dict incr taken $net
   }
-  puts "clock: [llength $held] spare flops hung on [llength $leaves] register leaves"
+  puts "clock: [llength $held] spare flops hung on [dict size $taken] register leaves"
+}
+
+# Hang again the spare flops whose leaf lost its registers to a later repair of the tree, and
+# remove the leaf buffers that are left driving nothing.
+proc rehang_spare_clocks {block} {
+  set held {}
+  set orphans {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set working 0
+    set driver {}
+    foreach term [$net getITerms] {
+      set other [$term getInst]
+      if {[$term isOutputSignal]} {
+        set driver $other
+      } elseif {![string match spare_* [$other getName]]} {
+        set working 1
+      }
+    }
+    if {$working} {
+      continue
+    }
+    lappend held [list $pin [clock_source $net]]
+    $pin disconnect
+    if {$driver ne "" && $driver ni $orphans} {
+      lappend orphans $driver
+    }
+  }
+  if {![llength $held]} {
+    return
+  }
+  hang_spare_clocks $block $held
+
+  set removed 0
+  foreach driver $orphans {
+    set output [$driver findITerm Y]
+    if {$output eq "NULL" || [llength [[$output getNet] getITerms]] > 1} {
+      continue
+    }
+    set net [$output getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "clock: [llength $held] spare flops hung again, $removed leaf buffers removed"
 }

@@ -130,6 +130,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+rehang_spare_clocks $block
 detailed_placement
 optimize_mirroring
 check_placement
