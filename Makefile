@@ -75,7 +75,8 @@ layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFI
 
 help:
 	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
-	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad"
+	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff"
+	@echo "  both levels: flat-timing | flat-timing-bad"
 	@echo "  coil_group also: gds | views | final-picture | layout (all three)"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
 
@@ -125,6 +126,21 @@ views: final
 	      $(call PNR_RUN,$(BUILD)/views/$$corner,flow/$(LEVEL)/views.tcl) || exit 1; \
 	  done)
 
+# Hand-off netlist, SPEF of each corner and SDC of the level, from the final database, each
+# corner in a session of its own. HANDOFF_ROOT moves them out of the level's build folder.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_ROOT ?= build
+handoff: private BUILD = $(HANDOFF_ROOT)/$(LEVEL)
+handoff: final
+	$(call stage,handoff,build/$(LEVEL)/final/final.odb flow/common/handoff.tcl flow/common/libraries.tcl $(CONFIG) \
+	  $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(HANDOFF_CORNERS),\
+	  for corner in $(HANDOFF_CORNERS); do \
+	    mkdir -p $(BUILD)/handoff/$$corner; \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=build/$(LEVEL)/final/final.odb HANDOFF_CORNER=$$corner \
+	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(STAGE_ENV_$(LEVEL)) \
+	      $(call PNR_RUN,$(BUILD)/handoff/$$corner,flow/common/handoff.tcl) || exit 1; \
+	  done)
+
 # picture of the final layout
 final-picture: final
 	$(call stage,final-picture,$(FINAL_DEF) $(call script,picture) $(CONFIG),$(LEVEL),\
@@ -132,6 +148,44 @@ final-picture: final
 	  $(call VIEW_RUN,$(call script,picture)))
 
 layout: gds views final-picture
+
+# Flat timing of the engine from both levels' hand-off netlists and SPEF, a session for each
+# mode and corner, with setup checked first at SS and hold first at FF
+.PHONY: handoff flat-timing flat-timing-bad
+FLAT_RUNS := func/SS shift/SS func/FF shift/FF
+FLAT_DIR ?= build/kspace_engine/flat_timing
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_HANDOFF=$(4) \
+	$(call PNR_RUN,$(3),scripts/flat_timing.tcl) > /dev/null 2>&1
+
+flat-timing: coil_group-handoff kspace_engine-handoff
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%/*}; corner=$${run#*/}; dir=$(FLAT_DIR)/$${mode}_$$corner; \
+	  mkdir -p $$dir; rm -f $$dir/summary.txt; start=$$(date +%s); \
+	  echo "flat-timing $$run: running"; \
+	  $(call flat_timing,$$mode,$$corner,$$dir,$(HANDOFF_ROOT)) || failed=1; \
+	  cat $$dir/summary.txt 2>/dev/null || { echo "FAIL flat-timing $$run: no summary, see $$dir/stage.log"; failed=1; }; \
+	  echo "flat-timing $$run: done in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$failed
+
+# The flat check must fail on a partition SPEF that lacks its last 50 nets, which only the
+# annotation count can see.
+FLAT_BAD := $(FLAT_DIR)/bad
+flat-timing-bad: coil_group-handoff kspace_engine-handoff
+	@rm -rf $(FLAT_BAD)
+	@mkdir -p $(FLAT_BAD)/coil_group/handoff $(FLAT_BAD)/kspace_engine/handoff $(FLAT_BAD)/func_SS
+	ln -s $(abspath $(HANDOFF_ROOT))/kspace_engine/handoff/* $(FLAT_BAD)/kspace_engine/handoff
+	ln -s $(abspath $(HANDOFF_ROOT))/coil_group/handoff/coil_group.v $(FLAT_BAD)/coil_group/handoff
+	nets=$$(grep -c '^\*D_NET' $(HANDOFF_ROOT)/coil_group/handoff/coil_group_SS.spef); \
+	awk -v keep=$$((nets - 50)) '/^\*D_NET/ && ++count > keep { exit } { print }' \
+	  $(HANDOFF_ROOT)/coil_group/handoff/coil_group_SS.spef > $(FLAT_BAD)/coil_group/handoff/coil_group_SS.spef
+	@if $(call flat_timing,func,SS,$(FLAT_BAD)/func_SS,$(FLAT_BAD)); then \
+	  echo "flat-timing-bad: the check passed a SPEF without 50 of its nets"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(FLAT_BAD)/func_SS/summary.txt
+	@grep -q '^FAIL func/SS annotation' $(FLAT_BAD)/func_SS/summary.txt
+	@echo "flat-timing-bad: the check failed the short SPEF, as it must"
 
 # constraints and taps of the placed level, before routing
 early: $(PLACED)

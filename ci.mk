@@ -25,10 +25,12 @@ ci-function:
 	done
 
 # both levels at full size through detailed routing and GDS, with the
-# constraint, tap, floorplan and scan checks of each placed level
+# constraint, tap, floorplan and scan checks of each placed level and the
+# spare-cell check of each final layout
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-gds kspace_engine-final-picture kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
 
 # router violations and slack of each routed level, against signoff/pending
 ci-routed:
@@ -47,11 +49,16 @@ ci-checks:
 	$(MAKE) xcheck xcheck-bad
 
 # Every level rebuilt to GDS and signed off in full, with the project's own
-# checks. It runs outside CI and takes about two hours.
+# checks: floorplan targets on the placed and final layouts, spare cells,
+# flat timing across both levels, equivalence, scan shift and unknown
+# values. It runs outside CI and takes about two hours.
 .PHONY: signoff
 signoff:
-	$(MAKE) coil_group-layout kspace_engine-gds kspace_engine-final-picture
+	$(MAKE) coil_group-layout kspace_engine-gds kspace_engine-final-picture coil_group-handoff kspace_engine-handoff
 	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS)
 	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan
+	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares
+	$(MAKE) flat-timing
 	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck

@@ -1,0 +1,44 @@
+# Hand-off netlist, parasitics and constraints
+
+set level $::env(LEVEL)
+set stage handoff
+set stage_dir $::env(STAGE_DIR)
+source flow/$level/config.tcl
+
+# Read one corner alone in this session: the extracted values of some nets follow the corner's
+# libraries.
+set corner $::env(HANDOFF_CORNER)
+set corners [list $corner]
+set read_views 0
+source flow/common/libraries.tcl
+read_db $::env(STAGE_IN)
+source $platform/setRC.tcl
+
+# Write the timing netlist and the constraints once. The netlist leaves out the supplies and the
+# cells without signal pins (taps and fill), which no Liberty file holds.
+if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals [lmap term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set term
+      }]
+      if {![llength $signals]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $stage_dir/$design.v
+  puts "handoff: wrote $stage_dir/$design.v without supplies and [llength $physical] kinds of cell without signal pins"
+
+  foreach sdc [lsort [glob constraints/$level/*.sdc]] {
+    file copy -force $sdc $stage_dir
+  }
+  puts "handoff: copied [llength [glob constraints/$level/*.sdc]] SDC files of $level"
+}
+
+# extract the routed wires and write them for this corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/${design}_$corner.spef
+puts "handoff: wrote $stage_dir/${design}_$corner.spef"
