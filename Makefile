@@ -77,7 +77,7 @@ help:
 	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
 	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff"
 	@echo "  both levels: flat-timing | flat-timing-bad"
-	@echo "  coil_group also: gds | views | final-picture | layout (all three)"
+	@echo "  also: gds | views | final-picture | layout (all three)"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
 
 # synthesis
@@ -115,15 +115,15 @@ gds: final
 	  $(call GDS_RUN,$(LEVEL),$(FINAL_DEF),$(GDS_DIR)/$(LEVEL).gds,$(GDS_LEFS),$(GDS_CELLS),fakeram) \
 	  2>&1 | tee $(GDS_DIR)/gds.log)
 
-# Abstract and timing views of the partition for the top, each corner in a session of its own
+# Abstract and timing views of a level for the level above, each corner in a session of its own
 VIEW_CORNERS := SS TT FF
 views: final
-	$(call stage,views,$(BUILD)/final/final.odb flow/$(LEVEL)/views.tcl flow/common/libraries.tcl $(CONFIG) \
-	  constraints/$(LEVEL)/views.sdc,$(layout_settings) $(VIEW_CORNERS),\
+	$(call stage,views,$(BUILD)/final/final.odb $(call script,views) flow/common/libraries.tcl $(CONFIG) \
+	  constraints/$(LEVEL)/views.sdc $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(VIEW_CORNERS),\
 	  for corner in $(VIEW_CORNERS); do \
 	    mkdir -p $(BUILD)/views/$$corner; \
 	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
-	      $(call PNR_RUN,$(BUILD)/views/$$corner,flow/$(LEVEL)/views.tcl) || exit 1; \
+	      $(STAGE_ENV_$(LEVEL)) $(call PNR_RUN,$(BUILD)/views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 
 # Hand-off netlist, SPEF of each corner and SDC of the level, from the final database, each

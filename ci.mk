@@ -29,7 +29,7 @@ ci-function:
 # spare-cell check of each final layout
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
-	$(MAKE) kspace_engine-gds kspace_engine-final-picture kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
+	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
 
 # router violations and slack of each routed level, against signoff/pending
@@ -54,7 +54,7 @@ ci-checks:
 # values. It runs outside CI and takes about two hours.
 .PHONY: signoff
 signoff:
-	$(MAKE) coil_group-layout kspace_engine-gds kspace_engine-final-picture coil_group-handoff kspace_engine-handoff
+	$(MAKE) coil_group-layout kspace_engine-layout coil_group-handoff kspace_engine-handoff
 	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS)
 	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan

@@ -1,6 +1,6 @@
-# Partition views for the top
+# Timing views and abstract of a level
 
-set level coil_group
+set level $::env(LEVEL)
 set stage views
 set stage_dir $::env(STAGE_DIR)
 source flow/$level/config.tcl

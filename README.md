@@ -110,7 +110,8 @@ Other targets:
 | `make LEVEL=coil_group synth` (or `coil_group-synth`) | synthesis of a level |
 | `make coil_group-place`, `make kspace_engine-place` | a level through detailed placement, with a timing report and a picture |
 | `make coil_group-layout` | the partition through GDS and its abstract and timing views |
-| `make kspace_engine-gds` | the top through GDS; needs the partition's views |
+| `make kspace_engine-layout` | the top through GDS and its abstract and timing views; needs the partition's views |
+| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner and SDC of a level |
 | `make coil_group-early` | the early sign-off run on the placed DEF |
 | `make check-floorplan LEVEL=...` | floorplan, scan and Vt targets of a placed level |
 | `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | the project's own checks |
