@@ -475,12 +475,13 @@ proc clock_root {inst} {
 
 # The next stop of a chain after a net: a scan flop's SI, a partition's scan
 # input or a scan output port, searched through buffers and inverters, which
-# repair may put on the chain.
+# repair may put on the chain. A long link can take a string of them (eight
+# from the top's ring chain input to its first flop).
 proc next_stop {net} {
   set stops {}
   set nets [list $net]
   set seen {}
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       if {[$net getName] in $seen} {

@@ -98,9 +98,6 @@ if {$copies} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[tool_options clock_tree_synthesis]
 
-# hang the spare flops on the registers' leaves
-hang_spare_clocks $block $spare_pins
-
 # the driver of a net, or nothing
 proc driver_of {net} {
   foreach term [$net getITerms] {
@@ -127,7 +124,7 @@ proc ungated {net} {
 # gather the ungated buffers that drive register clock pins
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -162,6 +159,9 @@ foreach pin $memory_pins {
   $buffer setPlacementStatus PLACED
   puts "clock: $memory hangs on [$leaf getName]"
 }
+
+# hang the spare flops on the leaves of registers and memories
+hang_spare_clocks $block $spare_pins $memories
 source flow/common/supplies.tcl
 detailed_placement
 tool_step clock_tree_extended
@@ -177,7 +177,7 @@ estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-rehang_spare_clocks $block
+rehang_spare_clocks $block $memories
 detailed_placement
 optimize_mirroring
 check_placement

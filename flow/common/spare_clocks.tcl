@@ -48,18 +48,27 @@ proc clock_source {net} {
 }
 
 # Hang each held pin on a leaf of its clock: a net that a tree buffer or a clock gate drives to
-# the clock pins of working registers. Most registers of the partition sit behind clock gates,
-# and a free-running leaf can lie 60 um from a cluster among the weight memories; the leaf whose
-# nearest register is closest takes the flop, with 3 um added for each spare flop that it took
-# already, so that a cluster spreads over the leaves around it.
-proc hang_spare_clocks {block held} {
+# the clock pins of working registers or memories. Most registers of the partition sit behind
+# clock gates, a free-running leaf can lie 60 um from a cluster among the weight memories, and a
+# cluster among the top's coil memories can lie 76 um from any register. The leaf whose nearest
+# sink is closest takes the flop, with 3 um added for each spare flop that it took already, so
+# that a cluster spreads over the leaves around it.
+proc hang_spare_clocks {block held memories} {
   set sinks {}
   set sources [dict create]
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      set pin [$inst findITerm CLK]
+    } elseif {$master in $memories} {
+      set pin [$inst findITerm clk]
+    } else {
+      continue
+    }
+    set net [$pin getNet]
     if {$net eq "NULL"} {
       continue
     }
@@ -78,7 +87,8 @@ proc hang_spare_clocks {block held} {
     }
     set source [dict get $sources $net]
     if {$source ne ""} {
-      lappend sinks [list $net $source {*}[$inst getLocation]]
+      lassign [$pin getAvgXY] found x y
+      lappend sinks [list $net $source $x $y]
     }
   }
 
@@ -113,11 +123,66 @@ proc hang_spare_clocks {block held} {
     dict incr taken $net
   }
   puts "clock: [llength $held] spare flops hung on [dict size $taken] register leaves"
+
+  # Centre the driver of a leaf among its loads, and give it the strongest clock buffer, where
+  # the spare flops took the leaf over 15 um beyond its own loads: among the top's coil memories
+  # a memory's clock buffer drove flops 35 um off at 79 ps of slew (60 at most at TT). A memory's
+  # clock buffer that took spare flops nearer gets the strongest buffer alone: with three flops
+  # 8 um off its slew was 62 ps.
+  set reach [ord::microns_to_dbu 15.0]
+  set strong [[ord::get_db] findMaster [lindex $::clock_buffers end]]
+  set moved 0
+  set sized 0
+  dict for {net count} $taken {
+    set driver {}
+    set loads {}
+    set memory 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y [string match spare_* [[$term getInst] getName]]]
+        if {[[[$term getInst] getMaster] isBlock]} {
+          set memory 1
+        }
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far_spare 0
+    set far_working 0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load x y spare
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$spare} {
+        set far_spare [expr {max($far_spare, $distance)}]
+      } else {
+        set far_working [expr {max($far_working, $distance)}]
+      }
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$far_spare > $reach && $far_spare > $far_working} {
+      $driver swapMaster $strong
+      $driver setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $driver setPlacementStatus PLACED
+      incr moved
+    } elseif {$memory} {
+      $driver swapMaster $strong
+      incr sized
+    }
+  }
+  puts "clock: $moved leaf buffers centred among their loads with the spare flops, $sized memory clock buffers sized up"
 }
 
 # Hang again the spare flops whose leaf lost its registers to a later repair of the tree, and
 # remove the leaf buffers that are left driving nothing.
-proc rehang_spare_clocks {block} {
+proc rehang_spare_clocks {block memories} {
   set held {}
   set orphans {}
   foreach inst [$block getInsts] {
@@ -148,7 +213,7 @@ proc rehang_spare_clocks {block} {
   if {![llength $held]} {
     return
   }
-  hang_spare_clocks $block $held
+  hang_spare_clocks $block $held $memories
 
   set removed 0
   foreach driver $orphans {
