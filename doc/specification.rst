@@ -633,7 +633,18 @@ about 11.4 um2 per cluster. In the top the same rule applies to the row sites
 of the spine, and 2% of its cell area is about 77 um2.
 
 The spare flops hang on existing clock leaves, of both clocks in the top and
-of ``clk`` in the partitions, and are stitched into the scan chains.
+of ``clk`` in the partitions, and are stitched into the scan chains. They are
+held off the tree while it is built, and then each flop takes the leaf, gated
+or free-running, whose nearest register or memory clock pin is closest to it.
+Most registers of the partition sit behind clock gates, and a cluster among
+the top's coil memories can lie 76 um from any register, so the leaf's
+distance is measured to its sinks, not to its buffer. A leaf that the spare
+flops stretch more than 15 um beyond its own sinks, and a memory's clock
+buffer that takes spare flops, get the strongest clock buffer, so that the
+slew at the clock pins stays under the 60 ps of the sign-off limit at TT. In
+the top, every cluster starts with its flops on ``clk``, and one flop of each
+set moves to ``ring_clk`` in the clusters within 30 um of a ``ring_clk``
+register, where the ring node's leaves are.
 
 Late change
 -----------

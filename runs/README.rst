@@ -91,5 +91,15 @@ the router's violations after detailed routing.
      - 0
      - die 438.6 x 216.0 um
 
+   * - 09
+     - both levels, spare flops on register and memory leaves
+     - detailed route; sign-off clock check
+     - +18.2; +32.9
+     - 0
+     - +8.0; +10.2
+     - 0; 1 edge
+     - 0; 0
+     - 66.8%; die 438.6 x 216.0 um
+
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
