@@ -9,9 +9,9 @@ budgets, placement, power, scan and the hand-off views. The ports and their
 behaviour are in :doc:`the interface specification <interface>`, and the
 budgets are derived in the :doc:`specification <specification>`.
 
-Routing, GDS and sign-off at full level are not done yet in this version.
-The outline, budgets and pin sides below are the planned ones, and the
-figures marked as estimates rest on the SRAMs' typical-only models.
+The figures on this page come from the routed layout of both levels and the
+sign-off runs that the README names. Figures marked as estimates rest on the
+SRAMs' typical-only models.
 
 Clocks
 ------
@@ -33,8 +33,21 @@ Clocks
      - asynchronous to ``clk``, ring ports only
 
 The two clocks need no phase relation. All crossings between them are inside
-the engine. The clock insertion delay and the skew at the port registers will
-be measured on the final layout and given with the timing view.
+the engine. The port budgets count from the mean clock arrival at the
+engine's registers, which the timing view carries in its arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, at SS
+     - Mean insertion delay
+     - Skew at the port registers
+   * - ``clk``
+     - 348 ps
+     - 28.0 ps at most from the mean (limit 35.5 ps)
+   * - ``ring_clk``
+     - 116 ps
+     - 8.6 ps at most from the mean (limit 400 ps)
 
 Resets
 ------
@@ -110,9 +123,9 @@ of ``m_axis_tready``.
 Placement
 ---------
 
-The planned outline is about 513 x 216 um (estimate). It is fixed at RTL
-freeze from the measured cell area, and the LEF view gives the final one. The
-engine routes on M1 to M7 and leaves the layers above M7 free.
+The outline is 438.642 x 216.000 um, fixed at RTL freeze, and the LEF view
+gives it with the pins. The engine routes on M1 to M7 and leaves the layers
+above M7 free.
 
 Inside the block, the four partitions sit 2 x 2 about a vertical spine that
 holds the 16 coil memories and the top's logic. The ingress pins are on the
@@ -152,7 +165,10 @@ The engine's static IR drop limit is 3% of the supply per rail, counted from
 its M7 straps, with 1.0% in the top and 2.0% in each partition. The drop in your
 grid above the straps is not part of it. The SRAMs are taken at 5 mW per coil
 memory and 2 mW per weight memory, which is 80 mW + 40 mW = 120 mW for the 36
-SRAMs. The power of the logic will be taken from the sustained workload.
+SRAMs. On the sustained workload the engine takes 377 mW at TT (an
+estimate, since the SRAMs' power comes from their typical views and the
+figures above), and the static drop reads 0.65% on ``VDD`` and 0.65% on
+``VSS`` in the top, and 0.54% and 0.63% in a partition.
 
 Scan
 ----
@@ -184,30 +200,47 @@ functional traffic after scan.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from a clean checkout of the repository.
+``make`` builds the hand-off views from a clean checkout of the repository:
+``make coil_group-layout kspace_engine-layout`` for the layouts and views,
+then ``make coil_group-handoff kspace_engine-handoff`` for the netlists,
+parasitics and constraints. Each lands in the level's folder under
+``build/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
+     - Where
    * - GDS
-     - layout of the engine with its four partitions and 36 SRAMs
+     - layout of the engine with its four partitions and the kit's cells;
+       the 36 SRAMs are abstracts, to be merged with their own layouts
+     - ``gds/kspace_engine.gds``
    * - LEF
      - outline, pins, routing blockages up to M7 and the M7 supply straps
+     - ``views/kspace_engine.lef``
    * - Liberty
-     - timing view of the engine's ports at the sign-off corners
+     - timing view of the engine's ports at SS, TT and FF, each written in a
+       session of its own
+     - ``views/kspace_engine_SS.lib`` and the others
    * - netlist
-     - Verilog netlist of the top with the partitions' netlists
+     - Verilog timing netlist of each level, without supplies, taps and fill
+     - ``handoff/kspace_engine.v``, ``handoff/coil_group.v``
    * - SPEF
-     - extracted parasitics of each level
+     - extracted parasitics of each level at SS, TT and FF; read the
+       partition's once a copy with ``read_spef -path u_group0`` and so on
+     - ``handoff/kspace_engine_SS.spef`` and the others
    * - SDC
-     - constraints for ``func`` and ``shift``, with the port budgets above
+     - constraints for ``func`` and ``shift``, with the port budgets above,
+       and the SDC of the timing views
+     - ``handoff/*.sdc``
 
-What is not built yet
----------------------
+The SDC computes the port budgets' reference from the mean clock arrival
+with the sign-off command's SDC procedures, so it is read from a checkout of
+the repository on a machine that has the command installed.
 
-In this version, routing, GDS and sign-off at full level are not done. The
-views above that depend on them (GDS, SPEF, the final LEF and Liberty) do not
-exist yet, and the outline, the IR drop and the port timing are planned
-figures, not measured ones.
+``make flat-timing`` times both levels flat from these views, in ``func`` and
+``shift`` at SS and FF. On the layout of the README's figures it read
+26.1 ps of setup slack at SS and 7.9 ps of hold slack at FF over 49,131
+endpoints, and 28.4 ps of setup and 23.4 ps of hold on the paths that cross
+into and out of the partitions.
