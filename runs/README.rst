@@ -101,5 +101,15 @@ the router's violations after detailed routing.
      - 0; 0
      - 66.8%; die 438.6 x 216.0 um
 
+   * - 10
+     - both levels in one build
+     - sign-off, PASS at both levels
+     - +14.1; +27.6
+     - 0
+     - +9.2; +8.2
+     - 0; 1 edge
+     - 0; 0
+     - 66.9%; die 438.6 x 216.0 um
+
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

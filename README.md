@@ -12,53 +12,56 @@ ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 
 ![Routed top level: four partition abstracts about the spine of 16 coil memories](doc/images/kspace_engine.png)
 
-The picture is the routed top of run 08 (see `runs/`), with the partitions
+The picture is the routed top of run 10 (see `runs/`), with the partitions
 drawn as their abstracts. `doc/images/coil_group.png` shows the routed
 partition.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` (run numbers in brackets). The
-partition's come from its whole sign-off run on the flow of commit
-`0ffd54e` [07]; a clean checkout of `a6ef0e5` rebuilt its DEF and GDS byte for byte. The top's
-come from its first whole sign-off run [08] and from checks of its final
-layout; no whole run of the top on its final layout has passed yet. Figures
-that rest on the SRAMs' typical-only views are estimates.
+Figures are from the runs named in `runs/` (run numbers in brackets). Both
+levels come from run 10, the whole sign-off of both levels in one build of
+commit `85823f7`, whose DEF, GDS and timing views a clean checkout of
+`b158dbe` rebuilt byte for byte. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Required | Partition `coil_group` | Top `kspace_engine` |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS**, 27 checks [07] | **not passed**: run 1 failed `structure`, `ir`, `levels`, `record` [08]; fixes checked by partial runs |
-| Setup slack at SS, 709 ps | >= 0 | +9.9 ps [07] | +27.8 ps [08]; +30.2 ps on the final layout of a clean checkout of `b69047d` (slack check) |
-| Hold slack at FF | >= 0 | +10.1 ps [07] | +9.1 ps [08]; +10.5 ps on that final layout |
+| Sign-off command | SIGNOFF PASS | **PASS**, 28 checks [10] | **PASS**, 30 checks [10] |
+| Setup slack at SS, 709 ps | >= 0 | +14.1 ps [10] | +27.6 ps [10] |
+| Hold slack at FF | >= 0 | +9.2 ps [10] | +8.2 ps [10] |
+| Flat timing, both levels | >= 0 | | +26.1 ps setup at SS, +7.9 ps hold at FF, both modes (`make flat-timing`) |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
-| Cells | planned 67,000 / 30,000 | 22,977 synthesized, 29,108 placed [07] | 12,976 synthesized (SRAMs and partitions counted) |
+| Cells | planned 67,000 / 30,000 | 22,977 synthesized, 29,000 on the final layout | 12,976 synthesized (SRAMs and partitions counted), 33,398 on the final layout |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` |
-| Outline | partition 1.5:1 at 66% | 121.8 x 82.6 um, 66.8% on the final layout | die 438.6 x 216.0 um |
+| Outline | partition 1.5:1 at 66% | 121.8 x 82.6 um, 66.9% on the final layout | die 438.6 x 216.0 um |
 | Channels | <= 10 um | | 9.5 um between partitions, 5.0 um to the spine |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
-| Static IR drop | 2.0% / 1.0% of 3% | 0.63% [07] | 2.82% VDD, 3.21% VSS in run 1 [08]; 0.65% VDD, 0.64% VSS with the final grid (sign-off's power and IR checks on a clean checkout of `b69047d`) |
+| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.63% VSS [10] | 0.65% VDD, 0.65% VSS [10] |
+| Clock slew at clock pins, TT | <= 60 ps | 35 ps [10] | 44 ps [10] |
 | SLVT share | <= 35% of cells | 0% | 0% |
-| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on clk (637 to 638), 1 on ring_clk (180) |
-| Spare cells | >= 2% of cell area, 25 um | 20 clusters, 112 um2 (2.4% of the final cell area), farthest site 15.7 um | 56 clusters, 167 um2 (3.7%), farthest site 23.4 um |
-| Power on the workload | reported | 57.0 mW [07] | 375 mW, partitions included [08] |
+| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on clk (652 to 653), 1 on ring_clk (74) |
+| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 20 clusters, 112 um2 (2.4%), farthest site 15.7 um, 100 flops on 79 register leaves | 56 clusters, 167 um2 (3.6%), farthest site 23.4 um, 218 flops on `clk` and 6 on `ring_clk`, on 113 leaves |
+| Power on the workload | reported | 57.2 mW [10] | 377.4 mW, partitions included [10] |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one unreachable arm excluded) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 27 of 30, 18 of 20 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 27 of 30, 19 of 20 |
+
+The spare figures come from `make check-spares` on the final layouts, the
+chains, channels, pin sides, utilization and threshold mix from
+`make check-floorplan` and `check-floorplan-final`. The SDC sets no slew
+limit on clock paths, so the project has no clock-pin slew check of its own;
+the row above is the sign-off command's clock check.
 
 ## What is open
 
-- The top has not passed a whole sign-off run. Run 1 [08] failed four
-  checks. `structure` is fixed and passes in a partial run; the M7 grid was
-  rebuilt for `ir`, which sign-off's partial run then passed at 0.65%. A third
-  whole run with the new grid, routed against an older partition, passed 28
-  checks including `drc` and `lvs` and failed only `levels` [08]; `levels` needs the
-  partition's passing run in the same build, which `make signoff` gives; and
-  `record` waits for the next whole run. `signoff/pending` lists `record`.
-- The project's own check of the spare cells (share, distance and kinds on
-  the final layout) does not exist yet; the figures above come from the
-  spare stage's own log. The flat timing across both levels, with skew and
-  insertion delay at the port registers, is not written yet either.
+Both levels are signed off: `SIGNOFF PASS` at each level in one build, and
+the project's own scripts passed on that build. `signoff/pending` is empty.
+What remains open:
+
+- `make signoff` has not been run end to end in one go from a clean
+  checkout; its steps were run one by one on one build [10], and a clean
+  checkout rebuilt the same layouts and views.
 - Four mutants of the top survive with a written reason (they change
   nothing that a port shows in any reachable state): a mask constant that
   only LANES = 2 would reach, an inverted clock into a drain register whose
@@ -74,6 +77,9 @@ that rest on the SRAMs' typical-only views are estimates.
   the interface specification leaves the pins undefined.
 - RTL assertions are judged only after the first reset; from a random start
   state they would fire before the reset synchronizer has cleared.
+- Global routing of the top leaves one gcell edge in the centre band above
+  what detailed routing can fill (107% of it); the router finishes with no
+  violation.
 - The respin (round half to even, the sticky waiting bit) is planned in the
   specification and not started.
 
@@ -97,11 +103,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's self-test, the lock of the specification's
 limits, the testbench, coverage and mutants at both levels, both levels at
-full size through detailed routing and GDS with the early sign-off and the
-floorplan check of each placed level, the router and slack checks of each
-routed level, the equivalence proofs, the scan shift simulation of every
-chain and the unknown-value simulation. A clean run takes about 70 minutes on
-this machine.
+full size through detailed routing, GDS and views with the early sign-off
+and the floorplan check of each placed level, the spare-cell check of each
+final layout, the router and slack checks of each routed level, the
+equivalence proofs, the scan shift simulation of every chain and the
+unknown-value simulation. A clean run took 38 minutes on this machine.
 
 Other targets:
 
@@ -115,7 +121,10 @@ Other targets:
 | `make coil_group-early` | the early sign-off run on the placed DEF |
 | `make check-floorplan LEVEL=...` | floorplan, scan and Vt targets of a placed level |
 | `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | the project's own checks |
-| `signoff run signoff/coil_group.toml` | the whole sign-off of a level (30 to 60 minutes) |
+| `make check-floorplan-final LEVEL=...`, `make check-spares LEVEL=...` | floorplan targets and spare cells of a final layout |
+| `make flat-timing` | flat timing of both levels from their hand-off views, both modes, SS and FF |
+| `signoff run signoff/coil_group.toml` | the whole sign-off of a level (20 to 40 minutes) |
+| `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts (about 90 minutes) |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
 Every stage is redone when the SHA-256 of its inputs changes.
