@@ -107,7 +107,7 @@ full size through detailed routing, GDS and views with the early sign-off
 and the floorplan check of each placed level, the spare-cell check of each
 final layout, the router and slack checks of each routed level, the
 equivalence proofs, the scan shift simulation of every chain and the
-unknown-value simulation. A clean run took 38 minutes on this machine.
+unknown-value simulation. A clean run takes about 40 minutes on this machine.
 
 Other targets:
 
