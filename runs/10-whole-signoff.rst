@@ -83,3 +83,11 @@ each final layout, flat timing of both levels (+26.1 ps setup at SS and
 +7.9 ps hold at FF over 49,131 endpoints in both modes), the equivalence of
 both final netlists with the RTL, the scan shift through all 56 chains and
 the four-state simulation.
+
+Flat timing and the levels' own sign-off agree. On the top's paths and the
+crossing paths, flat timing read +28.4 ps of setup at SS against the top's
++27.6 ps on the partition's views, and +7.9 ps of hold at FF against +8.2 ps.
+On the partition's paths it read +26.1 ps of setup against +14.1 ps in the
+partition's own run, whose port budgets stand in for the top, and +9.6 ps of
+hold against +9.2 ps. The mean clock arrival at the top's registers was
+345.4 ps flat and 348.0 ps in sign-off at SS.
