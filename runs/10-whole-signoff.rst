@@ -91,3 +91,10 @@ On the partition's paths it read +26.1 ps of setup against +14.1 ps in the
 partition's own run, whose port budgets stand in for the top, and +9.6 ps of
 hold against +9.2 ps. The mean clock arrival at the top's registers was
 345.4 ps flat and 348.0 ps in sign-off at SS.
+
+``make signoff`` on a clean checkout of ``0b9b1f7``, at 8 threads, then ran
+the whole sequence in one go in 55 minutes: the layouts of both levels came
+out byte for byte as above, ``SIGNOFF PASS`` at both levels (``lock`` had
+nothing to compare outside the project's own folder), and every one of the
+project's scripts passed. ``make ci`` on another clean checkout, with an
+empty ``HOME``, passed in 34 minutes.

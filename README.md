@@ -56,12 +56,10 @@ the row above is the sign-off command's clock check.
 ## What is open
 
 Both levels are signed off: `SIGNOFF PASS` at each level in one build, and
-the project's own scripts passed on that build. `signoff/pending` is empty.
-What remains open:
-
-- `make signoff` has not been run end to end in one go from a clean
-  checkout; its steps were run one by one on one build [10], and a clean
-  checkout rebuilt the same layouts and views.
+the project's own scripts passed on that build [10]. `make signoff` on a
+clean checkout of `0b9b1f7` then rebuilt both levels to the same DEF and GDS,
+passed both sign-off runs and every script, and ended with exit 0 in 55
+minutes. `signoff/pending` is empty. What remains open:
 - Four mutants of the top survive with a written reason (they change
   nothing that a port shows in any reachable state): a mask constant that
   only LANES = 2 would reach, an inverted clock into a drain register whose
@@ -124,7 +122,7 @@ Other targets:
 | `make check-floorplan-final LEVEL=...`, `make check-spares LEVEL=...` | floorplan targets and spare cells of a final layout |
 | `make flat-timing` | flat timing of both levels from their hand-off views, both modes, SS and FF |
 | `signoff run signoff/coil_group.toml` | the whole sign-off of a level (20 to 40 minutes) |
-| `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts (about 90 minutes) |
+| `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts (about an hour) |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
 Every stage is redone when the SHA-256 of its inputs changes.
