@@ -94,7 +94,7 @@ hold against +9.2 ps. The mean clock arrival at the top's registers was
 
 ``make signoff`` on a clean checkout of ``0b9b1f7``, at 8 threads, then ran
 the whole sequence in one go in 55 minutes: the layouts of both levels came
-out byte for byte as above, ``SIGNOFF PASS`` at both levels (``lock`` had
-nothing to compare outside the project's own folder), and every one of the
+out byte for byte as above, ``SIGNOFF PASS`` at both levels (``lock`` was
+not applicable in that checkout), and every one of the
 project's scripts passed. ``make ci`` on another clean checkout, with an
 empty ``HOME``, passed in 34 minutes.
