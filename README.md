@@ -60,6 +60,7 @@ the project's own scripts passed on that build [10]. `make signoff` on a
 clean checkout of `0b9b1f7` then rebuilt both levels to the same DEF and GDS,
 passed both sign-off runs and every script, and ended with exit 0 in 55
 minutes. `signoff/pending` is empty. What remains open:
+
 - Four mutants of the top survive with a written reason (they change
   nothing that a port shows in any reachable state): a mask constant that
   only LANES = 2 would reach, an inverted clock into a drain register whose
