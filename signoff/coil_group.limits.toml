@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at 66% utilization, 121.8 x 82.6 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10100

@@ -65,3 +65,8 @@ output_ns = [0.0, 3.6]
 [[goal]]
 figure = "bench_group_cycles"
 max = 1280
+
+# die of four partitions about the spine, 438.6 x 216.0 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 95000
