@@ -230,6 +230,7 @@ clean:
 
 # project checks: equivalence, scan shift and unknown-value simulation
 -include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
+-include eco/respin.mk
 
 # continuous integration
 -include ci.mk
