@@ -258,6 +258,73 @@ def case_edges():
     return beats, 1
 
 
+# Sums of the ties case, y = s1 / 2 - s2 + s3 / 2^15 for the samples s1 of
+# row A, s2 of row B and s3 of the conjugated row A', as (s1, s2, s3).
+TIE_SCENARIOS = [
+    (1, 0, 0), (3, 0, 0), (5, 0, 0), (-1, 0, 0), (-3, 0, 0), (-5, 0, 0),
+    (1, 0, 1), (1, 0, -1), (-3, 0, 1), (-3, 0, -1),
+    (32767, 0, 0), (32765, 0, 0), (-32767, 0, 0), (-32765, 0, 0),
+    (-1, -32767, 0), (1, -32767, 0), (3, -32767, 0), (-3, -32767, 0),
+    (-1, -32768, 0), (1, -32768, 0), (-1, -32767, 1), (-1, -32767, -1),
+    (-1, 32767, 0), (-3, 32767, 0), (-5, 32767, 0), (1, 32767, 0), (3, 32767, 0),
+    (-1, 32767, 1), (-1, 32767, -1),
+    (2, 5, 0), (0, 0, 0),
+]
+
+
+def ties_data(rng):
+    """Three taps per target coil that put its sums on the scenarios above."""
+    weights = np.zeros((model.COILS, model.ROWS, model.CHANNELS, model.KERNEL, 2), dtype=np.int64)
+    rows = uniform(rng, (4, model.COILS, model.COLUMNS, 2), -20000, 20000)
+    for target in range(model.COILS):
+        weights[target, 0, target, 2] = (16384, 0)
+        weights[target, 1, target, 2] = (model.SAMPLE_MIN, 0)
+        weights[target, 0, model.COILS + target, 2] = (1, 0)
+        for column in range(model.COLUMNS):
+            for part in range(2):
+                s1, s2, s3 = TIE_SCENARIOS[(column + 7 * target + 13 * part) % len(TIE_SCENARIOS)]
+                rows[0, target, column, part] = s1
+                rows[1, target, column, part] = s2
+                if column > 0:
+                    rows[2, target, model.COLUMNS - column, part] = s3 if part == 0 else -s3
+    return rows, weights
+
+
+def ties_coverage(rows, weights):
+    """Count the kinds of tie that the ties case must show, and fail where one is missing."""
+    sums = model.accumulate(model.window_channels(rows), weights)
+    base = model.round_saturate(sums, "base")
+    respin = model.round_saturate(sums, "respin")
+    tie = (sums & 0x7FFF) == 0x4000
+    kept = sums >> 15
+    even = (kept & 1) == 0
+    near = (kept >= 32765) | (kept <= -32767)
+    figures = {
+        "positive ties with an even kept bit": int(np.sum(tie & even & (sums > 0))),
+        "positive ties with an odd kept bit": int(np.sum(tie & ~even & (sums > 0))),
+        "negative ties with an even kept bit": int(np.sum(tie & even & (sums < 0))),
+        "negative ties with an odd kept bit": int(np.sum(tie & ~even & (sums < 0))),
+        "ties beside or at positive saturation": int(np.sum(tie & near & (sums > 0))),
+        "ties beside or at negative saturation": int(np.sum(tie & near & (sums < 0))),
+        "ties that saturate": int(np.sum(tie & ((kept >= 32767) | (kept <= -32770)))),
+        "sums just above a tie": int(np.sum((sums & 0x7FFF) == 0x4001)),
+        "sums just below a tie": int(np.sum((sums & 0x7FFF) == 0x3FFF)),
+        "results that differ between the revisions": int(np.sum(base != respin)),
+    }
+    for name, value in figures.items():
+        print(f"  ties: {name}: {value}")
+        if value == 0:
+            raise SystemExit(f"ties case shows no {name}")
+
+
+def case_ties():
+    rng = random.Random(8001)
+    rows, weights = ties_data(rng)
+    ties_coverage(rows, weights)
+    header = Header(model.KIND_ROWSET, exponent=0x0A, row=40, row_a=39, row_b=41)
+    return weight_block(weights, 0x00) + rowset_block(rows, header), 1
+
+
 def case_orders():
     rng = random.Random(3001)
     first = workload_weights(rng, [rng.randint(400, 2000) for _ in range(model.COILS)])
@@ -344,6 +411,10 @@ CASES = [
      "One weight block and one row set with rows A and B copied."),
     ("weights_only", case_weights_only, 0x0001,
      "One weight block alone."),
+    ("ties", case_ties, 0x0001,
+     "One weight block and one row set without copies, whose sums land on exact rounding ties with "
+     "even and odd kept bits, positive and negative, at and beside saturation, and one step "
+     "above and below a tie."),
 ]
 
 
@@ -365,7 +436,8 @@ def write_readme(lanes, summary):
         f"They were generated for ``LANES`` = {lanes}, the value in the RTL package, and must be",
         "generated again when it changes, because the filled-row blocks depend on it.",
         "",
-        "Each case starts right after a ``rst_n`` reset and has three files.",
+        "Each case starts right after a ``rst_n`` reset and has three files, and a fourth where the",
+        "respin differs.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -382,11 +454,15 @@ def write_readme(lanes, summary):
         "     - one line of 4 hex digits, the expected ``STATUS`` after the case (bit 0",
         "       ``weights_valid``, bit 2 ``block_error``, bit 3 ``rowset_dropped``). Bit 1",
         "       (``lanes_waiting``) is live, so it is zero here and must be masked. Bit 4 is",
-        "       reserved and reads 0.",
+        "       zero here too: it reads 0 in the base design, and in the respin it depends on",
+        "       the host's timing, which the testbench judges at the ports.",
+        "   * - ``respin/egress.hex``",
+        "     - the expected egress beats of the respin, which rounds half to even, present",
+        "       only where they differ from ``egress.hex``",
         "",
         "To get the expected files for another ingress file, run the model on it::",
         "",
-        "   python3 model/kspace_model.py INGRESS EGRESS STATUS",
+        "   python3 model/kspace_model.py INGRESS EGRESS STATUS [--revision respin]",
         "",
         "Cases",
         "-----",
@@ -399,15 +475,17 @@ def write_readme(lanes, summary):
         "     - Egress beats",
         "     - Row sets computed",
         "     - STATUS",
+        "     - Beats that differ in the respin",
         "     - Contents",
     ]
-    for name, ingress, egress, computed, status, text in summary:
+    for name, ingress, egress, computed, status, changed, text in summary:
         lines += [
             f"   * - ``{name}``",
             f"     - {ingress}",
             f"     - {egress}",
             f"     - {computed}",
             f"     - {status:04x}",
+            f"     - {changed}",
             f"     - {text}",
         ]
     (CASES_DIRECTORY / "README.rst").write_text("\n".join(lines) + "\n")
@@ -444,10 +522,27 @@ def main():
         if model.read_beats(directory / "egress.hex") != engine.egress:
             raise SystemExit(f"{name}: egress.hex does not read back")
 
+        # the respin's egress, kept only where it differs
+        respin = model.Engine(lanes, "respin")
+        respin.run(beats)
+        if respin.status != engine.status or len(respin.egress) != len(engine.egress):
+            raise SystemExit(f"{name}: the respin differs in more than filled samples")
+        changed = sum(a != b for a, b in zip(respin.egress, engine.egress))
+        respin_directory = directory / "respin"
+        if changed:
+            respin_directory.mkdir(exist_ok=True)
+            model.write_beats(respin_directory / "egress.hex", respin.egress)
+            if model.read_beats(respin_directory / "egress.hex") != respin.egress:
+                raise SystemExit(f"{name}: respin/egress.hex does not read back")
+        elif respin_directory.exists():
+            (respin_directory / "egress.hex").unlink()
+            respin_directory.rmdir()
+
         print(f"  {name}: {len(beats)} ingress beats, {len(engine.egress)} egress beats, "
               f"{computed} row sets computed, STATUS {engine.status:04x}, "
-              f"egress blocks by kind {count_blocks(engine.egress)}")
-        summary.append((name, len(beats), len(engine.egress), computed, engine.status, text))
+              f"egress blocks by kind {count_blocks(engine.egress)}, "
+              f"{changed} beats differ in the respin")
+        summary.append((name, len(beats), len(engine.egress), computed, engine.status, changed, text))
 
     write_readme(lanes, summary)
     total = sum(row[3] for row in summary)

@@ -34,6 +34,11 @@ SAMPLE_MAX = 32767
 WEIGHTS_VALID = 1 << 0
 BLOCK_ERROR = 1 << 2
 ROWSET_DROPPED = 1 << 3
+LANES_STARVED = 1 << 4
+
+# The base design rounds half up. The respin rounds half to even and adds
+# STATUS bit 4.
+REVISIONS = ("base", "respin")
 
 END_MARKER = 1 << 258
 
@@ -44,6 +49,12 @@ def read_lanes(path=PACKAGE_FILE):
     if match is None:
         raise ValueError(f"no LANES parameter in {path}")
     return check_lanes(int(match.group(1)))
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+    return revision
 
 
 def check_lanes(lanes):
@@ -197,15 +208,25 @@ def wrap(sums):
     return ((np.asarray(sums, dtype=np.int64) + half) & ((1 << ACCUMULATOR_BITS) - 1)) - half
 
 
-def round_saturate(sums):
-    # The round-up bit is added to bits 39 to 15 without a wrap, as in floor(a / 2^15 + 1/2).
-    rounded = (wrap(sums) + (1 << (FRACTION_BITS - 1))) >> FRACTION_BITS
-    return np.clip(rounded, SAMPLE_MIN, SAMPLE_MAX)
+def round_saturate(sums, revision="base"):
+    # The round-up bit is added to bits 39 to 15 without a wrap. In the base
+    # design it is bit 14, as in floor(a / 2^15 + 1/2). In the respin it is
+    # bit 14 and (bit 15 or the OR of bits 13 to 0), so exact ties go to the
+    # even result.
+    wrapped = wrap(sums)
+    kept = wrapped >> FRACTION_BITS
+    half = (wrapped >> (FRACTION_BITS - 1)) & 1
+    if check_revision(revision) == "base":
+        round_up = half
+    else:
+        sticky = (wrapped & ((1 << (FRACTION_BITS - 1)) - 1)) != 0
+        round_up = half & ((kept & 1) | sticky)
+    return np.clip(kept + round_up, SAMPLE_MIN, SAMPLE_MAX)
 
 
-def fill_rows(rows, weights):
+def fill_rows(rows, weights, revision="base"):
     """Filled samples [tc, x, part] of all target coils."""
-    return round_saturate(accumulate(window_channels(rows), weights))
+    return round_saturate(accumulate(window_channels(rows), weights), revision)
 
 
 # Egress blocks
@@ -228,14 +249,16 @@ def filled_block(results, header, lanes):
 # Stream behaviour
 
 class Engine:
-    def __init__(self, lanes=None):
+    def __init__(self, lanes=None, revision="base"):
         self.lanes = read_lanes() if lanes is None else check_lanes(lanes)
+        self.revision = check_revision(revision)
         self.reset()
 
     def reset(self):
         self.weights_valid = False
         self.block_error = False
         self.rowset_dropped = False
+        self.lanes_starved = False
         self.weights = None
         self.weight_exponent = 0
         self.discarding = True
@@ -247,7 +270,23 @@ class Engine:
     def status(self):
         return ((WEIGHTS_VALID if self.weights_valid else 0)
                 | (BLOCK_ERROR if self.block_error else 0)
-                | (ROWSET_DROPPED if self.rowset_dropped else 0))
+                | (ROWSET_DROPPED if self.rowset_dropped else 0)
+                | (LANES_STARVED if self.lanes_starved else 0))
+
+    # The model has no cycles, so it sets bit 4 only when told of a host gap:
+    # a cycle in which the engine was ready, the host offered no beat and the
+    # lanes had no row set. A clear that meets a gap is a clear, then a gap.
+    def host_gap(self):
+        if self.revision == "respin":
+            self.lanes_starved = True
+
+    def write_status(self, data):
+        if data & BLOCK_ERROR:
+            self.block_error = False
+        if data & ROWSET_DROPPED:
+            self.rowset_dropped = False
+        if data & LANES_STARVED:
+            self.lanes_starved = False
 
     def run(self, beats):
         for beat in beats:
@@ -332,7 +371,7 @@ class Engine:
     def compute(self, block):
         header = block["header"]
         rows = rows_from_payload(block["payload"])
-        results = fill_rows(rows, self.weights)
+        results = fill_rows(rows, self.weights, self.revision)
         exponent = (header.exponent + self.weight_exponent) & 0xFF
         filled = Header(KIND_FILLED, exponent=exponent, row=header.row)
         self.egress.extend(filled_block(results, filled, self.lanes))
@@ -382,11 +421,13 @@ def main():
     parser.add_argument("egress")
     parser.add_argument("status")
     parser.add_argument("--lanes", type=int, help="lanes per partition (default: the RTL package)")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base (round half up) or respin (round half to even)")
     arguments = parser.parse_args()
 
-    engine = Engine(arguments.lanes)
+    engine = Engine(arguments.lanes, arguments.revision)
     beats = read_beats(arguments.ingress)
-    print(f"model: {len(beats)} ingress beats, LANES = {engine.lanes}")
+    print(f"model: {len(beats)} ingress beats, LANES = {engine.lanes}, revision {engine.revision}")
     engine.run(beats)
     for entry in engine.log:
         print(f"model: {entry}")

@@ -31,13 +31,16 @@ def direct_sample(rows, row, channel, position):
     return int(i), min(-int(q), 32767)
 
 
-def direct_round(total):
+def direct_round(total, revision="base"):
     total = (total + 2**39) % 2**40 - 2**39
-    value = math.floor(Fraction(total, 2**15) + Fraction(1, 2))
+    exact = Fraction(total, 2**15)
+    value = math.floor(exact + Fraction(1, 2))
+    if revision == "respin" and exact - math.floor(exact) == Fraction(1, 2) and value % 2:
+        value -= 1
     return max(-32768, min(32767, value))
 
 
-def direct_value(rows, weights, target, column):
+def direct_value(rows, weights, target, column, revision="base"):
     total_i = 0
     total_q = 0
     for row in range(2):
@@ -47,7 +50,7 @@ def direct_value(rows, weights, target, column):
                 sample_i, sample_q = direct_sample(rows, row, channel, column + k - 2)
                 total_i += weight_i * sample_i - weight_q * sample_q
                 total_q += weight_i * sample_q + weight_q * sample_i
-    return direct_round(total_i), direct_round(total_q), total_i, total_q
+    return direct_round(total_i, revision), direct_round(total_q, revision), total_i, total_q
 
 
 def compare(fast, expected):
@@ -91,12 +94,12 @@ def points(rng, count):
 
 # Checks
 
-def check_computation(name, rows, weights, chosen):
-    fast = model.fill_rows(rows, weights)
+def check_computation(name, rows, weights, chosen, revision="base"):
+    fast = model.fill_rows(rows, weights, revision)
     expected = []
     wrapped = 0
     for target, column in chosen:
-        value_i, value_q, total_i, total_q = direct_value(rows, weights, target, column)
+        value_i, value_q, total_i, total_q = direct_value(rows, weights, target, column, revision)
         expected.append((target, column, (value_i, value_q)))
         wrapped += sum(not -2**39 <= total < 2**39 for total in (total_i, total_q))
     mismatches = compare(fast, expected)
@@ -116,6 +119,75 @@ def check_rounding():
         print(f"  rounding: a = {value}: model {got}, formula {want}")
     print(f"  rounding: {len(values)} values, {len(bad)} mismatches")
     return not bad
+
+
+# Exact ties and their neighbours, in units of 2^-15 of the 40-bit sum, with
+# the result of each revision worked out by hand: value, base, respin.
+HALF = 2**14
+UNIT = 2**15
+TIES = [
+    (0 * UNIT + HALF, 1, 0),                     # 0.5, even kept bit
+    (1 * UNIT + HALF, 2, 2),                     # 1.5, odd kept bit
+    (2 * UNIT + HALF, 3, 2),                     # 2.5
+    (-1 * UNIT + HALF, 0, 0),                    # -0.5, odd kept bit (-1)
+    (-2 * UNIT + HALF, -1, -2),                  # -1.5, even kept bit (-2)
+    (-3 * UNIT + HALF, -2, -2),                  # -2.5
+    (0 * UNIT + HALF + 1, 1, 1),                 # just above 0.5
+    (0 * UNIT + HALF - 1, 0, 0),                 # just below 0.5
+    (-2 * UNIT + HALF + 1, -1, -1),              # just above -1.5
+    (-2 * UNIT + HALF - 1, -2, -2),              # just below -1.5
+    (16382 * UNIT + HALF, 16383, 16382),         # 16382.5
+    (32766 * UNIT + HALF, 32767, 32766),         # 32766.5, beside saturation
+    (32766 * UNIT + HALF + 1, 32767, 32767),
+    (32767 * UNIT + HALF, 32767, 32767),         # 32767.5 rounds to 32768 and saturates
+    (32767 * UNIT + HALF - 1, 32767, 32767),
+    (32768 * UNIT + HALF, 32767, 32767),         # 32768.5 saturates
+    (-32767 * UNIT + HALF, -32766, -32766),      # -32766.5
+    (-32768 * UNIT + HALF, -32767, -32768),      # -32767.5, beside saturation
+    (-32769 * UNIT + HALF, -32768, -32768),      # -32768.5 rounds to -32768
+    (-32770 * UNIT + HALF, -32768, -32768),      # -32769.5 saturates
+    (-32770 * UNIT + HALF + 1, -32768, -32768),
+    (2**40 + 2 * UNIT + HALF, 3, 2),             # 2.5 after a wrap of the sum
+]
+
+
+def check_ties():
+    values = np.array([value for value, _, _ in TIES], dtype=np.int64)
+    passed = True
+    for column, revision in ((1, "base"), (2, "respin")):
+        fast = model.round_saturate(values, revision)
+        bad = [(row[0], int(got), row[column]) for row, got in zip(TIES, fast)
+               if int(got) != row[column] or direct_round(row[0], revision) != row[column]]
+        for value, got, want in bad:
+            print(f"  ties, {revision}: a = {value} ({value / UNIT}): model {got}, by hand {want}, "
+                  f"formula {direct_round(value, revision)}")
+        print(f"  ties, {revision}: {len(TIES)} values, {len(bad)} mismatches")
+        passed &= not bad
+    return passed
+
+
+def check_status_bit():
+    """STATUS bit 4: set by a host gap in the respin, never in the base."""
+    results = []
+    for revision, after_gap in (("base", 0x0), ("respin", 0x10)):
+        engine = model.Engine(model.read_lanes(), revision)
+        start = engine.status
+        engine.host_gap()
+        set_value = engine.status
+        engine.write_status(0x0C)
+        kept = engine.status
+        engine.write_status(0x10)
+        cleared = engine.status
+        engine.write_status(0x10)
+        engine.host_gap()
+        again = engine.status
+        engine.reset()
+        good = (start == 0 and set_value == after_gap and kept == after_gap and cleared == 0
+                and again == after_gap and engine.status == 0)
+        print(f"  status bit 4, {revision}: after a gap {set_value:04x}, after clears {kept:04x} "
+              f"and {cleared:04x}, clear then gap {again:04x}: {'as expected' if good else 'wrong'}")
+        results.append(good)
+    return all(results)
 
 
 def check_wrong_value_caught(fast, expected):
@@ -211,6 +283,19 @@ def main():
     results.append(good and wrapped > 0)
 
     results.append(check_rounding())
+    results.append(check_ties())
+    results.append(check_status_bit())
+
+    # half-scale weights on odd samples give a tie in most sums
+    rows, weights = random_data(rng, [-32767, -32765, -3, -1, 1, 3, 32765, 32767])
+    weights[:] = 0
+    weights[:, 0, 3, 2] = (16384, 0)
+    weights[:, 1, 16 + 7, 1] = (-32768, 0)
+    for revision in model.REVISIONS:
+        results.append(check_computation(f"ties, {revision}", rows, weights, points(rng, 24), revision)[0])
+    differ = int(np.sum(model.fill_rows(rows, weights, "base") != model.fill_rows(rows, weights, "respin")))
+    print(f"  ties: {differ} values differ between the revisions")
+    results.append(differ > 0)
     results.append(check_blocks())
 
     passed = sum(results)
