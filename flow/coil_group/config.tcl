@@ -33,6 +33,12 @@ set scan_chains 12
 set spare_pitch 25.0
 set spare_share 0.025
 
+# In each cluster one spare flop takes a free-running leaf alone, where such
+# a leaf has a sink within this reach. The rounding change uses no flop, so
+# none is reserved.
+set spare_free_reach 30.0
+set spare_reserved {}
+
 # placement
 set place_density 0.70
 

@@ -22,9 +22,17 @@ proc hold_spare_clocks {block} {
 
 # the clock port's net that a net comes from, through tree buffers and clock gates, or nothing
 proc clock_source {net} {
+  return [lindex [clock_path $net] 0]
+}
+
+# The clock port's net that a net comes from, whether a clock gate lies on the way, and the
+# enable net of the gate nearest the net; an empty source where the tree cannot be followed.
+proc clock_path {net} {
+  set gated 0
+  set enable {}
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
-      return $net
+      return [list $net $gated $enable]
     }
     set driver {}
     foreach term [$net getITerms] {
@@ -39,6 +47,10 @@ proc clock_source {net} {
     if {[string match BUF* $master]} {
       set net [[$driver findITerm A] getNet]
     } elseif {[string match ICG* $master]} {
+      if {!$gated} {
+        set enable [[[$driver findITerm ENA] getNet] getName]
+      }
+      set gated 1
       set net [[$driver findITerm CLK] getNet]
     } else {
       return {}
@@ -47,12 +59,44 @@ proc clock_source {net} {
   return {}
 }
 
+# the distance from a point to the nearest sink of each leaf of a clock
+proc leaf_distances {sinks source x y free_only} {
+  set nearest [dict create]
+  foreach sink $sinks {
+    lassign $sink net sink_source sx sy gated
+    if {$sink_source ne $source || ($free_only && $gated)} {
+      continue
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {![dict exists $nearest $net] || $distance < [dict get $nearest $net]} {
+      dict set nearest $net $distance
+    }
+  }
+  return $nearest
+}
+
+proc least {distances} {
+  set best {}
+  dict for {net distance} $distances {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 # Hang each held pin on a leaf of its clock: a net that a tree buffer or a clock gate drives to
 # the clock pins of working registers or memories. Most registers of the partition sit behind
 # clock gates, a free-running leaf can lie 60 um from a cluster among the weight memories, and a
 # cluster among the top's coil memories can lie 76 um from any register. The leaf whose nearest
 # sink is closest takes the flop, with 3 um added for each spare flop that it took already, so
 # that a cluster spreads over the leaves around it.
+#
+# A flop behind a clock gate clocks only while the gate's enable is high, so a change that uses
+# it as a plain register would fail. Two kinds of flop therefore take free-running leaves alone:
+# those that the level reserves for a planned change (spare_reserved: the nearest flops of a
+# clock to a register of the logic that the change joins), and in each cluster one flop of each
+# clock where a free-running leaf of that clock has a sink within spare_free_reach.
 proc hang_spare_clocks {block held memories} {
   set sinks {}
   set sources [dict create]
@@ -79,35 +123,90 @@ proc hang_spare_clocks {block held memories} {
           set driver [[$term getInst] getMaster]
         }
       }
-      set source {}
+      set path {}
       if {$driver ne "" && [regexp {^(BUF|ICG)} [$driver getName]]} {
-        set source [clock_source $net]
+        set path [clock_path $net]
       }
-      dict set sources $net $source
+      dict set sources $net $path
     }
-    set source [dict get $sources $net]
+    lassign [dict get $sources $net] source gated
     if {$source ne ""} {
       lassign [$pin getAvgXY] found x y
-      lappend sinks [list $net $source $x $y]
+      lappend sinks [list $net $source $x $y $gated]
     }
+  }
+
+  # choose the flops that take free-running leaves alone, once for the whole level
+  if {![info exists ::spare_free_only]} {
+    set ::spare_free_only [dict create]
+    foreach reservation $::spare_reserved {
+      lassign $reservation purpose clock pattern count
+      set anchor {}
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          set anchor $inst
+          break
+        }
+      }
+      if {$anchor eq ""} {
+        error "clock: no register $pattern for the spare flops of $purpose"
+      }
+      lassign [$anchor getLocation] ax ay
+      set ranked {}
+      foreach entry $held {
+        lassign $entry pin source
+        set inst [$pin getInst]
+        if {[$source getName] ne $clock || [dict exists $::spare_free_only [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        lappend ranked [list [expr {hypot($x - $ax, $y - $ay)}] [$inst getName]]
+      }
+      foreach pick [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+        dict set ::spare_free_only [lindex $pick 1] $purpose
+        puts "clock: [lindex $pick 1] reserved for $purpose, [format %.1f [ord::dbu_to_microns [expr {int([lindex $pick 0])}]]] um from [$anchor getName]"
+      }
+    }
+    set reach [ord::microns_to_dbu $::spare_free_reach]
+    set groups [dict create]
+    foreach entry $held {
+      lassign $entry pin source
+      set inst [$pin getInst]
+      if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
+        dict lappend groups "$cluster [$source getName]" $entry
+      }
+    }
+    set clusters 0
+    dict for {key entries} $groups {
+      set best {}
+      foreach entry $entries {
+        lassign $entry pin source
+        set inst [$pin getInst]
+        if {[dict exists $::spare_free_only [$inst getName]]} {
+          set best {}
+          break
+        }
+        lassign [$inst getLocation] x y
+        set distance [least [leaf_distances $sinks $source $x $y 1]]
+        if {$distance ne "" && $distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance [$inst getName]]
+        }
+      }
+      if {$best ne ""} {
+        dict set ::spare_free_only [lindex $best 1] "[lindex $key 0] [lindex $key 1]"
+        incr clusters
+      }
+    }
+    puts "clock: [dict size $::spare_free_only] spare flops take free-running leaves alone, $clusters by cluster"
   }
 
   set taken [dict create]
   set step [ord::microns_to_dbu 3.0]
   foreach entry $held {
     lassign $entry pin source
-    lassign [[$pin getInst] getLocation] x y
-    set nearest [dict create]
-    foreach sink $sinks {
-      lassign $sink net sink_source sx sy
-      if {$sink_source ne $source} {
-        continue
-      }
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {![dict exists $nearest $net] || $distance < [dict get $nearest $net]} {
-        dict set nearest $net $distance
-      }
-    }
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    set nearest [leaf_distances $sinks $source $x $y [dict exists $::spare_free_only [$inst getName]]]
     set best {}
     dict for {net distance} $nearest {
       set cost [expr {$distance + $step * ([dict exists $taken $net] ? [dict get $taken $net] : 0)}]

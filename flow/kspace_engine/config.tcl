@@ -54,6 +54,19 @@ set spare_growth 1.8
 # flops among the ring node's leaves; half a pitch reached one cluster alone.
 set ring_spare_reach 30.0
 
+# Spare flops that take free-running leaves alone: in each cluster one flop
+# of each clock where a free-running leaf has a sink within this reach, and
+# the flops that the late change plans to use, nearest to the registers that
+# it joins (purpose, clock, register, flops). The STATUS bit 4 change takes
+# one clk flop at the ingress pin registers, one clk flop beside the STATUS
+# register's clk side and two ring_clk flops beside the ring node.
+set spare_free_reach 30.0
+set spare_reserved {
+  {host_gap clk u_ingress.u_skid.s_axis_tready* 1}
+  {lanes_starved clk u_ring.u_status.acknowledge* 1}
+  {status_sync ring_clk u_ring.request* 2}
+}
+
 # placement
 set place_density 0.60
 
