@@ -202,7 +202,7 @@ check-floorplan-final: final
 
 # spare clusters of the final layout
 check-spares: final
-	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_spares.tcl)
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(CHECK_USED) $(STAGE_ENV_$(LEVEL)) $(call CHECK_RUN,scripts/check_spares.tcl)
 
 # The spare check must fail on a copy of the final layout whose first
 # cluster has lost its AO22s and scan flops.
@@ -217,6 +217,26 @@ check-spares-bad: final
 	@grep -E '^(PASS|FAIL) ' $(STRIPPED).log
 	@grep -q '^FAIL kinds .*spare_0_0 lacks mux, scan flop' $(STRIPPED).log
 	@echo "check-spares-bad: the check failed the stripped cluster, as it must"
+
+# The spare check must fail on a copy of the final layout whose first
+# reserved spare flop hangs on a gated leaf, taken from the check's own list.
+REGATED := build/check_final/$(LEVEL)/regated_spare
+.PHONY: check-spares-gated-bad
+check-spares-gated-bad: final
+	@mkdir -p $(dir $(REGATED))
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) $(STAGE_ENV_$(LEVEL)) \
+	  $(call CHECK_RUN,scripts/check_spares.tcl) > $(REGATED).good.log 2>&1
+	flop=$$(awk '$$2 == "reserved" { print $$4; exit }' $(REGATED).good.log); \
+	leaf=$$(awk '$$2 == "leaf" && $$5 == "gated" { print $$6; exit }' $(REGATED).good.log); \
+	test -n "$$flop" -a -n "$$leaf" || { echo "check-spares-gated-bad: no reserved flop or gated leaf listed"; exit 1; }; \
+	python3 scripts/regate_spare.py $(FINAL_DEF) $(REGATED).def "$$flop" "$$leaf"
+	@if CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(REGATED).def $(STAGE_ENV_$(LEVEL)) \
+	    $(call CHECK_RUN,scripts/check_spares.tcl) > $(REGATED).log 2>&1; then \
+	  echo "check-spares-gated-bad: the check passed a reserved flop on a gated leaf"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(REGATED).log
+	@grep -q '^FAIL reserved ' $(REGATED).log
+	@echo "check-spares-gated-bad: the check failed the reserved flop on a gated leaf, as it must"
 
 # level-stage shorthand
 coil_group-%:

@@ -39,6 +39,24 @@ foreach name {CHECK_LEVEL CHECK_DEF} {
 }
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
+
+# A respin's change uses some spare cells; its ECO lists them, one name to a
+# line, and the check counts them as used rather than spare.
+set used [dict create]
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+  if {![file readable $::env(CHECK_USED)]} {
+    unreadable "missing list of used spares $::env(CHECK_USED)"
+  }
+  set file [open $::env(CHECK_USED)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set used $line 1
+    }
+  }
+  close $file
+  puts "check_spares: [dict size $used] spare cells used by the change, from $::env(CHECK_USED)"
+}
 if {![dict exists $targets $level]} {
   unreadable "no targets for level $level"
 }
@@ -108,6 +126,8 @@ set clusters [dict create]
 set spare_gates {}
 set spare_flops {}
 set spare_names [dict create]
+set used_cells {}
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -128,6 +148,11 @@ foreach inst [$block getInsts] {
   if {[string match TIE* $name]} {
     continue
   }
+  if {[dict exists $used [$inst getName]]} {
+    lappend used_cells $inst
+    set used_area [expr {$used_area + $area}]
+    continue
+  }
   set spare_area [expr {$spare_area + $area}]
   if {[string match SDF* $name]} {
     lappend spare_flops $inst
@@ -136,7 +161,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check_spares: [dict size $clusters] clusters, [llength $spare_gates] spare gates,\
-  [llength $spare_flops] spare flops"
+  [llength $spare_flops] spare flops, [llength $used_cells] used by the change ([format %.1f $used_area] um2)"
+set unknown [lmap name [dict keys $used] {if {[dict exists $spare_names $name]} continue; set name}]
+if {[llength $unknown]} {
+  report FAIL used "[llength $unknown] listed cells are no spare cells of $def: [lrange $unknown 0 2]"
+}
 
 # share of the logic cell area
 set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
@@ -206,7 +235,7 @@ if {$worst eq ""} {
 # flow builds it from AO22 with an inverter on the select: a cluster needs
 # an AO22 and a second inverter besides the one that stands alone.
 set incomplete {}
-dict for {cluster members} $clusters {
+proc kinds_missing {members} {
   set count [dict create inverter 0 nand2 0 nor2 0 aoi 0 ao22 0 buffer 0 flop 0]
   foreach inst $members {
     set name [[$inst getMaster] getName]
@@ -228,9 +257,24 @@ dict for {cluster members} $clusters {
   if {[dict get $count flop] < 1} {
     lappend missing "scan flop"
   }
+  return $missing
+}
+
+set spent {}
+dict for {cluster members} $clusters {
+  set missing [kinds_missing $members]
   if {[llength $missing]} {
     lappend incomplete "$cluster lacks [join $missing {, }]"
+    continue
   }
+  set left [lmap inst $members {if {[dict exists $used [$inst getName]]} continue; set inst}]
+  set missing [kinds_missing $left]
+  if {[llength $missing]} {
+    lappend spent "$cluster has no [join $missing {, }] left"
+  }
+}
+if {[llength $spent]} {
+  puts "check_spares: note: the change used the last [join $spent {; }]"
 }
 report [expr {[dict size $clusters] && ![llength $incomplete] ? "PASS" : "FAIL"}] kinds \
   "[expr {[dict size $clusters] - [llength $incomplete]}] of [dict size $clusters] clusters complete [lrange $incomplete 0 2]"
@@ -455,6 +499,159 @@ report [expr {[llength $spare_flops] && ![llength $alone] && ![llength $strays] 
     ? "PASS" : "FAIL"}] clocks \
   "$counts, on [dict size $leaves] leaves, [llength $alone] flops on $spare_leaves leaves that clock spares alone,\
     [llength $strays] off the tree [lrange [concat $strays $alone] 0 2] [expr {[llength $missing] ? "no spare flop on $missing" : ""}]"
+
+# Whether a clock net is free-running or behind a clock gate, with the
+# enable net of the nearest gate, followed through buffers and gates.
+proc leaf_kind {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list free {}]
+    }
+    set drivers [driver_of $net]
+    if {[llength $drivers] != 1} {
+      return [list unknown {}]
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set enable [[$inst findITerm ENA] getNet]
+      return [list gated [expr {$enable eq "NULL" ? "unconnected" : [$enable getName]}]]
+    }
+    if {![is_buffer $master]} {
+      return [list unknown {}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list unknown {}]
+}
+
+# every spare flop's leaf, used ones included
+set all_flops [concat $spare_flops [lmap inst $used_cells {if {![string match SDF* [[$inst getMaster] getName]]} continue; set inst}]]
+set flop_leaf [dict create]
+set kinds_count [dict create]
+foreach inst $all_flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [root_of $net] root
+  lassign [leaf_kind $net] kind enable
+  dict set flop_leaf [$inst getName] [list $root $kind $enable [$net getName]]
+  dict incr kinds_count "$root $kind"
+  puts [format "check_spares: leaf %-28s %-8s %-8s %-30s %s" [$inst getName] $root $kind [$net getName] \
+    [expr {$kind eq "gated" ? "enable $enable" : ""}]]
+}
+puts "check_spares: spare flop leaves: [join [lmap {key count} $kinds_count {list $count $key}] {, }]"
+
+# the flops reserved for the planned change: the nearest of their clock to
+# the register that the change joins, each on a free-running leaf
+set reserved_faults {}
+set reserved_count 0
+foreach reservation [setting spare_reserved] {
+  lassign $reservation purpose clock pattern count
+  set anchor {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![dict exists $spare_names [$inst getName]]} {
+      set anchor $inst
+      break
+    }
+  }
+  if {$anchor eq ""} {
+    lappend reserved_faults "no register $pattern for $purpose"
+    continue
+  }
+  lassign [$anchor getLocation] ax ay
+  set ranked {}
+  foreach inst $all_flops {
+    if {![dict exists $flop_leaf [$inst getName]] || [lindex [dict get $flop_leaf [$inst getName]] 0] ne $clock} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {hypot($x - $ax, $y - $ay)}] $inst]
+  }
+  set picks [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+  if {[llength $picks] < $count} {
+    lappend reserved_faults "$purpose has [llength $picks] of $count $clock flops"
+  }
+  foreach pick $picks {
+    lassign $pick distance inst
+    incr reserved_count
+    lassign [dict get $flop_leaf [$inst getName]] root kind enable net
+    puts [format "check_spares: reserved %-14s %-28s %.1f um from %s, %s leaf %s %s" $purpose [$inst getName] \
+      [um [expr {int($distance)}]] [$anchor getName] $kind $net [expr {$kind eq "gated" ? "(enable $enable)" : ""}]]
+    if {$kind ne "free"} {
+      lappend reserved_faults "[$inst getName] for $purpose on $kind leaf $net"
+    }
+  }
+}
+report [expr {![llength $reserved_faults] ? "PASS" : "FAIL"}] reserved \
+  "$reserved_count flops reserved for the planned change, [llength $reserved_faults] not on free-running leaves [lrange $reserved_faults 0 2]"
+
+# Working registers and memories on free-running leaves, by clock, and in
+# each cluster one flop of each clock on such a leaf where one of them has a
+# sink within reach.
+set free_sinks [dict create]
+set kind_of_net [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $spare_names [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [expr {[$master getName] in $memories ? [$inst findITerm clk] : "NULL"}]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set pin [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  if {![dict exists $kind_of_net [$net getName]]} {
+    dict set kind_of_net [$net getName] [list [lindex [root_of $net] 0] [lindex [leaf_kind $net] 0]]
+  }
+  lassign [dict get $kind_of_net [$net getName]] root kind
+  if {$kind eq "free"} {
+    lassign [$pin getAvgXY] found x y
+    dict lappend free_sinks $root [list $x $y]
+  }
+}
+set reach [ord::microns_to_dbu [setting spare_free_reach]]
+set short {}
+set covered 0
+set groups [dict create]
+foreach inst $all_flops {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster] && [dict exists $flop_leaf [$inst getName]]} {
+    dict lappend groups "$cluster [lindex [dict get $flop_leaf [$inst getName]] 0]" $inst
+  }
+}
+dict for {key members} $groups {
+  lassign $key cluster clock
+  set within 0
+  set free 0
+  foreach inst $members {
+    if {[lindex [dict get $flop_leaf [$inst getName]] 1] eq "free"} {
+      incr free
+    }
+    lassign [$inst getLocation] x y
+    foreach sink [expr {[dict exists $free_sinks $clock] ? [dict get $free_sinks $clock] : {}}] {
+      if {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y) <= $reach} {
+        set within 1
+        break
+      }
+    }
+  }
+  if {$within} {
+    incr covered
+    if {!$free} {
+      lappend short "$cluster has no $clock flop on a free-running leaf"
+    }
+  }
+}
+report [expr {![llength $short] ? "PASS" : "FAIL"}] free-leaves \
+  "[expr {$covered - [llength $short]}] of $covered cluster clocks with a free-running leaf within\
+    [setting spare_free_reach] um have a flop on one [lrange $short 0 2]"
 
 # The next stop of a chain after a net: a scan flop's SI, a partition's scan
 # input or a scan output port, searched through buffers and inverters, which
