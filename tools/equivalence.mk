@@ -2,7 +2,7 @@
 
 # where the flow leaves each level, and where the checks write
 CHECKS_FLOW ?= build
-CHECKS := build/checks
+CHECKS ?= build/checks
 
 # a level's last stage, and the database that it leaves
 checks_last = $(lastword $(or $(STAGES_$(1)),$(STAGES_DEFAULT)))

@@ -60,16 +60,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# sources: package, library, then the level's own folders
-set sources [list rtl/lib/kspace_pkg.sv]
-foreach file [lsort [glob rtl/lib/*.sv]] {
+# sources: package, library, then the level's own folders, from rtl/ or the respin's copy
+set rtl rtl
+if {[info exists env(RTL_ROOT)] && $env(RTL_ROOT) ne ""} {
+  set rtl $env(RTL_ROOT)
+}
+set sources [list $rtl/lib/kspace_pkg.sv]
+foreach file [lsort [glob $rtl/lib/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
 }
-lappend sources {*}[lsort [glob -nocomplain rtl/group/*.sv]]
+lappend sources {*}[lsort [glob -nocomplain $rtl/group/*.sv]]
 if {$level eq "kspace_engine"} {
-  lappend sources {*}[lsort [glob -nocomplain rtl/top/*.sv]]
+  lappend sources {*}[lsort [glob -nocomplain $rtl/top/*.sv]]
   read_rtl -top $level -blackbox coil_group {*}$sources
 } else {
   read_rtl -top $level {*}$sources

@@ -1,6 +1,6 @@
 # Four-state simulation of the engine's RTL after reset
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 XCHECK_DIR := $(CHECKS)/xcheck
 XCHECK_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
 
