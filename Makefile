@@ -19,6 +19,13 @@ RTL_coil_group := rtl/lib/kspace_pkg.sv $(filter-out rtl/lib/kspace_pkg.sv,$(sor
 RTL_kspace_engine := $(RTL_coil_group) $(sort $(wildcard rtl/top/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 
+# Revision: the base design, or with REVISION=respin the metal-only respin, which the changes in
+# flow/eco/ make from the base's final databases in build/respin/
+REVISION ?= base
+ifeq ($(REVISION),respin)
+include flow/eco/respin_layout.mk
+endif
+
 # layout stages in order; a level may give its own list and scripts
 STAGES_DEFAULT := floorplan grid scan spares global stitch timed detail clock groute route final
 COMMON_SCRIPTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/save.tcl flow/common/supplies.tcl \
@@ -29,7 +36,7 @@ CONFIG := flow/$(LEVEL)/config.tcl
 # level's own make file can set STAGES_<level> (its stage list), STAGE_ENV_<level> (variables that
 # its stages read, such as where the partition's views lie) and STAGE_INPUTS_<level> (more files
 # that its stages read).
-STAGES = $(or $(STAGES_$(LEVEL)),$(STAGES_DEFAULT))
+STAGES = $(or $(STAGES_$(REVISION)),$(STAGES_$(LEVEL)),$(STAGES_DEFAULT))
 LAST = $(lastword $(STAGES))
 PLACED = $(if $(filter detail,$(STAGES)),detail,$(LAST))
 PLACED_DEF = $(BUILD)/$(PLACED)/$(PLACED).def
@@ -38,13 +45,13 @@ PLACED_DEF = $(BUILD)/$(PLACED)/$(PLACED).def
 -include $(sort $(wildcard flow/kspace_engine/*.mk))
 
 # a stage's script: the level's own, else the common one
-script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
+script ?= $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
 
 # the stage before a stage, and the database that it leaves
 position_of = $(if $(filter $(1),$(firstword $(2))),$(3),$(call position_of,$(1),$(wordlist 2,999,$(2)),$(3) x))
 before = $(word $(words $(call position_of,$(1),$(STAGES),x)),synth $(STAGES))
 result = $(if $(filter synth,$(1)),$(BUILD)/synth/synth.v,$(BUILD)/$(1)/$(1).odb)
-input = $(call result,$(call before,$(1)))
+input ?= $(call result,$(call before,$(1)))
 
 # Run a stage when the SHA-256 of its inputs' contents and settings differs from the sum that
 # its last good run left in inputs.sha256; dates count for nothing.
@@ -130,13 +137,14 @@ views: final
 # corner in a session of its own. HANDOFF_ROOT moves them out of the level's build folder.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ROOT ?= build
+FINAL_DB := $(BUILD)/final/final.odb
 handoff: private BUILD = $(HANDOFF_ROOT)/$(LEVEL)
 handoff: final
-	$(call stage,handoff,build/$(LEVEL)/final/final.odb flow/common/handoff.tcl flow/common/libraries.tcl $(CONFIG) \
+	$(call stage,handoff,$(FINAL_DB) flow/common/handoff.tcl flow/common/libraries.tcl $(CONFIG) \
 	  $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(HANDOFF_CORNERS),\
 	  for corner in $(HANDOFF_CORNERS); do \
 	    mkdir -p $(BUILD)/handoff/$$corner; \
-	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=build/$(LEVEL)/final/final.odb HANDOFF_CORNER=$$corner \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) HANDOFF_CORNER=$$corner \
 	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(STAGE_ENV_$(LEVEL)) \
 	      $(call PNR_RUN,$(BUILD)/handoff/$$corner,flow/common/handoff.tcl) || exit 1; \
 	  done)
