@@ -259,7 +259,7 @@ clean:
 # project checks: equivalence, scan shift and unknown-value simulation
 -include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
 -include eco/respin.mk
--include scripts/cell_classes.mk
+-include scripts/cell_classes.mk scripts/xor.mk
 
 # continuous integration
 -include ci.mk
