@@ -228,7 +228,7 @@ module kspace_engine_tb;
     end
     case_status_line[0] = 16'hFFFF;
     $readmemh({folder, "ingress.hex"}, case_ingress);
-    $readmemh({folder, "egress.hex"}, case_egress);
+    $readmemh(case_file(folder, "egress.hex"), case_egress);
     $readmemh({folder, "status.hex"}, case_status_line);
     case_ingress_beats = -1;
     case_egress_beats = -1;
@@ -771,7 +771,7 @@ module kspace_engine_tb;
             fail($sformatf("%s: STATUS read answered status %0d", prefix, status));
           end else if (status == RING_IN_RESET && data != 16'h0000) begin
             fail($sformatf("%s: STATUS read in clk reset gave data %h", prefix, data));
-          end else if (data[15:4] != 12'h000) begin
+          end else if ((data & status_reserved()) != 16'h0000) begin
             fail($sformatf("%s: STATUS read %h has reserved bits set", prefix, data));
           end
         end
@@ -905,7 +905,7 @@ module kspace_engine_tb;
       fail({where, ": STATUS read not answered"});
     end else if (status != RING_DONE) begin
       fail($sformatf("%s: STATUS read answered status %0d", where, status));
-    end else if ((value & mask) != (expected & mask)) begin
+    end else if ((value & mask & status_judged()) != (expected & mask & status_judged())) begin
       fail($sformatf("%s: STATUS %h, expected %h under mask %h", where, value, expected, mask));
     end else begin
       $display("%s: STATUS %h", where, value);
@@ -947,7 +947,7 @@ module kspace_engine_tb;
       fail({where, ": ring access in the first ring cycle after the reset not answered"});
     end else if (word[25:24] != RING_DONE && word[25:24] != RING_IN_RESET) begin
       fail($sformatf("%s: access after the reset answered status %0d", where, word[25:24]));
-    end else if (!word[26] && word[25:24] == RING_DONE && (word[15:0] & STATUS_MASK) != 16'h0000) begin
+    end else if (!word[26] && word[25:24] == RING_DONE && (word[15:0] & STATUS_MASK & status_judged()) != 16'h0000) begin
       fail($sformatf("%s: STATUS read after the reset gave %h, expected 0", where, word[15:0]));
     end else begin
       $display("%s: first ring access after the reset answered %h", where, word);
@@ -1650,6 +1650,8 @@ module kspace_engine_tb;
     $display("ring: %0d ring words checked", ring_words_checked);
   endtask
 
+  `include "respin_tests.svh"
+
   // ------------------------------------------------------------------
   // Main sequence
 
@@ -1662,6 +1664,7 @@ module kspace_engine_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    read_revision();
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.709;
     end
@@ -1689,6 +1692,7 @@ module kspace_engine_tb;
       "orders": watchdog_cycles = 300000;
       "reset_clk": watchdog_cycles = 300000;
       "ring": watchdog_cycles = 100000;
+      "starved": watchdog_cycles = 300000;
       default: watchdog_cycles = 200000;
     endcase
     clocks_on = 1'b1;
@@ -1706,6 +1710,8 @@ module kspace_engine_tb;
       "reset_ring": run_reset_ring();
       "reset_min": run_reset_min();
       "ring": run_ring();
+      "ties": run_ties();
+      "starved": run_starved();
       default: fail({"unknown test ", test_name});
     endcase
     ring_traffic = 0;
