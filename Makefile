@@ -133,21 +133,64 @@ views: final
 	      $(STAGE_ENV_$(LEVEL)) $(call PNR_RUN,$(BUILD)/views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 
-# Hand-off netlist, SPEF of each corner and SDC of the level, from the final database, each
+# Hand-off netlist, SPEF of each corner and a resolved SDC of each mode, from the final database, each
 # corner in a session of its own. HANDOFF_ROOT moves them out of the level's build folder.
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_ROOT ?= build
 FINAL_DB := $(BUILD)/final/final.odb
 handoff: private BUILD = $(HANDOFF_ROOT)/$(LEVEL)
 handoff: final
 	$(call stage,handoff,$(FINAL_DB) flow/common/handoff.tcl flow/common/libraries.tcl $(CONFIG) \
-	  $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(HANDOFF_CORNERS),\
+	  $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(HANDOFF_CORNERS) $(HANDOFF_MODES),\
 	  for corner in $(HANDOFF_CORNERS); do \
 	    mkdir -p $(BUILD)/handoff/$$corner; \
 	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) HANDOFF_CORNER=$$corner \
 	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(STAGE_ENV_$(LEVEL)) \
 	      $(call PNR_RUN,$(BUILD)/handoff/$$corner,flow/common/handoff.tcl) || exit 1; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    mkdir -p $(BUILD)/handoff/$$mode; \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) HANDOFF_CORNER=$(firstword $(HANDOFF_CORNERS)) \
+	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$mode $(STAGE_ENV_$(LEVEL)) \
+	      $(call PNR_RUN,$(BUILD)/handoff/$$mode,flow/common/handoff.tcl) || exit 1; \
 	  done)
+
+# The hand-off SDC must stand alone: OpenSTA reads each mode's file with the hand-off netlist and
+# SPEF at SS and FF, and any warning or error fails.
+.PHONY: handoff-read
+HANDOFF_READ = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read
+handoff-read: handoff
+	@mkdir -p $(HANDOFF_READ)
+	@failed=0; \
+	for corner in SS FF; do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_READ)/$${mode}_$$corner.log; \
+	  HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_ROOT)/$(LEVEL)/handoff HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_VIEWS=$(TOP_VIEWS) sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$log 2>&1 || failed=1; \
+	  if awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' $$log | head -3 | grep .; \
+	  then failed=1; fi; \
+	  grep -m 3 -E '^FAIL|^Error' $$log && failed=1; \
+	  grep '^read_handoff: .* read,' $$log || { echo "handoff-read: $$mode at $$corner gave no figure, see $$log"; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+# The read must fail on a copy of the functional SDC with one constraint on a port that the level
+# does not have.
+.PHONY: handoff-read-bad
+HANDOFF_BAD = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read_bad
+handoff-read-bad: handoff
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@for file in $(LEVEL).v $(LEVEL)_SS.spef; do ln -s $(abspath $(HANDOFF_ROOT)/$(LEVEL)/handoff)/$$file $(HANDOFF_BAD)/$$file; done
+	@{ cat $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_func.sdc; \
+	  echo 'set_input_delay 100 -clock [get_clocks {clk}] [get_ports {no_such_port}]'; } > $(HANDOFF_BAD)/$(LEVEL)_func.sdc
+	@HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
+	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(HANDOFF_BAD)/read.log 2>&1 || true
+	@if ! awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' \
+	    $(HANDOFF_BAD)/read.log; then \
+	  echo "handoff-read-bad: the read passed a constraint on a missing port"; exit 1; \
+	fi
+	@echo "handoff-read-bad: the read failed the constraint on a missing port, as it must"
 
 # picture of the final layout
 final-picture: final

@@ -16,7 +16,8 @@ source $platform/setRC.tcl
 
 # Write the timing netlist and the constraints once. The netlist leaves out the supplies and the
 # cells without signal pins (taps and fill), which no Liberty file holds.
-if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+set mode_session [expr {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) ne ""}]
+if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0] && !$mode_session} {
   set physical {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -40,5 +41,24 @@ if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
 
 # extract the routed wires and write them for this corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/${design}_$corner.spef
-puts "handoff: wrote $stage_dir/${design}_$corner.spef"
+
+# A session that names a mode writes that mode's constraints alone, with every value resolved:
+# the port budgets' reference pin, chosen from this corner's extracted tree, is named outright,
+# so that the file needs no procedure and no file of the project or of sign-off.
+if {$mode_session} {
+  set mode $::env(HANDOFF_MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/$level/$mode.sdc
+  set sdc $stage_dir/${design}_$mode.sdc
+  write_sdc -no_timestamp -digits 4 $sdc
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*(source|proc|namespace)\M} $text line]} {
+    error "handoff: $sdc still holds '$line'"
+  }
+  puts "handoff: wrote $sdc, [llength [split $text "\n"]] lines, resolved at $corner"
+} else {
+  write_spef $stage_dir/${design}_$corner.spef
+  puts "handoff: wrote $stage_dir/${design}_$corner.spef"
+}
