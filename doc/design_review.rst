@@ -12,8 +12,9 @@ The testbench runs are named by their plusargs. The layout checks are the
 placed timing at SS (flow stage ``place``), the floorplan check
 (``make check-floorplan``), the utilization check on the final layout, and the
 sign-off runs of each level. Findings 7 and 8 are covered by the respin's
-equivalence proof, its timing sign-off and a testbench run on the patched
-design, which are planned with the respin and do not exist yet.
+equivalence proof and timing sign-off, which are planned with the respin, and
+by testbench runs on the patched design with ``+revision=respin``. Finding 19
+comes from a review of the respin's plan, made by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,8 @@ design, which are planned with the respin and do not exist yet.
        rounding is split into a select stage and an add stage, so the change
        is two or three gates in the select stage.
      - planned with the respin: equivalence proof against the patched RTL,
-       timing sign-off, testbench run of rounding ties on the patched design
+       timing sign-off. ``test=ties`` on the patched design (exact ties with
+       even and odd kept bits, at and beside saturation)
    * - 8
      - ``lanes_waiting`` was high through every load, so a sticky copy was
        always set, and a one-cycle wait was missed about 91% of the time by
@@ -102,10 +104,10 @@ design, which are planned with the respin and do not exist yet.
        is a live bit in the base design. The respin holds the sticky bit in
        a spare ``clk`` flop and reads it through two spare ``ring_clk``
        flops.
-     - planned with the respin: equivalence proof, timing sign-off,
-       testbench run on the patched design with a one-cycle gap in the
-       host's stream and with back-to-back row sets. In the base design
-       ``test=ring`` reads the live ``lanes_waiting`` bit.
+     - planned with the respin: equivalence proof, timing sign-off.
+       ``test=starved`` on the patched design (a one-cycle gap in the host's
+       stream, back-to-back row sets). In the base design ``test=ring``
+       reads the live ``lanes_waiting`` bit.
    * - 9
      - A ``rst_n`` pulse of 10 cycles between two ``ring_clk`` edges left the
        ring's request high, so a write was repeated into freshly reset
@@ -196,3 +198,20 @@ design, which are planned with the respin and do not exist yet.
        minimum reset lengths include these cycles.
      - testbench assertion on handshakes around ``rst_n`` in every run,
        ``test=reset_clk,seed=3``
+   * - 19
+     - The respin's sticky bit was set from ``lanes_waiting``, which the
+       engine's own hand-over bubbles raise: a cycle after each load ends
+       with ``s_axis_tready`` low, two cycles at the end of each computation
+       before the waiting header moves, and seven cycles in eight of a
+       weight block. A host streaming row sets back to back with ``tvalid``
+       always high set the bit within every row set, so a clear never held.
+     - serious
+     - Bit 4 (``lanes_starved``) is set by a host gap, a cycle with
+       ``s_axis_tready`` high and ``s_axis_tvalid`` low, registered at the
+       ingress pins, while the lanes have no row set to compute or hand
+       over. The interface specification words the bit at the ports.
+     - ``test=starved`` with ``+revision=respin`` (weight blocks and row sets
+       back to back leave the bit clear while ``lanes_waiting`` rises, a
+       one-cycle gap sets it, a clear meeting a gap, each reset alone), and
+       the testbench's port model of the bit at every ``STATUS`` read of the
+       respin

@@ -9,6 +9,11 @@ the ports and registers, fully enough to verify the engine from. The numbers
 that depend on ``LANES`` (lanes per partition, 5 unless the specification's
 sizing section says otherwise) are given as formulas.
 
+The engine has two revisions with the same ports. The base revision rounds
+half up and reads ``STATUS`` bit 4 as 0. The respin, a metal-only change of
+the base, rounds half to even and sets ``STATUS`` bit 4 when the host leaves
+the lanes without a row set. Everything else on this page holds for both.
+
 Ports
 -----
 
@@ -262,8 +267,45 @@ with complex products, computed on I and Q alike. The window sample
 The sum a is kept in 40-bit two's complement and wraps modulo 2^40. No wrap can
 occur while every I and Q of the weights and samples lies within ±29,308
 (320 complex products, each part at most 2 x 29,308^2, stay below 2^39).
-Rounding is half up: bit 14 of a is added to bits 39 to 15 without a wrap (26
-bits), and the result is saturated to -32768 to +32767.
+In the base revision rounding is half up, as the formula gives: bit 14 of a
+is added to bits 39 to 15 without a wrap (26 bits), and the result is
+saturated to -32768 to +32767.
+
+The respin rounds half to even. The bit added to bits 39 to 15 is bit 14 AND
+(bit 15 OR any of bits 13 to 0), so a sum whose bits 14 to 0 are exactly
+0x4000 goes to the even result, and every other sum rounds as in the base
+revision. Rounding comes before saturation in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - a / 2^15
+     - Base revision
+     - Respin
+   * - 0.5, 1.5, 2.5
+     - 1, 2, 3
+     - 0, 2, 2
+   * - -0.5, -1.5, -2.5
+     - 0, -1, -2
+     - 0, -2, -2
+   * - 32766.5
+     - 32767
+     - 32766
+   * - 32767.5 (rounds to 32768)
+     - 32767, saturated
+     - 32767, saturated
+   * - 32768.5
+     - 32767, saturated
+     - 32767, saturated
+   * - -32767.5
+     - -32767
+     - -32768
+   * - -32768.5 (rounds to -32768)
+     - -32768
+     - -32768
+   * - -32769.5
+     - -32768, saturated
+     - -32768, saturated
 
 Timing at the ports
 -------------------
@@ -380,7 +422,8 @@ dropped too.
    * - 0x00
      - ``ID``
      - read
-     - bits 15:8 0x4B, bits 7:4 ``LANES``, bits 3:0 revision 1
+     - bits 15:8 0x4B, bits 7:4 ``LANES``, bits 3:0 revision 1 (in both
+       revisions of the engine)
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
@@ -414,8 +457,9 @@ cycles late.
      - ``rowset_dropped``
      - sticky: a row set was discarded for lack of valid weights
    * - 4
-     - reserved
-     - reads 0
+     - ``lanes_starved``
+     - respin, sticky: the host left idle lanes without a beat (see below).
+       Reserved in the base revision, reads 0
    * - 15:5
      - reserved
      - read 0
@@ -442,6 +486,46 @@ same cycle as the clear, the bit stays set.
      - always answered, in any ``clk`` state
    * - two requests for this node in consecutive words
      - each is answered in its own slot
+
+``lanes_starved`` (respin). A host gap is a cycle n in which
+``s_axis_tready`` is high and ``s_axis_tvalid`` low. If the lanes are idle in
+cycle n + 1, with no row set being computed or handed over to them, the gap
+sets the bit at e(n + 1), the rising edge of ``clk`` at the end of cycle
+n + 1. ``s_axis_tready`` is low from the cycle after the last beat of a row
+set that computes until the last slot of its computation has left the lanes,
+so the lanes are always idle after a host gap and every host gap sets the
+bit. A host that keeps ``s_axis_tvalid`` high through row sets and weight
+blocks sent back to back never sets it, although ``lanes_waiting`` rises in
+the engine's own hand-over bubbles. With no traffic, every cycle in which the
+engine is ready is a gap, so the bit sets soon after every ``clk`` reset of
+an idle engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome for ``lanes_starved``
+   * - read
+     - shows a gap of cycle n when the request reaches the node at the third
+       ``ring_clk`` edge after e(n + 1) or later (the fourth if the first
+       synchronizer flop resolves late), so one ``clk`` cycle and two to
+       three ``ring_clk`` cycles after the gap
+   * - ``STATUS`` write with data bit 4 set, answered done
+     - clears the bit at the third ``clk`` edge after the ``ring_clk`` edge
+       that takes the write (the fourth if the request's synchronizer
+       resolves late)
+   * - that clear meets a gap that sets the bit at the same edge
+     - the bit stays set
+   * - clear while the host still offers nothing and the engine is ready
+     - the next gap sets the bit again, so a read after the clear returns 1
+   * - write answered busy
+     - no effect on the bit
+   * - ``rst_n``
+     - cleared from the fourth ``clk`` edge of the reset; reads during the
+       reset answer status 2 with data 0
+   * - ``ring_rst_n`` alone
+     - unchanged; the ``STATUS`` synchronizers have no reset, so the first
+       read that the node answers after the reset returns the bit as it is
 
 A write to ``STATUS`` is answered done at once and keeps the crossing busy for
 the next five ``ring_clk`` cycles. Firmware that writes ``STATUS`` twice in a

@@ -172,7 +172,8 @@ register stages:
 
 1. The select stage picks one drain value and registers bits 39 to 15 with a
    round-up bit. In the base design the round-up bit is bit 14 (round half
-   up). The selected sticky bit is registered too (see Late change).
+   up). In the respin it is bit 14 AND (bit 15 OR sticky), which rounds half
+   to even (see Late change). The selected sticky bit is registered too.
 2. The add stage adds the round-up bit, saturates to 16 bits and drives
    ``result_*``.
 
@@ -666,12 +667,15 @@ gates, and the base design is shaped for them.
      - two or three
      - the sticky bit of every drain register and a registered copy of the
        selected sticky bit in the select stage
-   * - sticky ``STATUS`` bit 4, set when the lanes wait for a row set
-     - one spare ``clk`` flop beside the sequencer, two spare ``ring_clk``
-       flops beside the ring node
-     - under 30 with the three flops
-     - ``STATUS`` bit 4 reserved (reads 0), and ``lanes_waiting``, the
-       ``STATUS`` read select and the write-1-to-clear strobe as nets
+   * - sticky ``STATUS`` bit 4 (``lanes_starved``), set when the host leaves
+       idle lanes without a beat
+     - two spare ``clk`` flops (the host-gap register at the ingress pins and
+       the sticky bit), two spare ``ring_clk`` flops (bit 4 of the ``STATUS``
+       synchronizer)
+     - under 30 with the four flops
+     - ``STATUS`` bit 4 reserved (reads 0), and ``computing``,
+       ``rowset_ready``, the ``STATUS`` read select and the write-1-to-clear
+       strobe as nets
 
 For round half to even, the round-up bit becomes bit 14 AND (bit 15 OR
 sticky). In the base design nothing reads the sticky bit, and synthesis would
@@ -683,16 +687,48 @@ with this reason in the RTL, which also keeps the sticky bits of the drain
 registers and the OR of bits 13 to 0. Rounding is split into a select stage,
 which has slack, and an add stage.
 
-For the sticky status bit, the spare ``clk`` flop is set by ``lanes_waiting``,
-so a wait of one cycle is seen. It is cleared through the existing
-write-1-to-clear path and read through two spare ``ring_clk`` flops into bit 4
-of the ``STATUS`` read data. ``lanes_waiting`` already serves bit 1 of the
-base design. The ``STATUS`` read select and the clear of bit 4 (the
-write-1-to-clear strobe AND bit 4 of the held write data) have no reader in
-the base design, so they carry keep attributes in the RTL.
+With round half to even, an exact tie (bits 14 to 0 of the sum equal to
+0x4000) goes to the even 16-bit result, and any other sum rounds as before.
+Rounding still comes before saturation. A positive tie at the top of the
+range therefore behaves as follows: 32766.5 gives 32766, 32767.5 rounds to
+32768 and saturates to 32767, and 32768.5 saturates to 32767. A negative tie
+at the bottom gives -32768 for -32767.5, -32768 for -32768.5 (rounded up to
+-32768, no saturation), and -32768 for -32769.5, which saturates. In the base
+design 32766.5 gives 32767 and -32767.5 gives -32767, and the other three
+give the same results as in the respin.
+
+The sticky status bit is set by a host gap. The ingress pin stage registers,
+on the free-running ``clk``, a cycle in which ``s_axis_tready`` was high and
+``s_axis_tvalid`` low (``host_gap``). At the top, ``host_gap`` AND NOT
+``computing`` AND NOT ``rowset_ready`` sets ``lanes_starved`` in the ``clk``
+side of the ring node, so a gap of one cycle is seen. The bit is cleared
+through the existing write-1-to-clear path, a set winning over a clear in the
+same cycle as for bits 2 and 3, and read through a fifth bit of the
+``STATUS`` synchronizer.
+
+The plan set the bit from ``lanes_waiting``, which was not adopted, because
+the engine's own hand-over bubbles raise ``lanes_waiting`` while the host
+streams without a gap. It is high for a cycle after each load ends with
+``s_axis_tready`` low, for two cycles at the end of each computation before
+the waiting header moves, and in seven cycles of every eight of a weight
+block, which takes one beat in eight. A bit set from it would be set again
+within every row set of back-to-back traffic (57,105 cycles at six lanes), so
+firmware that clears it would always read it set. A host gap needs
+``s_axis_tready`` high, which the engine never offers while the lanes have a
+row set, so back-to-back traffic with ``s_axis_tvalid`` high leaves the bit
+clear. ``lanes_waiting`` stays the live bit 1 in both revisions.
+
+In the base design ``computing``, ``rowset_ready``, the ``STATUS`` read select
+and the clear of bit 4 (the write-1-to-clear strobe AND bit 4 of the held
+write data) exist as nets. The last two have no reader there, so they carry
+keep attributes in the RTL.
 
 Each change is a patch in ``eco/`` to the frozen RTL and a Tcl script on the
-routed database that rewires spare cells only, on M1 to M7 and their vias. The
+routed database that rewires spare cells only, on M1 to M7 and their vias.
+``make respin-rtl`` copies ``rtl/`` to ``build/respin/rtl/`` and applies the
+patches in order, ``eco/01-round-half-even.patch`` and then
+``eco/02-lanes-starved.patch``. The testbench runs on both revisions, and
+``+revision=respin`` selects the respin's expected results. The
 result is proved equivalent to the patched RTL, signed off with a ``[frozen]``
 table, and compared with the base GDS by an XOR of every layer below M1. The
 round half to even change waits for approval of its effect on image quality,
