@@ -73,7 +73,9 @@
       "+test=reset_clk +seed=3",
       "+test=reset_ring +seed=4",
       "+test=reset_min +seed=5",
-      "+test=ring +seed=6"
+      "+test=ring +seed=6",
+      "+test=ties",
+      "+test=starved"
     ]
   },
   "macros": [

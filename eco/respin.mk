@@ -49,3 +49,8 @@ respin-rtl-bad:
 	fi
 	@cat $(RESPIN_BAD)/patch.log
 	@echo "respin-rtl-bad: the patches failed on the changed RTL, as they must"
+
+# design descriptions of the respin, written from the base ones
+.PHONY: respin-designs
+respin-designs:
+	python3 eco/respin_designs.py
