@@ -244,3 +244,129 @@ the repository on a machine that has the command installed.
 26.1 ps of setup slack at SS and 7.9 ps of hold slack at FF over 49,131
 endpoints, and 28.4 ps of setup and 23.4 ps of hold on the paths that cross
 into and out of the partitions.
+
+Where the cells go
+------------------
+
+``make cell-classes`` sorts every instance of each level's final layout into
+exactly one class, by its name and its cell, and writes the table to
+``build/<level>/cell_classes/classes.txt``. It fails on an instance that no
+class takes, on a missing file, and when the classes do not add up to the
+instance count of the DEF. ``make cell-classes-bad`` shows the first case on
+a copy of the layout with one stray buffer.
+
+The table below was read from the final layouts of run 10, the build of
+commit ``85823f7`` that the README's figures come from. Areas are in um2. The
+top's columns count its own cells and leave out the partitions' cells, which
+the partition's columns give once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition cells
+     - Partition area
+     - Top cells
+     - Top area
+   * - logic from synthesis
+     - 18,017
+     - 2,313.7
+     - 7,218
+     - 746.5
+   * - logic remapped by the timing repair
+     - 309
+     - 33.6
+     - 2,285
+     - 240.9
+   * - tie cells of constant inputs
+     - 756
+     - 33.1
+     - 0
+     - 0.0
+   * - functional flops, scan flops included
+     - 4,849
+     - 1,769.3
+     - 4,416
+     - 1,609.7
+   * - spare flops
+     - 100
+     - 36.4
+     - 224
+     - 81.6
+   * - spare gates
+     - 800
+     - 75.8
+     - 896
+     - 84.9
+   * - spare cluster ties
+     - 20
+     - 0.9
+     - 56
+     - 2.4
+   * - clock gates
+     - 119
+     - 35.8
+     - 34
+     - 8.9
+   * - clock tree buffers
+     - 222
+     - 45.6
+     - 431
+     - 63.3
+   * - hold buffers
+     - 2,218
+     - 176.0
+     - 5,551
+     - 449.0
+   * - repeaters
+     - 1,169
+     - 108.8
+     - 11,588
+     - 1,277.6
+   * - port buffers
+     - 421
+     - 40.8
+     - 699
+     - 54.7
+   * - taps
+     - 432
+     - 12.6
+     - 532
+     - 15.5
+   * - end caps
+     - 596
+     - 17.4
+     - 5,524
+     - 161.1
+   * - fill
+     - 78,482
+     - 2,175.9
+     - 302,422
+     - 8,673.5
+   * - macros
+     - 5
+     -
+     - 20
+     -
+   * - cells without fill, taps and end caps
+     - 29,000
+     -
+     - 33,398
+     -
+   * - standard cells without fill
+     - 30,028
+     - 4,699.7
+     - 39,454
+     - 4,796.2
+
+Scan swaps every flop for its scan twin, so the functional flops keep the
+counts of synthesis, and no flop is added for scan alone. The partition's
+clock gates grow from 40 to 119 because the clock stage splits every gate
+that clocks more than 64 registers. In the top, repeaters and hold buffers
+make half of the cells. The repeaters sit on the long nets of the spine: the
+write data of the coil memories (3,510), the window broadcast into the
+partitions (2,260) and the coil memories' read data (959) take most of them.
+Of the hold buffers, 3,661 in the top and 1,280 in the partition sit on scan
+links between flops of different clock leaves, where the skew between the
+leaves meets no logic. Most of the top's end caps (5,232) close its 2,616
+rows of 8.75 um in the channels between the coil memories.
