@@ -30,7 +30,7 @@ SCAN_MODELS = $(CHECKS)/scan/models/cells.v $(SCAN_DIR)/clock_gates.v tb/models/
 # report come in too.
 SCAN_LEVELS_coil_group := coil_group
 SCAN_LEVELS_kspace_engine := coil_group kspace_engine
-SCAN_REPORT ?= $(CHECKS_FLOW)/$(1)/stitch/chains.txt
+SCAN_REPORT ?= $(CHECKS_FLOW)/$(1)/clock/chains.txt
 SCAN_BLOCKS_kspace_engine = --block coil_group $(CHECKS)/scan/kspace_engine/coil_group.v $(call SCAN_REPORT,coil_group)
 
 # the chain that the bad input breaks, at each level
