@@ -29,7 +29,7 @@ endif
 # layout stages in order; a level may give its own list and scripts
 STAGES_DEFAULT := floorplan grid scan spares global stitch timed detail clock groute route final
 COMMON_SCRIPTS := flow/common/open.tcl flow/common/libraries.tcl flow/common/save.tcl flow/common/supplies.tcl \
-	flow/common/figures.tcl flow/common/spare_clocks.tcl $(LAYOUT_HOOKS)
+	flow/common/figures.tcl flow/common/spare_clocks.tcl flow/common/restitch.tcl $(LAYOUT_HOOKS)
 CONFIG := flow/$(LEVEL)/config.tcl
 
 # Stage list, last stage and placed DEF of the level, expanded where they are used, so that a

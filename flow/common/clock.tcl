@@ -168,6 +168,7 @@ tool_step clock_tree_extended
 
 # Read the constraints again with the tree built, so that port budgets count from the mean clock
 # arrival at the registers.
+source flow/common/restitch.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_wire_rc -clock -layer $clock_wire_layer

@@ -12,7 +12,7 @@ set stage_figures [list "router_violations $markers" "spare_cells_used [llength 
   "nets_routed_again [llength $eco_nets]"]
 
 # the scan chains as the change leaves them, from the base's stitching report
-set file [open build/$level/stitch/chains.txt]
+set file [open build/$level/clock/chains.txt]
 set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
 set chains [open $stage_dir/chains.txt w]

@@ -26,7 +26,7 @@ CHECKS_FLOW := build/respin
 CHECKS := build/respin/checks
 CHECK_USED := build/respin/$(LEVEL)/eco/used_spares.txt
 SCAN_REPORT = build/respin/$(1)/eco/chains.txt
-STAGE_INPUTS_$(LEVEL) += build/$(LEVEL)/stitch/chains.txt
+STAGE_INPUTS_$(LEVEL) += build/$(LEVEL)/clock/chains.txt
 
 # the patched RTL before synthesis and the four-state run
 synth xcheck: respin-rtl

@@ -121,6 +121,7 @@ detailed_placement
 
 # Read the constraints again with the trees built, so that port budgets
 # count from the mean clock arrival at the registers.
+source flow/common/restitch.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
