@@ -16,12 +16,20 @@ ci-model:
 ci-lock:
 	$(SIGNOFF) lock
 
-# testbench, coverage and mutants on the RTL, at each level
+# testbench, coverage and mutants on the RTL, at each level, and the
+# testbench and coverage of the respin's patched RTL; the respin's mutants
+# run outside CI, since its RTL differs from the base in a few gates
 ci-function:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: function checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+	$(MAKE) respin-rtl respin-rtl-bad
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: function checks of the respin of $$level"; \
+	  $(SIGNOFF) run signoff/$${level}_respin.toml --only lock,design,bench,coverage -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-respin-function || exit 1; \
 	done
 
 # both levels at full size through detailed routing and GDS, with the
