@@ -90,6 +90,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has neither; scan_en holds them in functional mode"
 
+
+# A metal-only respin of the base's final layout: cells, places, ports, pins
+# and outline stay as they are, and the layers listed, V0 and everything
+# above M7, keep their wires and vias. Only M1 to M7 and V1 to V6 may change.
+[frozen]
+start = "build/coil_group/final/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the respin may change only M1 to M7 and the vias between them; its change rewires spare cells placed in the base"
+
+# the respin's own targets: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # the respin's build folder of this level, which a trial run may move with -D out=...
 [vars]
 out = "build/respin/coil_group"

@@ -86,12 +86,14 @@ reason = "port kept for the test interface; the clock gates' test enable is scan
 # Crossings between clk and ring_clk, all in the ring node, and the two
 # reset inputs. Every synchronizer is an instance of the two-flop
 # synchronizer wrapper, and every reset synchronizer of the reset wrapper.
-# The names below are the patched RTL's. In the layout, lanes_starved and
-# bit 4 of the STATUS synchronizer are spare flops, whose names the ECO sets.
+# In the respin's layout the sticky bit lanes_starved and the first stage of
+# its synchronizer are spare flops, which keep their spare names; the change's
+# table in the run record names them. No other spare flop takes part in a
+# crossing, since every unused spare holds its data input tied.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.weights_valid", "u_sequencer.lanes_waiting", "u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "u_ring.u_status.lanes_starved"]
-to = ["u_ring.u_status_sync.first"]
+from = ["u_ingress.weights_valid", "u_sequencer.lanes_waiting", "u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_*"]
+to = ["u_ring.u_status_sync.first", "spare_*"]
 reason = "STATUS bits held in the clk domain, read on the ring side through two-flop synchronizers"
 
 [[crossing]]
@@ -115,7 +117,7 @@ reason = "request of the four-phase STATUS write handshake, into the clk domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.clear_mask"]
-to = ["u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "u_ring.u_status.lanes_starved"]
+to = ["u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_*"]
 gated_by = ["u_ring.u_status.u_request_sync.q"]
 reason = "write-1-to-clear mask, held still from the accepted write until the next one, read only in the cycle after the synchronized request rises"
 
@@ -138,6 +140,33 @@ reason = "asynchronous reset of the ring_clk domain, into its reset synchronizer
 module = "stream_ingress"
 text = ["default: state_next = HEADER;"]
 reason = "the block state holds only its five named codes after reset, so no input reaches the default arm of the next-state case"
+
+
+# A metal-only respin of the base's final layout: cells, places, ports, pins
+# and outline stay as they are, and the layers listed, V0 and everything
+# above M7, keep their wires and vias. Only M1 to M7 and V1 to V6 may change.
+[frozen]
+start = "build/kspace_engine/final/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the respin may change only M1 to M7 and the vias between them; its change rewires spare cells placed in the base"
+
+# the respin's own targets: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [files]
 synth = "build/respin/kspace_engine/synth/synth.v"
