@@ -28,6 +28,29 @@ set library_files {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 22
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+
+# The kit's memory views do not mark their cells as macros, so the layout tool would count the
+# memories' clock pins among the registers whose mean clock arrival the port budgets count from,
+# which sign-off, reading the abstracts, leaves out. Read copies that carry is_macro_cell.
+file mkdir build/kit
+set memory_views {}
+foreach memory $memories {
+  set file [open $libdir/$memory.lib]
+  set text [read $file]
+  close $file
+  set at [string first "\ncell($memory)" $text]
+  if {$at < 0} {
+    error "libraries: no cell $memory in $libdir/$memory.lib"
+  }
+  set line_end [string first "\n" $text [expr {$at + 1}]]
+  set text [string replace $text $line_end $line_end "\n  is_macro_cell : true;\n"]
+  set copy build/kit/$memory.lib
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  dict set memory_views $memory $copy
+}
 foreach corner $corners {
   set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach vt $vt_flavours {
@@ -36,7 +59,7 @@ foreach corner $corners {
     }
   }
   foreach memory $memories {
-    read_liberty {*}$scene $libdir/$memory.lib
+    read_liberty {*}$scene [dict get $memory_views $memory]
   }
 }
 
