@@ -20,6 +20,12 @@ proc tool_options {command} {
 # Steps of laypnr's own, at fixed points of the stages.
 proc tool_step {point} {
   switch -- $point {
+    timing {
+      # Time the inputs of a gate one at a time, as sign-off's timer does. Taken as switching
+      # together, two inputs of one signal read hold through the multipliers' full adders up to
+      # 16 ps worse at FF than sign-off.
+      set_joint_inputs 0
+    }
     clock_tree_extended {
       # even out the tree once the memories hang on it
       repair_clock_tree -max_skew $::clock_skew_limit -max_slew $::clock_slew_limit
