@@ -82,7 +82,7 @@ layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFI
 
 help:
 	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
-	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff"
+	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff | timing-scatter | timing-scatter-bad"
 	@echo "  both levels: flat-timing | flat-timing-bad"
 	@echo "  also: gds | views | final-picture | layout (all three)"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
@@ -237,6 +237,30 @@ flat-timing-bad: coil_group-handoff kspace_engine-handoff
 	@grep -E '^(PASS|FAIL) ' $(FLAT_BAD)/func_SS/summary.txt
 	@grep -q '^FAIL func/SS annotation' $(FLAT_BAD)/func_SS/summary.txt
 	@echo "flat-timing-bad: the check failed the short SPEF, as it must"
+
+# Flow against sign-off slack, endpoint by endpoint: the final stage's endpoint reports and the
+# timing of a sign-off run of the same layout (SCATTER_SIGNOFF, the run's --out folder)
+.PHONY: timing-scatter timing-scatter-bad
+SCATTER_SIGNOFF ?= build/signoff/$(LEVEL)
+SCATTER_DIR := $(BUILD)/timing_scatter
+timing-scatter: final
+	@mkdir -p $(SCATTER_DIR)
+	python3 scripts/timing_scatter.py $(LEVEL) $(BUILD)/final $(SCATTER_SIGNOFF) | tee $(SCATTER_DIR)/scatter.txt
+
+# The comparison must fail on a flow report that lacks sign-off's worst functional setup endpoint.
+timing-scatter-bad: final
+	@rm -rf $(SCATTER_DIR)/bad
+	@mkdir -p $(SCATTER_DIR)/bad
+	cp $(BUILD)/final/endpoints_*.rpt $(SCATTER_DIR)/bad
+	worst=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max" && (pin == "" || $$5 < least) { least = $$5; pin = $$6 } \
+	  END { print pin }' $(SCATTER_SIGNOFF)/timing/func/SS/sta.tsv); \
+	grep -v -F "$$worst " $(BUILD)/final/endpoints_func_setup_SS.rpt > $(SCATTER_DIR)/bad/endpoints_func_setup_SS.rpt
+	@if python3 scripts/timing_scatter.py $(LEVEL) $(SCATTER_DIR)/bad $(SCATTER_SIGNOFF) > $(SCATTER_DIR)/bad/scatter.txt; then \
+	  echo "timing-scatter-bad: the comparison passed a report without the worst endpoint"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(SCATTER_DIR)/bad/scatter.txt
+	@grep -q '^FAIL $(LEVEL) func setup SS: 1 of [0-9]* endpoints unmatched' $(SCATTER_DIR)/bad/scatter.txt
+	@echo "timing-scatter-bad: the comparison failed the report without the worst endpoint, as it must"
 
 # constraints and taps of the placed level, before routing
 early: $(PLACED)

@@ -40,3 +40,17 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 source flow/common/figures.tcl
+
+# Write the slack of every endpoint in each mode, setup at SS and hold at FF, for the comparison
+# with sign-off's timing (make timing-scatter). The shift constraints are read over the functional
+# ones, which they replace command by command, so this comes last.
+foreach timing_mode {func shift} {
+  if {$timing_mode ne "func"} {
+    read_sdc constraints/$level/$timing_mode.sdc
+  }
+  report_checks -path_delay max -scenes SS -group_path_count 10000000 -format end -digits 3 \
+    > $stage_dir/endpoints_${timing_mode}_setup_SS.rpt
+  report_checks -path_delay min -scenes FF -group_path_count 10000000 -format end -digits 3 \
+    > $stage_dir/endpoints_${timing_mode}_hold_FF.rpt
+  puts "$stage: wrote the endpoint slacks of $timing_mode"
+}
