@@ -1,8 +1,8 @@
 # Fill and final layout
 
 set corners {SS FF}
-set ::clock_tree_built 1
 source flow/common/open.tcl
+tool_step timing
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Fill every free site with filler cells, which carry only the rails, so that the rows and wells
@@ -30,8 +30,14 @@ set stage_figures [list "router_violations $markers"]
 source flow/common/save.tcl
 write_verilog $stage_dir/$stage.v
 
-# time the extracted wires at each corner
+# Time the extracted wires at each corner. Read the constraints again first, so that the port
+# budgets count from the register nearest the mean clock arrival on these wires, as in sign-off.
+# Read before extraction, they counted from a register picked without wires, which misread the
+# port paths by 4 ps in the partition and up to 38 ps in the top.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
 set report $stage_dir/timing.rpt
 report_clock_skew > $report
 foreach corner $corners {

@@ -1,8 +1,8 @@
 # Detailed route
 
 set corners {SS FF}
-set ::clock_tree_built 1
 source flow/common/open.tcl
+tool_step timing
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
@@ -11,8 +11,17 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $stage_dir/route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# repair on extracted wires where the tool can, and route what the repair touched
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# register nearest the mean clock arrival there, as in sign-off. Read before routing, they counted
+# from a register picked without wires, and the repair misread the port paths by 4 ps in the
+# partition and up to 38 ps in the top.
 set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+
+# repair on extracted wires where the tool can, and route what the repair touched
 tool_step routed
 
 # count the router's markers
