@@ -39,6 +39,10 @@ set spare_share 0.025
 set spare_free_reach 30.0
 set spare_reserved {}
 
+# Slew and load repair keeps 10% under the limits: sign-off's extraction read
+# a long scan enable net's slew at 0.347 ns where the flow read under 0.32.
+set limit_margin 10
+
 # placement
 set place_density 0.70
 

@@ -12,7 +12,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 # repair on the routed wires, then route again what the repair touched
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}[tool_options repair_design]
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -10,7 +10,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # mend slew, load and fanout, then setup on the placed wires
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
 
 source flow/common/save.tcl

@@ -128,7 +128,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # repair limits, setup and hold at SS and FF, then legalize
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 rehang_spare_clocks $block $memories

@@ -67,6 +67,10 @@ set spare_reserved {
   {status_sync ring_clk u_ring.request* 2}
 }
 
+# Slew and load repair keeps 10% under the limits: sign-off's extraction read
+# a long scan enable net's slew at 0.347 ns where the flow read under 0.32.
+set limit_margin 10
+
 # placement
 set place_density 0.60
 

@@ -20,7 +20,7 @@ set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
   + [sta::max_fanout_violation_count]}]
 puts "groute: $broken limits broken on the routed wires"
 if {$broken} {
-  repair_design {*}[tool_options repair_design]
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin {*}[tool_options repair_design]
 }
 
 # Repair setup and hold at SS and FF. Hold is repaired to its limit alone
