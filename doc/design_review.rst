@@ -13,8 +13,8 @@ placed timing at SS (flow stage ``place``), the floorplan check
 (``make check-floorplan``), the utilization check on the final layout, and the
 sign-off runs of each level. Findings 7 and 8 are covered by the respin's
 equivalence proof and timing sign-off, which are planned with the respin, and
-by testbench runs on the patched design with ``+revision=respin``. Finding 19
-comes from a review of the respin's plan, made by reading alone.
+by testbench runs on the patched design with ``+revision=respin``. Findings 19
+and 20 come from a review of the respin's plan, made by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +215,23 @@ comes from a review of the respin's plan, made by reading alone.
        one-cycle gap sets it, a clear meeting a gap, each reset alone), and
        the testbench's port model of the bit at every ``STATUS`` read of the
        respin
+   * - 20
+     - The base flow hung each spare flop on the nearest leaf, gated or
+       free-running. Of the top's 68 ``ring_clk`` registers, 51 sit behind
+       gates (``ring_out_data`` on ``ring_in_valid``, ``SCRATCH`` on its
+       write, the clear mask on the ``STATUS`` write). The sticky bit's
+       read-side flops could land on the ``SCRATCH`` leaf and read the value
+       of the last ring reset forever, or on the ``ring_out_data`` leaf and
+       return a value two polls old; its ``clk`` flop could land on the
+       sequencer's counter gate, which is shut whenever ``lanes_waiting`` is
+       1, so the bit would never set. Equivalence would also fail, since a
+       gated flop proves as "enable ? D : Q".
+     - serious
+     - The clock stage hangs the flops that the change reserves, and in
+       each cluster one flop of each clock where a free-running leaf lies
+       within 30 um, on free-running leaves alone. The spare check reports
+       each spare flop's leaf, gated (with its enable) or free-running, and
+       fails on a reserved flop that is gated.
+     - ``make check-spares`` on the final layout of each level, and
+       ``check-spares-gated-bad``; the respin's equivalence proof and
+       sign-off

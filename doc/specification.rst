@@ -635,17 +635,34 @@ of the spine, and 2% of its cell area is about 77 um2.
 
 The spare flops hang on existing clock leaves, of both clocks in the top and
 of ``clk`` in the partitions, and are stitched into the scan chains. They are
-held off the tree while it is built, and then each flop takes the leaf, gated
-or free-running, whose nearest register or memory clock pin is closest to it.
-Most registers of the partition sit behind clock gates, and a cluster among
-the top's coil memories can lie 76 um from any register, so the leaf's
-distance is measured to its sinks, not to its buffer. A leaf that the spare
-flops stretch more than 15 um beyond its own sinks, and a memory's clock
-buffer that takes spare flops, get the strongest clock buffer, so that the
-slew at the clock pins stays under the 60 ps of the sign-off limit at TT. In
-the top, every cluster starts with its flops on ``clk``, and one flop of each
-set moves to ``ring_clk`` in the clusters within 30 um of a ``ring_clk``
-register, where the ring node's leaves are.
+held off the tree while it is built, and then each flop takes the leaf whose
+nearest register or memory clock pin is closest to it. Most registers of the
+partition sit behind clock gates, and a cluster among the top's coil memories
+can lie 76 um from any register, so the leaf's distance is measured to its
+sinks, not to its buffer. A leaf that the spare flops stretch more than 15 um
+beyond its own sinks, and a memory's clock buffer that takes spare flops, get
+the strongest clock buffer, so that the slew at the clock pins stays under
+the 60 ps of the sign-off limit at TT. In the top, every cluster starts with
+its flops on ``clk``, and one flop of each set moves to ``ring_clk`` in the
+clusters within 30 um of a ``ring_clk`` register, where the ring node's
+leaves are.
+
+A flop behind a clock gate clocks only while the gate's enable is high, so a
+change that uses it as a plain register would fail in function and in
+equivalence. Two kinds of spare flop therefore hang on free-running leaves
+alone:
+
+- In each cluster, one flop of each clock, where a free-running leaf of that
+  clock has a sink within 30 um.
+- The flops that the late change reserves: in the top, the ``clk`` flop
+  nearest the ``s_axis_tready`` register (the host gap), the ``clk`` flop
+  nearest the ``STATUS`` acknowledge register (the sticky bit), and the two
+  ``ring_clk`` flops nearest the ring node's request register (the bit's
+  synchronizer). The partition's change uses no flop.
+
+The spare check (``make check-spares``) reports every spare flop's leaf as
+gated, with the gate's enable, or free-running, and fails where a reserved
+flop is gated or a cluster lacks the free-running flop that it should have.
 
 Late change
 -----------
@@ -706,17 +723,11 @@ through the existing write-1-to-clear path, a set winning over a clear in the
 same cycle as for bits 2 and 3, and read through a fifth bit of the
 ``STATUS`` synchronizer.
 
-The plan set the bit from ``lanes_waiting``, which was not adopted, because
-the engine's own hand-over bubbles raise ``lanes_waiting`` while the host
-streams without a gap. It is high for a cycle after each load ends with
-``s_axis_tready`` low, for two cycles at the end of each computation before
-the waiting header moves, and in seven cycles of every eight of a weight
-block, which takes one beat in eight. A bit set from it would be set again
-within every row set of back-to-back traffic (57,105 cycles at six lanes), so
-firmware that clears it would always read it set. A host gap needs
-``s_axis_tready`` high, which the engine never offers while the lanes have a
-row set, so back-to-back traffic with ``s_axis_tvalid`` high leaves the bit
-clear. ``lanes_waiting`` stays the live bit 1 in both revisions.
+A host gap needs ``s_axis_tready`` high, which the engine never offers while
+the lanes have a row set, so back-to-back traffic with ``s_axis_tvalid`` high
+leaves the bit clear, while ``lanes_waiting`` rises in the engine's own
+hand-over bubbles (finding 19 of the design review). ``lanes_waiting`` stays
+the live bit 1 in both revisions.
 
 In the base design ``computing``, ``rowset_ready``, the ``STATUS`` read select
 and the clear of bit 4 (the write-1-to-clear strobe AND bit 4 of the held
@@ -751,12 +762,9 @@ later its registered copy (``reset``) clears the logic behind them. The
 partitions get ``rst_n`` one edge after ``reset``, already synchronous to
 ``clk``.
 
-The architecture plan asserted both resets asynchronously. That was replaced by the
-synchronized assertion above, because an asynchronous edge on
-``s_axis_tready`` or ``m_axis_tvalid`` can land inside the setup window of
-the neighbour, which is still running, and static timing does not cover that
-path. The price is two edges of latency before the pins fall, and the
-minimum reset lengths below include those cycles.
+The pins therefore fall two edges after a reset input falls, and the minimum
+reset lengths below include these cycles. Finding 18 of the design review
+gives why the assertion is synchronized.
 
 The minimum length of ``rst_n`` must cover the ``clk`` domain's own reset
 chain and the ring side's view of the crossing. Edges are counted from the
