@@ -39,13 +39,22 @@ ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
+	$(MAKE) kspace_engine-check-spares-gated-bad
+	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
+	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
+	$(MAKE) xor xor-bad
 
-# router violations and slack of each routed level, against signoff/pending
+# router violations and slack of each routed level and its respin, against
+# signoff/pending, and the respin's frozen layers and cells
 ci-routed:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: routed checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only routing,slack -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-routed || exit 1; \
+	  echo "ci: routed checks of the respin of $$level"; \
+	  $(SIGNOFF) run signoff/$${level}_respin.toml --only routing,slack,frozen -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-respin-routed || exit 1; \
 	done
 
 # equivalence of the last netlists, scan shift through every chain, and
@@ -55,18 +64,37 @@ ci-checks:
 	$(MAKE) equiv-coil_group equiv-kspace_engine
 	$(MAKE) scan-coil_group scan-kspace_engine scan-coil_group-bad scan-kspace_engine-bad
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
 
-# Every level rebuilt to GDS and signed off in full, with the project's own
-# checks: floorplan targets on the placed and final layouts, spare cells,
-# flat timing across both levels, equivalence, scan shift and unknown
-# values. It runs outside CI and takes about two hours.
-.PHONY: signoff
-signoff:
+# Both revisions rebuilt to GDS and signed off in full at every level, the
+# base and then the respin made from it, with the XOR of each respin level
+# against its base and the project's own checks of each revision: floorplan
+# targets on the placed and final layouts, spare cells, flat timing across
+# both levels, equivalence, scan shift, unknown values and the hand-off
+# SDC. SIGNOFF_ARGS = --release holds each run to the release bars. It runs
+# outside CI and takes about two hours.
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-base signoff-respin
+signoff: signoff-base signoff-respin
+	$(MAKE) xor
+
+signoff-base:
 	$(MAKE) coil_group-layout kspace_engine-layout coil_group-handoff kspace_engine-handoff
-	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan
 	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares
+	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read
 	$(MAKE) flat-timing
 	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
+
+signoff-respin: signoff-base
+	$(MAKE) coil_group-layout kspace_engine-layout coil_group-handoff kspace_engine-handoff REVISION=respin
+	$(SIGNOFF) run signoff/coil_group_respin.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/kspace_engine_respin.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
+	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
+	$(MAKE) flat-timing REVISION=respin FLAT_DIR=build/respin/kspace_engine/flat_timing
+	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
