@@ -200,44 +200,71 @@ functional traffic after scan.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from a clean checkout of the repository:
-``make coil_group-layout kspace_engine-layout`` for the layouts and views,
-then ``make coil_group-handoff kspace_engine-handoff`` for the netlists,
-parasitics and constraints. Each lands in the level's folder under
-``build/``.
+Two revisions are delivered. The base is the design as signed off first. The
+respin is made from the base's final databases by metal-only changes (round
+half to even in each partition, ``STATUS`` bit 4 in the top) and keeps every
+cell, place and layer below M1 of the base. ``make`` builds the views of both
+from a clean checkout: ``make coil_group-layout kspace_engine-layout`` for
+the base's layouts and views and ``make coil_group-handoff
+kspace_engine-handoff`` for its netlists, parasitics and constraints, in
+``build/<level>/``; the same targets with ``REVISION=respin`` build the
+respin's in ``build/respin/<level>/``, after the base.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Where
+     - Where, in each level's folder
    * - GDS
-     - layout of the engine with its four partitions and the kit's cells;
-       the 36 SRAMs are abstracts, to be merged with their own layouts
-     - ``gds/kspace_engine.gds``
+     - layout of the level with the kit's cells, the top with its four
+       partitions; the 36 SRAMs are abstracts, to be merged with their own
+       layouts
+     - ``gds/<level>.gds``
    * - LEF
-     - outline, pins, routing blockages up to M7 and the M7 supply straps
-     - ``views/kspace_engine.lef``
+     - outline, pins, routing blockages and supply pins (M6 in the
+       partition, M7 straps in the top)
+     - ``views/<level>.lef``
    * - Liberty
-     - timing view of the engine's ports at SS, TT and FF, each written in a
-       session of its own
-     - ``views/kspace_engine_SS.lib`` and the others
+     - timing view of the level's ports at SS, TT and FF, each corner
+       written in a session of its own
+     - ``views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - netlist
-     - Verilog timing netlist of each level, without supplies, taps and fill
-     - ``handoff/kspace_engine.v``, ``handoff/coil_group.v``
+     - Verilog timing netlist, without supplies, taps and fill
+     - ``handoff/<level>.v``
    * - SPEF
-     - extracted parasitics of each level at SS, TT and FF; read the
-       partition's once a copy with ``read_spef -path u_group0`` and so on
-     - ``handoff/kspace_engine_SS.spef`` and the others
+     - extracted parasitics at SS, TT and FF; read the partition's once a
+       copy with ``read_spef -path u_group0`` and so on
+     - ``handoff/<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
-     - constraints for ``func`` and ``shift``, with the port budgets above,
-       and the SDC of the timing views
-     - ``handoff/*.sdc``
+     - constraints of ``func`` and ``shift``, every value resolved to a
+       number in ps and fF and the port budgets' reference pin named
+     - ``handoff/<level>_func.sdc``, ``handoff/<level>_shift.sdc``
+   * - XOR report
+     - the respin's GDS against the base's, layer by layer
+     - ``build/respin/<level>/xor/xor.txt``
 
-The SDC computes the port budgets' reference from the mean clock arrival
-with the sign-off command's SDC procedures, so it is read from a checkout of
-the repository on a machine that has the command installed.
+The hand-off SDC stands alone: it sources no file and calls no procedure of
+the project or of the sign-off installation. The port budgets count from the
+mean clock arrival at the registers, which the hand-off session measures on
+the extracted tree at SS, and the SDC names the register clock pin nearest
+that mean as each budget's ``-reference_pin``. ``make LEVEL-handoff-read``
+reads each mode's SDC with the hand-off netlist and SPEF in OpenSTA at SS and
+FF, and fails on any warning after the SDC starts, such as a constraint that
+matches nothing; ``handoff-read-bad`` shows it failing on a constraint that
+names a missing port. The SDC copies beside them (``func.sdc`` and the files
+it sources) are the project's own and need the sign-off command's SDC
+procedures.
+
+To integrate a revision, read the top's LEF and Liberty (or its netlist,
+SPEF and SDC for flat timing), and merge its GDS with the partition's GDS of
+the same revision, which the top's GDS already holds, and the SRAMs' own
+layouts. The respin changes no port, pin, outline or timing arc name. Its
+only change seen at the ports is ``STATUS`` bit 4 (``lanes_starved``), which
+reads 0 in the base and is specified in the interface specification; the
+partitions' ``result_data`` rounds half to even in the respin, which shows in
+the filled rows on ``m_axis_tdata``. Take the views of both levels from one
+revision: the respin's top is timed with the respin's partition views.
 
 ``make flat-timing`` times both levels flat from these views, in ``func`` and
 ``shift`` at SS and FF. On the layout of the README's figures it read
