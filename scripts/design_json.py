@@ -22,6 +22,8 @@ RUNS = [
     "+test=reset_ring +seed=4",
     "+test=reset_min +seed=5",
     "+test=ring +seed=6",
+    "+test=ties",
+    "+test=starved",
 ]
 
 
