@@ -1,7 +1,7 @@
 # Tool commands
 
-# threads of each run
-THREADS ?= 4
+# threads of each run; layout results follow the count, so it is part of each stage's settings
+THREADS ?= 8
 
 # synthesis
 SYNTH ?= gatesyn
