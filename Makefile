@@ -75,7 +75,7 @@ endef
 # a layout stage's command, its settings and its inputs
 layout = LEVEL=$(LEVEL) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(call input,$(1)) $(STAGE_ENV_$(LEVEL)) \
 	$(call PNR_RUN,$(BUILD)/$(1),$(call script,$(1)))
-layout_settings = $(LEVEL) $(VT_FLAVOURS) $(PNR_VERSION)
+layout_settings = $(LEVEL) $(VT_FLAVOURS) $(PNR_VERSION) threads $(THREADS)
 layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL))
 
 .PHONY: help synth $(STAGES) report picture place early check-floorplan layout gds views final-picture clean
@@ -89,7 +89,7 @@ help:
 
 # synthesis
 synth:
-	$(call stage,synth,$(RTL_$(LEVEL)) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_BLOCK_LIBS),$(LEVEL) $(VT_FLAVOURS) $(SYNTH_EFFORT) $(SYNTH_VERSION),\
+	$(call stage,synth,$(RTL_$(LEVEL)) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_BLOCK_LIBS),$(LEVEL) $(VT_FLAVOURS) $(SYNTH_EFFORT) $(SYNTH_VERSION) threads $(THREADS),\
 	  $(call SYNTH_RUN,$(BUILD)/synth,$(LEVEL)) 2>&1 | tee $(BUILD)/synth/synth.log)
 
 # layout stages, each from the database of the one before
