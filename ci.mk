@@ -71,17 +71,39 @@ ci-checks:
 # against its base and the project's own checks of each revision: floorplan
 # targets on the placed and final layouts, spare cells, flat timing across
 # both levels, equivalence, scan shift, unknown values and the hand-off
-# SDC. SIGNOFF_ARGS = --release holds each run to the release bars. It runs
-# outside CI and takes about two hours.
+# SDC. SIGNOFF_ARGS = --release holds each run to the release bars. Each
+# top's run follows its partition's. It runs outside CI and takes about two
+# hours, or about half that as make -j2 signoff SIGNOFF_JOBS=7.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-base signoff-respin
-signoff: signoff-base signoff-respin
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+.PHONY: signoff signoff-layout signoff-respin-layout signoff-checks signoff-respin-checks
+.PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
+signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
 	$(MAKE) xor
+	@echo "signoff: both revisions signed off and checked"
 
-signoff-base:
-	$(MAKE) coil_group-layout kspace_engine-layout coil_group-handoff kspace_engine-handoff
-	$(SIGNOFF) run signoff/coil_group.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/kspace_engine.toml -j $(THREADS) $(SIGNOFF_ARGS)
+signoff-layout:
+	$(MAKE) coil_group-layout coil_group-handoff
+	$(MAKE) kspace_engine-layout kspace_engine-handoff
+
+signoff-respin-layout: signoff-layout
+	$(MAKE) coil_group-layout coil_group-handoff REVISION=respin
+	$(MAKE) kspace_engine-layout kspace_engine-handoff REVISION=respin
+
+signoff-coil_group: signoff-layout
+	$(call signoff_run,coil_group)
+
+signoff-kspace_engine: signoff-coil_group
+	$(call signoff_run,kspace_engine)
+
+signoff-coil_group_respin: signoff-respin-layout
+	$(call signoff_run,coil_group_respin)
+
+signoff-kspace_engine_respin: signoff-coil_group_respin signoff-coil_group
+	$(call signoff_run,kspace_engine_respin)
+
+signoff-checks: signoff-layout
 	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan
 	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares
@@ -89,10 +111,7 @@ signoff-base:
 	$(MAKE) flat-timing
 	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
 
-signoff-respin: signoff-base
-	$(MAKE) coil_group-layout kspace_engine-layout coil_group-handoff kspace_engine-handoff REVISION=respin
-	$(SIGNOFF) run signoff/coil_group_respin.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/kspace_engine_respin.toml -j $(THREADS) $(SIGNOFF_ARGS)
+signoff-respin-checks: signoff-respin-layout signoff-checks
 	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
