@@ -84,10 +84,32 @@ for {set chain 0} {[set port [$restitch_block findBTerm "scan_in\[$chain\]"]] ne
     lappend units [list [[[$flop findITerm CLK] getNet] getName] $unit]
   }
 
+  # The last flop drives the scan output, which the functional mode times as a port, so it must
+  # be a working register: a spare flop on a free-running leaf of its own set the port skew 66 ps
+  # off the mean. The last working unit ends the chain, and the scan output's loads move to it.
+  set tail [expr {[llength $units] - 1}]
+  while {$tail >= 0 && [string match spare_* [[lindex $units $tail 1 0] getName]]} {
+    incr tail -1
+  }
+  if {$tail < 0} {
+    error "restitch: chain $chain holds spare flops alone"
+  }
+  set last [lindex $units $tail]
+  set old_tail [lindex $flops end]
+  set tail_loads {}
+  if {$tail != [llength $units] - 1} {
+    set tail_net [output_of $old_tail]
+    foreach term [$tail_net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend tail_loads $term
+      }
+    }
+    lappend tail_loads {*}[$tail_net getBTerms]
+  }
+
   # leaves in the order in which the chain first reaches them, the last unit kept last
-  set last [lindex $units end]
   set groups [dict create]
-  foreach unit [lrange $units 0 end-1] {
+  foreach unit [lreplace $units $tail $tail] {
     dict lappend groups [lindex $unit 0] [lindex $unit 1]
   }
   set order {}
@@ -109,6 +131,14 @@ for {set chain 0} {[set port [$restitch_block findBTerm "scan_in\[$chain\]"]] ne
       $si connect [output_of $previous]
     }
     set previous $flop
+  }
+  if {[llength $tail_loads]} {
+    set tail_net [output_of [lindex $order end]]
+    foreach load $tail_loads {
+      $load disconnect
+      $load connect $tail_net
+    }
+    puts "restitch: chain $chain ends on [[lindex $order end] getName] in place of [$old_tail getName]"
   }
   puts $report "chain $chain length [llength $order]"
   foreach flop $order {
