@@ -80,16 +80,17 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS
 .PHONY: signoff signoff-layout signoff-respin-layout signoff-checks signoff-respin-checks
 .PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
 signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
-	$(MAKE) xor
+	$(MAKE) -j1 xor
 	@echo "signoff: both revisions signed off and checked"
 
+# one stage chain at a time: two goals of a level share its stages
 signoff-layout:
-	$(MAKE) coil_group-layout coil_group-handoff
-	$(MAKE) kspace_engine-layout kspace_engine-handoff
+	$(MAKE) -j1 coil_group-layout coil_group-handoff
+	$(MAKE) -j1 kspace_engine-layout kspace_engine-handoff
 
 signoff-respin-layout: signoff-layout
-	$(MAKE) coil_group-layout coil_group-handoff REVISION=respin
-	$(MAKE) kspace_engine-layout kspace_engine-handoff REVISION=respin
+	$(MAKE) -j1 coil_group-layout coil_group-handoff REVISION=respin
+	$(MAKE) -j1 kspace_engine-layout kspace_engine-handoff REVISION=respin
 
 signoff-coil_group: signoff-layout
 	$(call signoff_run,coil_group)
@@ -104,16 +105,16 @@ signoff-kspace_engine_respin: signoff-coil_group_respin signoff-coil_group
 	$(call signoff_run,kspace_engine_respin)
 
 signoff-checks: signoff-layout
-	$(MAKE) coil_group-check-floorplan kspace_engine-check-floorplan
-	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares
-	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read
-	$(MAKE) flat-timing
-	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
+	$(MAKE) -j1 coil_group-check-floorplan kspace_engine-check-floorplan
+	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final
+	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares
+	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read
+	$(MAKE) -j1 flat-timing
+	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
 
 signoff-respin-checks: signoff-respin-layout signoff-checks
-	$(MAKE) coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
-	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
-	$(MAKE) flat-timing REVISION=respin FLAT_DIR=build/respin/kspace_engine/flat_timing
-	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
+	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
+	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares REVISION=respin
+	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
+	$(MAKE) -j1 flat-timing REVISION=respin FLAT_DIR=build/respin/kspace_engine/flat_timing
+	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
