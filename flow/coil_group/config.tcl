@@ -57,13 +57,14 @@ set gate_sinks 64
 set gate_cell ICGx4_ASAP7_75t_L
 
 # Repair margins, in ps, before and after detailed routing. Each routed margin is the most by
-# which the final stage read one of the 50 worst endpoints better than sign-off, on the three
-# layouts measured, plus 1 ps and rounded up (make timing-scatter). That was 0.99 ps for setup
-# and 1.20 ps for hold. The margins before routing stay as the trial runs set them, since routing
-# and the routed hold repair move the same endpoints by up to 30 ps.
+# which the final stage read one of the 50 worst endpoints better than sign-off, on the four
+# layouts measured, plus 1 ps and rounded up (make timing-scatter). That was 5.04 ps for setup,
+# on a step port's long net, which the flow's extraction reads lighter than sign-off's, and
+# 1.20 ps for hold. The margins before routing stay as the trial runs set them, since routing and
+# the routed hold repair move the same endpoints by up to 30 ps.
 set setup_margin 10
 set hold_margin 8
-set routed_setup_margin 2.0
+set routed_setup_margin 6.1
 set routed_hold_margin 2.2
 
 # global routing: share of each signal layer's tracks held back for detailed routing, and the
