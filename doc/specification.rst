@@ -745,6 +745,15 @@ table, and compared with the base GDS by an XOR of every layer below M1. The
 round half to even change waits for approval of its effect on image quality,
 so the base design ships without it.
 
+As made, the partition's change takes one spare AO22 next to the round-up
+register, and the top's change takes ten spare gates (three NOR2, a NAND2, an
+AOI21, an AOI22, three inverters and an AO22) and the four reserved spare
+flops, in three clusters beside the ingress pin registers, the sequencer and
+the ring node. The first synchronizer stage leaves the ring chain, whose link
+is re-stitched by metal around it. The run record "Respin: round half to even
+and STATUS bit 4 as metal-only changes" lists each spare cell with its
+cluster, clock leaf, distance to the logic and nets.
+
 Resets and mode changes
 -----------------------
 
