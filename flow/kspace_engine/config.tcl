@@ -93,18 +93,18 @@ set partition_clock_buffer BUFx6f_ASAP7_75t_L
 
 # Repair margins, in ps, before and after detailed routing. Each routed
 # margin is the most by which the final stage read one of the 50 worst
-# endpoints better than sign-off, on the four layouts measured, plus 1 ps
+# endpoints better than sign-off, on the five layouts measured, plus 1 ps
 # and rounded up (make timing-scatter). That was 8.18 ps for setup, on long
 # broadcast and spine nets whose capacitance the flow's extraction reads
-# about 15% below sign-off's, and 2.05 ps for hold. The margins before
-# routing stay as the trial runs set them, since routing and the routed hold
-# repair move the same endpoints by up to 40 ps. A global route hold margin
-# just under 0 stops the padding of ends that meet hold.
+# about 15% below sign-off's, and 3.20 ps for hold, on a scan link. The
+# margins before routing stay as the trial runs set them, since routing and
+# the routed hold repair move the same endpoints by up to 40 ps. A global
+# route hold margin just under 0 stops the padding of ends that meet hold.
 set setup_margin 10
 set hold_margin 8
 set groute_hold_margin -0.1
 set routed_setup_margin 9.2
-set routed_hold_margin 3.1
+set routed_hold_margin 4.2
 
 # Global routing: share of each layer's tracks held back for detailed
 # routing. The upper layers reach no cell pins and need less. With a quarter
