@@ -96,10 +96,11 @@ set partition_clock_buffer BUFx6f_ASAP7_75t_L
 # endpoints better than sign-off, on the five layouts measured, plus 1 ps
 # and rounded up (make timing-scatter). That was 8.18 ps for setup, on long
 # broadcast and spine nets whose capacitance the flow's extraction reads
-# about 15% below sign-off's, and 3.20 ps for hold, on a scan link. The
-# margins before routing stay as the trial runs set them, since routing and
-# the routed hold repair move the same endpoints by up to 40 ps. A global
-# route hold margin just under 0 stops the padding of ends that meet hold.
+# about 15% below sign-off's, and 3.20 ps for hold, from scan_in[5] into
+# the ingress. The margins before routing stay as the trial runs set them,
+# since routing and the routed hold repair move the same endpoints by up to
+# 40 ps. A global route hold margin just under 0 stops the padding of ends
+# that meet hold.
 set setup_margin 10
 set hold_margin 8
 set groute_hold_margin -0.1
