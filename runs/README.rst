@@ -111,5 +111,15 @@ the router's violations after detailed routing.
      - 0; 0
      - 66.9%; die 438.6 x 216.0 um
 
+   * - 11
+     - both levels, flow timing against sign-off's
+     - sign-off timing group, PASS at both levels
+     - +2.8; +38.0
+     - 0
+     - +8.6; +4.8
+     - 0; 1 edge
+     - 0; 0
+     - 66.3%; die 438.6 x 216.0 um
+
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
