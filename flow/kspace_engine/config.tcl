@@ -97,15 +97,17 @@ set partition_clock_buffer BUFx6f_ASAP7_75t_L
 # and rounded up (make timing-scatter). That was 8.18 ps for setup, on long
 # broadcast and spine nets whose capacitance the flow's extraction reads
 # about 15% below sign-off's, and 3.20 ps for hold, from scan_in[5] into
-# the ingress. The margins before routing stay as the trial runs set them,
-# since routing and the routed hold repair move the same endpoints by up to
-# 40 ps. A global route hold margin just under 0 stops the padding of ends
-# that meet hold.
+# the ingress. The routed hold margin stays at 3.1 ps, the value of the
+# released layout, whose sign-off read +4.8 ps of hold at FF; the rule above
+# would give 4.2 ps. The margins before routing stay as the trial runs set
+# them, since routing and the routed hold repair move the same endpoints by
+# up to 40 ps. A global route hold margin just under 0 stops the padding of
+# ends that meet hold.
 set setup_margin 10
 set hold_margin 8
 set groute_hold_margin -0.1
 set routed_setup_margin 9.2
-set routed_hold_margin 4.2
+set routed_hold_margin 3.1
 
 # Global routing: share of each layer's tracks held back for detailed
 # routing. The upper layers reach no cell pins and need less. With a quarter
