@@ -119,7 +119,37 @@ the router's violations after detailed routing.
      - +8.6; +4.8
      - 0; 1 edge
      - 0; 0
-     - 66.3%; die 438.6 x 216.0 um
+     - 66.3%; die 439.3 x 216.0 um
+
+   * - 12
+     - both levels, free-running spare leaves, chains by leaf
+     - sign-off, trials a and b failed the top (slew, hold, port skew)
+     - +20.9; not run to the end
+     - 0
+     - +7.2; -16.1
+     - 0; not read
+     - 0; 0
+     - 66.2%; die 439.3 x 216.0 um
+
+   * - 13
+     - respin of both levels
+     - sign-off, PASS at both levels, XOR clean below M1
+     - +2.8; +25.5
+     - 0
+     - +8.6; +5.0
+     - not run (metal-only change)
+     - 0; 0
+     - 66.3%; die 439.3 x 216.0 um
+
+   * - 14
+     - both revisions in one build, ``make -j2 signoff``
+     - sign-off, PASS at all four levels
+     - +2.8; +38.0
+     - 0
+     - +8.6; +4.8
+     - 0; not read
+     - 0; 0
+     - 66.3%; die 439.3 x 216.0 um
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

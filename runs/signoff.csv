@@ -3,32 +3,65 @@ coil_group,bench_compute_from_ns,5269
 coil_group,bench_compute_to_ns,84799
 coil_group,bench_group_cycles,1280
 coil_group,bench_rowset_cycles,57105
-coil_group,cell_area_um2,4669.77
+coil_group,cell_area_um2,4612.44
 coil_group,core_area_um2,9654.23
 coil_group,die_area_um2,10091.9
 coil_group,excepted_endpoints,0
 coil_group,exceptions,2
-coil_group,hold_slack_ns,0.009213
+coil_group,hold_slack_ns,0.008636
 coil_group,period_ns,0.709
-coil_group,power_mw,57.2159
-coil_group,setup_slack_ns,0.014142
+coil_group,power_mw,57.5378
+coil_group,setup_slack_ns,0.002801
 coil_group,synth_cells,23139
 coil_group,timed_endpoints,18800
-coil_group,wire_length_um,138661
+coil_group,wire_length_um,142601
+coil_group_respin,bench_compute_from_ns,5269
+coil_group_respin,bench_compute_to_ns,84799
+coil_group_respin,bench_group_cycles,1280
+coil_group_respin,bench_rowset_cycles,57105
+coil_group_respin,cell_area_um2,4612.44
+coil_group_respin,core_area_um2,9654.23
+coil_group_respin,die_area_um2,10091.9
+coil_group_respin,excepted_endpoints,0
+coil_group_respin,exceptions,2
+coil_group_respin,hold_slack_ns,0.008636
+coil_group_respin,period_ns,0.709
+coil_group_respin,power_mw,57.5381
+coil_group_respin,setup_slack_ns,0.002799
+coil_group_respin,synth_cells,23239
+coil_group_respin,timed_endpoints,18800
+coil_group_respin,wire_length_um,142676
 kspace_engine,bench_compute_from_ns,5269
 kspace_engine,bench_compute_to_ns,84799
 kspace_engine,bench_group_cycles,1280
 kspace_engine,bench_rowset_cycles,57105
-kspace_engine,cell_area_um2,4619.57
+kspace_engine,cell_area_um2,4325.78
 kspace_engine,core_area_um2,39949.2
 kspace_engine,die_area_um2,94886.6
 kspace_engine,excepted_endpoints,44
 kspace_engine,exceptions,8
-kspace_engine,hold_slack_ns,0.008162
+kspace_engine,hold_slack_ns,0.004837
 kspace_engine,max_delays_ns,10.709
 kspace_engine,period_ns,0.709
-kspace_engine,power_mw,377.446
-kspace_engine,setup_slack_ns,0.027577
-kspace_engine,synth_cells,13025
+kspace_engine,power_mw,379.075
+kspace_engine,setup_slack_ns,0.037979
+kspace_engine,synth_cells,13037
 kspace_engine,timed_endpoints,26430
-kspace_engine,wire_length_um,558442
+kspace_engine,wire_length_um,560161
+kspace_engine_respin,bench_compute_from_ns,5269
+kspace_engine_respin,bench_compute_to_ns,84799
+kspace_engine_respin,bench_group_cycles,1280
+kspace_engine_respin,bench_rowset_cycles,57105
+kspace_engine_respin,cell_area_um2,4325.78
+kspace_engine_respin,core_area_um2,39949.2
+kspace_engine_respin,die_area_um2,94886.6
+kspace_engine_respin,excepted_endpoints,52
+kspace_engine_respin,exceptions,8
+kspace_engine_respin,hold_slack_ns,0.004956
+kspace_engine_respin,max_delays_ns,10.709
+kspace_engine_respin,period_ns,0.709
+kspace_engine_respin,power_mw,379.077
+kspace_engine_respin,setup_slack_ns,0.025477
+kspace_engine_respin,synth_cells,13135
+kspace_engine_respin,timed_endpoints,26436
+kspace_engine_respin,wire_length_um,560493
