@@ -43,11 +43,11 @@ engine's registers, which the timing view carries in its arcs.
      - Mean insertion delay
      - Skew at the port registers
    * - ``clk``
-     - 348 ps
-     - 28.0 ps at most from the mean (limit 35.5 ps)
+     - 353 ps
+     - 21.8 ps at most from the mean (limit 35.5 ps)
    * - ``ring_clk``
-     - 116 ps
-     - 8.6 ps at most from the mean (limit 400 ps)
+     - 110 ps
+     - 5.4 ps at most from the mean (limit 400 ps)
 
 Resets
 ------
@@ -165,10 +165,10 @@ The engine's static IR drop limit is 3% of the supply per rail, counted from
 its M7 straps, with 1.0% in the top and 2.0% in each partition. The drop in your
 grid above the straps is not part of it. The SRAMs are taken at 5 mW per coil
 memory and 2 mW per weight memory, which is 80 mW + 40 mW = 120 mW for the 36
-SRAMs. On the sustained workload the engine takes 377 mW at TT (an
+SRAMs. On the sustained workload the engine takes 379 mW at TT (an
 estimate, since the SRAMs' power comes from their typical views and the
-figures above), and the static drop reads 0.65% on ``VDD`` and 0.65% on
-``VSS`` in the top, and 0.54% and 0.63% in a partition.
+figures above), and the static drop reads 0.67% on ``VDD`` and 0.71% on
+``VSS`` in the top, and 0.54% and 0.69% in a partition (run 14).
 
 Scan
 ----
@@ -267,10 +267,9 @@ the filled rows on ``m_axis_tdata``. Take the views of both levels from one
 revision: the respin's top is timed with the respin's partition views.
 
 ``make flat-timing`` times both levels flat from these views, in ``func`` and
-``shift`` at SS and FF. On the layout of the README's figures it read
-26.1 ps of setup slack at SS and 7.9 ps of hold slack at FF over 49,131
-endpoints, and 28.4 ps of setup and 23.4 ps of hold on the paths that cross
-into and out of the partitions.
+``shift`` at SS and FF. On the base of run 14 it read 17.6 ps of setup
+slack at SS and 4.6 ps of hold slack at FF over 49,131 endpoints, and on the
+respin 17.7 ps and 4.6 ps.
 
 Where the cells go
 ------------------
@@ -282,118 +281,119 @@ class takes, on a missing file, and when the classes do not add up to the
 instance count of the DEF. ``make cell-classes-bad`` shows the first case on
 a copy of the layout with one stray buffer.
 
-The table below was read from the final layouts of run 10, the build of
-commit ``85823f7`` that the README's figures come from. Areas are in um2. The
-top's columns count its own cells and leave out the partitions' cells, which
-the partition's columns give once.
+The table below compares the final layouts of run 10 with those of run 14,
+the build of commit ``3a9c2cd`` that the README's figures come from. The top's
+columns count its own cells and leave out the partitions' cells, which the
+partition's columns give once.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Partition cells
-     - Partition area
-     - Top cells
-     - Top area
+     - Partition, run 10
+     - Partition, run 14
+     - Top, run 10
+     - Top, run 14
    * - logic from synthesis
      - 18,017
-     - 2,313.7
+     - 17,988
      - 7,218
-     - 746.5
+     - 7,082
    * - logic remapped by the timing repair
      - 309
-     - 33.6
+     - 300
      - 2,285
-     - 240.9
+     - 2,361
    * - tie cells of constant inputs
      - 756
-     - 33.1
+     - 756
      - 0
-     - 0.0
+     - 0
    * - functional flops, scan flops included
      - 4,849
-     - 1,769.3
+     - 4,849
      - 4,416
-     - 1,609.7
+     - 4,416
    * - spare flops
      - 100
-     - 36.4
+     - 100
      - 224
-     - 81.6
+     - 224
    * - spare gates
      - 800
-     - 75.8
+     - 800
      - 896
-     - 84.9
+     - 896
    * - spare cluster ties
      - 20
-     - 0.9
+     - 20
      - 56
-     - 2.4
+     - 56
    * - clock gates
      - 119
-     - 35.8
+     - 119
      - 34
-     - 8.9
+     - 34
    * - clock tree buffers
      - 222
-     - 45.6
+     - 397
      - 431
-     - 63.3
+     - 494
    * - hold buffers
      - 2,218
-     - 176.0
+     - 1,325
      - 5,551
-     - 449.0
+     - 3,380
    * - repeaters
      - 1,169
-     - 108.8
+     - 1,285
      - 11,588
-     - 1,277.6
+     - 10,989
    * - port buffers
      - 421
-     - 40.8
+     - 421
      - 699
-     - 54.7
+     - 699
    * - taps
      - 432
-     - 12.6
+     - 432
      - 532
-     - 15.5
+     - 532
    * - end caps
      - 596
-     - 17.4
+     - 596
      - 5,524
-     - 161.1
-   * - fill
-     - 78,482
-     - 2,175.9
-     - 302,422
-     - 8,673.5
-   * - macros
-     - 5
-     -
-     - 20
-     -
+     - 5,524
    * - cells without fill, taps and end caps
      - 29,000
-     -
+     - 28,360
      - 33,398
-     -
-   * - standard cells without fill
-     - 30,028
+     - 30,631
+   * - standard cell area without fill, um2
      - 4,699.7
-     - 39,454
+     - 4,642.4
      - 4,796.2
+     - 4,502.4
 
 Scan swaps every flop for its scan twin, so the functional flops keep the
 counts of synthesis, and no flop is added for scan alone. The partition's
 clock gates grow from 40 to 119 because the clock stage splits every gate
-that clocks more than 64 registers. In the top, repeaters and hold buffers
-make half of the cells. The repeaters sit on the long nets of the spine: the
-write data of the coil memories (3,510), the window broadcast into the
-partitions (2,260) and the coil memories' read data (959) take most of them.
-Of the hold buffers, 3,661 in the top and 1,280 in the partition sit on scan
-links between flops of different clock leaves, where the skew between the
-leaves meets no logic. Most of the top's end caps (5,232) close its 2,616
-rows of 8.75 um in the channels between the coil memories.
+that clocks more than 64 registers. In run 10, 3,661 hold buffers of the top
+and 1,280 of the partition sat on scan links between flops of different
+clock leaves, where the skew between the leaves meets no logic. The clock
+stage now orders each chain by leaf once the tree stands, which took the
+leaf crossings on the chains from about 3,200 to 560 in the top and from
+2,540 to 670 in the partition, and saved 2,171 and 893 hold buffers. The
+spare flops that now hang on free-running leaves add clock tree buffers. In
+the top, repeaters remain a third of the cells. They sit on the long nets of
+the spine: the write data of the coil memories (3,510 in run 10), the window
+broadcast into the partitions (2,260) and the coil memories' read data (959)
+take most of them, and each is timing-bound. Most of the top's end caps
+(5,232) close its 2,616 rows of 8.75 um in the channels between the coil
+memories. A placement that kept fewer of its own repairs saved only 64
+repeaters and lost setup, so no change was made there.
+
+The engine holds 4 x 28,360 + 30,631 = 144,071 standard cells without fill,
+taps and end caps (154,239 with them), against the "about 300,000" of the
+requirements. The specification's section Sizing gives the planned size,
+corrected for six lanes, the top of the accepted range.
