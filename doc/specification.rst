@@ -885,7 +885,7 @@ shows, and no logic is added to reach them. The outline and die are derived
 from the measured area (see Floorplan), which is why they are smaller than the
 plan's 154 x 103 um and 510 x 216 um.
 
-.. list-table:: Measured size at six lanes
+.. list-table:: Measured size at six lanes (run 14)
    :header-rows: 1
 
    * - Level
@@ -897,24 +897,24 @@ plan's 154 x 103 um and 510 x 216 um.
    * - ``coil_group`` (each)
      - 67,000
      - 23,000
-     - 22,977
-     - 28,242
-     - 121.8 x 82.6
+     - 23,139
+     - 28,360
+     - 122.1 x 82.6
    * - ``kspace_engine``, own logic
      - 30,000
      - 13,000
-     - 12,996 (16 SRAMs and 4 partitions counted as cells)
-     - see the run records
-     - 438.6 x 216.0
+     - 13,037 (16 SRAMs and 4 partitions counted as cells)
+     - 30,631
+     - 439.3 x 216.0
    * - engine in all
      - 298,000
      - 105,000
-     - about 104,900
-     - about 113,000 in the partitions plus the top's own
-     - 438.6 x 216.0
+     - about 105,600
+     - 144,071
+     - 439.3 x 216.0
 
 Synthesized counts are those of the flow's synthesis at the commit that the
-README names. Placed cells exclude fill, decap and tap cells, as the sign-off
-command counts them. The partition's 28,242 placed cells include the scan
-flops, 116 clock gates after splitting, the clock tree, 1,684 hold buffers and
-the spare clusters.
+README names. Placed cells exclude fill, taps and end caps, as ``make
+cell-classes`` counts them (154,239 with taps and end caps). The partition's
+28,360 placed cells include the scan flops, 119 clock gates after splitting,
+the clock tree, 1,325 hold buffers and the spare clusters.
