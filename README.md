@@ -10,134 +10,174 @@ sets on a 256-bit AXI4-Stream ingress, sends acquired and filled rows on a
 ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 `coil_group`, placed four times, with 36 SRAMs in all.
 
+Two revisions are kept. The base is the design as first signed off. The
+respin is made from the base's final databases by two metal-only changes on
+spare cells: round half to even in each partition, and a sticky `STATUS`
+bit 4 (`lanes_starved`) that a host gap sets. Release 1.0
+(`doc/release-1.0.rst`) holds both.
+
 ![Routed top level: four partition abstracts about the spine of 16 coil memories](doc/images/kspace_engine.png)
 
-The picture is the routed top of run 10 (see `runs/`), with the partitions
-drawn as their abstracts. `doc/images/coil_group.png` shows the routed
-partition.
+The picture is the routed top of the base in run 14 (see `runs/`), with the
+partitions drawn as their abstracts. `doc/images/coil_group.png` shows the
+routed partition.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` (run numbers in brackets). Both
-levels come from run 10, the whole sign-off of both levels in one build of
-commit `85823f7`, whose DEF, GDS and timing views a clean checkout of
-`b158dbe` rebuilt byte for byte. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures are from the runs named in `runs/` (run numbers in brackets), all of
+one build: run 14, `make -j2 signoff` on a clean clone of commit `3a9c2cd`,
+which rebuilt both revisions, signed off all four levels and ran every check
+of the project. Later commits change documents, tests of the survivors and
+flow comments only. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| Target | Required | Partition `coil_group` | Top `kspace_engine` |
+| Target | Required | Partition `coil_group`, base / respin | Top `kspace_engine`, base / respin |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS**, 28 checks [10] | **PASS**, 30 checks [10] |
-| Setup slack at SS, 709 ps | >= 0 | +14.1 ps [10] | +27.6 ps [10] |
-| Hold slack at FF | >= 0 | +9.2 ps [10] | +8.2 ps [10] |
-| Flat timing, both levels | >= 0 | | +26.1 ps setup at SS, +7.9 ps hold at FF, both modes (`make flat-timing`) |
+| Sign-off command | SIGNOFF PASS | **PASS** 27 checks / **PASS** 28 [14] | **PASS** 28 checks / **PASS** 29 [14] |
+| Release bars (`--release`) | nothing open | not yet run | not yet run |
+| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14] | +38.0 / +25.5 ps [14] |
+| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14] | +4.8 / +5.0 ps [14] |
+| Flat timing, both levels | >= 0 | | setup +17.6 / +17.7 ps at SS, hold +4.6 / +4.6 ps at FF, 49,131 endpoints (`make flat-timing`) [14] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
-| Cells | planned 67,000 / 30,000 | 22,977 synthesized, 29,000 on the final layout | 12,976 synthesized (SRAMs and partitions counted), 33,398 on the final layout |
+| Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` |
-| Outline | partition 1.5:1 at 66% | 121.8 x 82.6 um, 66.9% on the final layout | die 438.6 x 216.0 um |
+| Outline and aspect | partition 1.5:1 at 66% | die 122.1 x 82.6 um (1.48:1), core 120.0 x 80.5 um (1.49:1), 66.3% on the final layout | die and core 439.3 x 216.0 um (2.03:1) |
+| Die area (goal) | <= 10,100 / 95,000 um2 | 10,092 um2 [14] | 94,887 um2 [14] |
 | Channels | <= 10 um | | 9.5 um between partitions, 5.0 um to the spine |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
-| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.63% VSS [10] | 0.65% VDD, 0.65% VSS [10] |
-| Clock slew at clock pins, TT | <= 60 ps | 35 ps [10] | 44 ps [10] |
+| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.67% VDD, 0.71% VSS [14] |
+| Clock slew at clock pins, TT | <= 60 ps | 32.9 ps [14] | 42.9 ps [14] |
+| Skew at port registers, SS | <= 35.45 ps | 5.8 ps [14] | 21.8 ps `clk`, 5.4 ps `ring_clk` [14] |
 | SLVT share | <= 35% of cells | 0% | 0% |
-| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on clk (652 to 653), 1 on ring_clk (74) |
-| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 20 clusters, 112 um2 (2.4%), farthest site 15.7 um, 100 flops on 79 register leaves | 56 clusters, 167 um2 (3.6%), farthest site 23.4 um, 218 flops on `clk` and 6 on `ring_clk`, on 113 leaves |
-| Power on the workload | reported | 57.2 mW [10] | 377.4 mW, partitions included [10] |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one unreachable arm excluded) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 27 of 30, 19 of 20 |
+| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
+| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.85%, farthest site 23.4 um, 80 of 218 `clk` and 4 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
+| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again | 0 (`frozen`), 10 spare gates and 4 spare flops used, 27 nets routed again |
+| Respin: XOR below M1 | no difference | 0 on 21 layers, none above M7 (`make xor`) | 0 on 21 layers, none above M7 |
+| Respin: change size | < 30 gates each | 1 | 14 cells |
+| Power on the workload | reported | 57.5 mW [14] | 379.1 mW, partitions included [14] |
+| Coverage, lines and branches | 90% | 100%, 100% (both) | 100%, 100% (both; one unreachable arm excluded) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) | 27 of 30, 19 of 20 (both) |
 
-The spare figures come from `make check-spares` on the final layouts, the
-chains, channels, pin sides, utilization and threshold mix from
-`make check-floorplan` and `check-floorplan-final`. The SDC sets no slew
-limit on clock paths, so the project has no clock-pin slew check of its own;
-the row above is the sign-off command's clock check.
+The top's die holds its partitions (40,368 um2, 42.5%), its coil memories
+(22,472 um2, 23.7%) and its own cells (4,502 um2, 4.7%); its rows lie in the
+185 x 216 um spine alone. The spine's height is set by two rows of 84 um coil
+memories, the 37 um centre band and two 5.4 um strips, while the stack of two
+partitions and their channel needs 174.7 um, so two strips of 41.3 um above
+and below the partition columns (10,080 um2, 10.6% of the die) hold nothing.
+A die of 175 um height (about 76,900 um2, 19% less) would take coil memories
+of half the height, that is twice as many SRAMs (52 in all, against the
+required 36), or partitions of about 1.2:1 against the required 1.5:1.
+
+The spare, chain, channel, pin-side, utilization and threshold figures come
+from `make check-spares`, `check-floorplan` and `check-floorplan-final` on
+the layouts of run 14, the cell counts from `make cell-classes` (fill, taps
+and end caps left out). The SDC sets no slew limit on clock paths, so the
+project has no clock-pin slew check of its own; the row above is the sign-off
+command's clock check.
 
 ## What is open
 
-Both levels are signed off: `SIGNOFF PASS` at each level in one build, and
-the project's own scripts passed on that build [10]. `make signoff` on a
-clean checkout of `0b9b1f7` then rebuilt both levels to the same DEF and GDS,
-passed both sign-off runs and every script, and ended with exit 0 in 55
-minutes. `signoff/pending` is empty. What remains open:
+Both revisions are signed off: `SIGNOFF PASS` at all four levels in one
+build, with every own check of the project and the XOR [14]. `signoff/pending`
+is empty. What remains open:
 
-- Four mutants of the top survive with a written reason (they change
-  nothing that a port shows in any reachable state): a mask constant that
-  only LANES = 2 would reach, an inverted clock into a drain register whose
-  data is stable, a write enable stuck on for a coil memory that is never
-  read after such a write, and a clock gate of the rounding stage stuck
-  open. Four survivors of the partition's draw were examined and have no
-  test that the interface specification allows: a reset value of the bank
-  select and a clock gate held shut during reset (the first slot after reset
-  clears whatever those registers took in), the reset term of the slot
-  shift register (it empties within five edges, and `rst_n` lasts at least
-  64), and the rounding stage's gate with its reset term inverted, which
-  leaves an old value on `result_data` while `result_valid` is low, where
-  the interface specification leaves the pins undefined.
+- Four mutants of each level's draw survive, in both revisions, and none has
+  a test yet: in the top a mask constant that only LANES = 2 would reach, an
+  inverted clock into a drain register, a coil memory's write enable held on,
+  and the rounding stage's clock gate held open; in the partition the bank
+  select's reset value, a clock gate held shut in reset, the slot shift
+  register's reset term and the rounding gate's reset term inverted. Each
+  has a written reason of why no port shows it, and no test or proof yet.
+- In the respin, the two idle terms of bit 4's set (`computing` and
+  `rowset_ready`) never change the result, because the engine keeps
+  `s_axis_tready` low from the last beat of a computing row set until its
+  last slot leaves the lanes. Hand-made mutants of either term survive every
+  run; the sign-off draw did not pick them.
 - RTL assertions are judged only after the first reset; from a random start
   state they would fire before the reset synchronizer has cleared.
-- Global routing of the top leaves one gcell edge in the centre band above
-  what detailed routing can fill (107% of it); the router finishes with no
-  violation.
-- The respin (round half to even, the sticky waiting bit) is planned in the
-  specification and not started.
+- The flow still reads long nets about 15% lighter and short nets about 10%
+  heavier than sign-off's extraction, and output ports from the other clock
+  edge (run 11). The routed margins cover the measured scatter, except the
+  top's hold margin, which stays at 3.1 ps, the value of the signed-off
+  layout, where the scatter rule gives 4.2 ps.
+- The partition's setup slack at sign-off is +2.8 ps, the least of all
+  levels: its routed margin now follows the measured scatter (6.1 ps) and no
+  longer pads the partition's paths by 12 ps.
+- Global routing of the top leaves one gcell edge above what detailed
+  routing can fill; the router finishes with no violation.
+- The project's own SDC files in the hand-off folder (`func.sdc` and the
+  files it sources) use the sign-off command's SDC procedures; the resolved
+  `<level>_func.sdc` and `<level>_shift.sdc` beside them stand alone.
+- The release runs (`signoff run --release` at all four levels, on the build of run 14 with its record) had not ended when these figures were written.
 
-RTL freeze: the RTL is frozen at commit `ca67b84`. From this pass the
-partition outline is 121.824 x 82.620 um and the top's die 438.642 x
-216.000 um, with 22,977 synthesized cells per partition and 12,976 in the
-top (SRAMs and partitions counted as cells). A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the base RTL is frozen at commit `ca67b84`; the respin's RTL is
+that RTL with the two patches in `eco/`. The partition outline is
+122.148 x 82.620 um and the top's die 439.290 x 216.000 um. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
 The project needs the installed sign-off command `signoff` (version 1.6d was
 used), the synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with numpy, and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only
-`SIGNOFF PASS` from `signoff` is a sign-off.
+`tools/README.rst`, OpenROAD with OpenSTA, KLayout with its Python module,
+Verilator, Python 3 with numpy, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is
+a sign-off.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the reference model's self-test, the lock of the specification's
-limits, the testbench, coverage and mutants at both levels, both levels at
-full size through detailed routing, GDS and views with the early sign-off
-and the floorplan check of each placed level, the spare-cell check of each
-final layout, the router and slack checks of each routed level, the
-equivalence proofs, the scan shift simulation of every chain and the
-unknown-value simulation. A clean run takes about 40 minutes on this machine.
+limits, the testbench, coverage and mutants at both levels and the testbench
+and coverage of the respin, both levels of both revisions at full size through
+detailed routing, GDS and views, with the early sign-off, the floorplan check
+of each placed level, the spare-cell check of each final layout, the hand-off
+SDC read back, the XOR of each respin level against its base, the router,
+slack and frozen checks of each routed level, the equivalence proofs, the
+scan shift simulation of every chain and the unknown-value simulation of each
+revision, and each own check's bad input. A clean run takes about 55
+minutes on this machine.
 
-Other targets:
+Other targets (`REVISION=respin` builds and checks the respin in
+`build/respin/` from the base's final databases):
 
 | Target | What it does |
 |---|---|
 | `make LEVEL=coil_group synth` (or `coil_group-synth`) | synthesis of a level |
 | `make coil_group-place`, `make kspace_engine-place` | a level through detailed placement, with a timing report and a picture |
-| `make coil_group-layout` | the partition through GDS and its abstract and timing views |
-| `make kspace_engine-layout` | the top through GDS and its abstract and timing views; needs the partition's views |
-| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner and SDC of a level |
-| `make coil_group-early` | the early sign-off run on the placed DEF |
-| `make check-floorplan LEVEL=...` | floorplan, scan and Vt targets of a placed level |
-| `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | the project's own checks |
-| `make check-floorplan-final LEVEL=...`, `make check-spares LEVEL=...` | floorplan targets and spare cells of a final layout |
+| `make coil_group-layout`, `make kspace_engine-layout` | a level through GDS and its abstract and timing views; the top needs the partition's views |
+| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner and a resolved SDC of each mode |
+| `make respin-rtl` | the respin's RTL: `rtl/` with the patches in `eco/`, in `build/respin/rtl/` |
+| `make coil_group-layout REVISION=respin` | the respin of a level: its change on the base's final database, then final database, GDS, views and picture |
+| `make xor` | each respin level's GDS against its base, layer by layer |
+| `make check-floorplan LEVEL=...`, `check-floorplan-final`, `check-spares` | floorplan, scan and Vt targets of a placed or final level, and its spare cells |
+| `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | equivalence, scan shift and unknown values |
 | `make flat-timing` | flat timing of both levels from their hand-off views, both modes, SS and FF |
-| `signoff run signoff/coil_group.toml` | the whole sign-off of a level (20 to 40 minutes) |
-| `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts (about an hour) |
+| `make cell-classes` | count and area of every class of cell on each final layout |
+| `make timing-scatter` | the flow's slack against sign-off's on the worst endpoints |
+| `make mutant-proofs` | the proofs that the surviving mutants change no port |
+| `signoff run signoff/coil_group.toml` | the whole sign-off of a level |
+| `make -j2 signoff SIGNOFF_JOBS=7` | both revisions rebuilt, signed off and checked by the project's own scripts, with the XOR; `SIGNOFF_ARGS=--release` for the release bars |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
-Every stage is redone when the SHA-256 of its inputs changes.
+Every stage is redone when the SHA-256 of its inputs or its settings changes.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review table, integration notes |
-| `rtl/` | SystemVerilog: `lib/` (package and wrappers), `group/` (partition), `top/` |
-| `tb/` | top-level testbench and port checker; `unit/` the RTL authors' unit checks; `scan/` and `xcheck/` the project's own checks; `models/` simulation models of kit cells |
-| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `doc/` | specification, interface specification, design review table, integration notes, release notes |
+| `rtl/` | SystemVerilog of the base: `lib/` (package and wrappers), `group/` (partition), `top/` |
+| `eco/` | the respin's RTL patches and the make rules that apply them |
+| `tb/` | top-level testbench and port checker, for both revisions; `unit/` the RTL authors' unit checks; `scan/` and `xcheck/` the project's own checks; `models/` simulation models of kit cells |
+| `model/` | bit-exact reference model of both revisions and the generator of `tests/cases/` |
+| `tests/` | expected results of the testbench runs, and the mutant proofs |
 | `constraints/` | SDC of each level by mode, clock and interface |
-| `flow/` | layout stages of each level in OpenROAD's Tcl |
+| `flow/` | layout stages of each level in OpenROAD's Tcl; `eco/` the respin's changes |
+| `scripts/` | the project's own checks and the files of their bad inputs |
 | `tools/` | tool commands, the synthesis script and hooks; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
