@@ -328,6 +328,9 @@ clean:
 -include eco/respin.mk
 -include scripts/cell_classes.mk scripts/xor.mk
 
+# equivalence proofs of the testbench's surviving mutants
+-include tests/proofs/proofs.mk
+
 # continuous integration
 -include ci.mk
 

@@ -1,0 +1,23 @@
+// Memory macros as boxes
+
+(* blackbox *)
+module fakeram7_256x32 (
+  output [31:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [31:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (
+  output [127:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [127:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule

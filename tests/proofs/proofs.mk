@@ -1,0 +1,86 @@
+# Mutant survivor proofs
+
+PROOFS ?= build/mutant_proofs
+PROVE = python3 tests/proofs/prove.py
+
+# units and their sources
+PROOF_SEQUENCER := --unit sequencer --wrapper tests/proofs/sequencer.sv \
+	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/top/sequencer.sv
+PROOF_ROUND := --unit round_unit --wrapper tests/proofs/round-unit.sv \
+	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/group/round_saturate.sv rtl/top/egress_assembly.sv \
+	tests/proofs/round_unit.sv
+PROOF_GROUP := --unit coil_group --wrapper tests/proofs/coil-group.sv --boxes tests/proofs/memory_boxes.v \
+	--start u_control.reset_n_delayed=0 u_control.reset=1 \
+	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/group/booth_encoder.sv rtl/group/booth_rows.sv \
+	rtl/group/carry_save_adder.sv rtl/group/partial_product_tree.sv rtl/group/mac_lane.sv \
+	rtl/group/group_control.sv rtl/group/round_saturate.sv rtl/group/weight_memory.sv \
+	rtl/group/weight_path.sv rtl/group/window_register.sv rtl/group/coil_group.sv
+
+# sums into the drain registers, none of which a partition mutant below reaches
+PROOF_SUMS = $(foreach lane,$(1),'g_lane[$(lane)].u_lane.total_i' 'g_lane[$(lane)].u_lane.total_q')
+PROOF_PRODUCTS = $(foreach part,sum_i carry_i sum_q carry_q,'g_lane[$(1)].u_lane.stage3_$(part)')
+
+# each proof: its unit and the nets that it cuts
+PROOF_sequencer-position-constant := $(PROOF_SEQUENCER)
+PROOF_round-output-gate-open := $(PROOF_ROUND)
+PROOF_round-select-gate-reset-inverted := $(PROOF_ROUND)
+PROOF_slot-last-reset-lost := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 3 4 5)
+MUTANT_PROOFS := sequencer-position-constant round-output-gate-open round-select-gate-reset-inverted \
+	slot-last-reset-lost
+
+# Proofs that end undecided: the coil memory write needs a relation between
+# the watched address and the ingress beat counter, and the accumulator one
+# between the lane's sums and the slot pipeline, which the engine does not find.
+PROOF_TOP := --unit kspace_engine --boxes tests/proofs/memory_boxes.v tests/proofs/top_boxes.v \
+	--start u_reset_sync.u_sync.first=0 u_reset_sync.u_sync.q=0 u_reset_sync.reset=1 group_rst_n=0 \
+	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/synchronizer.sv \
+	rtl/top/coil_memory.sv rtl/top/egress_assembly.sv rtl/top/egress_fifo.sv rtl/top/ingress_skid.sv \
+	rtl/top/merge_egress.sv rtl/top/reflection_unit.sv rtl/top/sequencer.sv rtl/top/stream_ingress.sv \
+	rtl/top/kspace_engine.sv
+PROOF_coil-write-held := $(PROOF_TOP) --wrapper tests/proofs/coil-write.sv --loose 'g_coil[2].u_coil_memory.u_ram'
+PROOF_accumulate-gate-shut-in-reset := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 4 5) $(call PROOF_PRODUCTS,3)
+MUTANT_PROOFS_OPEN := coil-write-held accumulate-gate-shut-in-reset
+
+.PHONY: mutant-proofs-open
+mutant-proofs-open:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS_OPEN); do \
+	  $(MAKE) --no-print-directory mutant-proof-$$proof || failed=1; \
+	done; \
+	exit $$failed
+
+# killed mutants, one in each unit, on which the proof must fail
+PROOF_coil-reset-value := $(PROOF_SEQUENCER)
+PROOF_round-valid-stuck := $(PROOF_ROUND)
+PROOF_select-reset-inverted := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 3 4 5)
+MUTANT_PROOFS_BAD := coil-reset-value round-valid-stuck select-reset-inverted
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  $(MAKE) --no-print-directory mutant-proof-$$proof || failed=1; \
+	done; \
+	grep -h '' $(addprefix $(PROOFS)/,$(addsuffix /verdict.txt,$(MUTANT_PROOFS))) 2>/dev/null; \
+	exit $$failed
+
+mutant-proof-%:
+	@mkdir -p $(PROOFS)/$*
+	$(PROVE) $* --patch tests/mutants/$*.patch $(PROOF_$*) --out $(PROOFS)/$*
+
+# Each killed mutant must end in a counterexample, not in a proof, a time-out
+# or a broken build.
+mutant-proofs-bad:
+	@mkdir -p $(PROOFS)
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS_BAD); do \
+	  if $(MAKE) --no-print-directory mutant-proof-$$proof > $(PROOFS)/$$proof.log 2>&1; then \
+	    echo "mutant-proofs-bad: $$proof was proved equivalent, but the testbench kills it"; failed=1; \
+	  elif grep -q '^FAIL proof .*asserted in frame' $(PROOFS)/$$proof.log; then \
+	    grep '^FAIL proof' $(PROOFS)/$$proof.log; \
+	  else \
+	    echo "mutant-proofs-bad: $$proof ended without a counterexample, see $(PROOFS)/$$proof.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "mutant-proofs-bad: every killed mutant failed its proof, as it must"
