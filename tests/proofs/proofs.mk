@@ -25,8 +25,10 @@ PROOF_sequencer-position-constant := $(PROOF_SEQUENCER)
 PROOF_round-output-gate-open := $(PROOF_ROUND)
 PROOF_round-select-gate-reset-inverted := $(PROOF_ROUND)
 PROOF_slot-last-reset-lost := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 3 4 5)
+PROOF_drain-gate-inverted-clock := $(subst coil-group.sv,coil-group-two-phase.sv,$(PROOF_GROUP)) --two-phase \
+	--cut $(call PROOF_SUMS,0 1 2 3 4 5)
 MUTANT_PROOFS := sequencer-position-constant round-output-gate-open round-select-gate-reset-inverted \
-	slot-last-reset-lost
+	slot-last-reset-lost drain-gate-inverted-clock
 
 # Proofs that end undecided: the coil memory write needs a relation between
 # the watched address and the ingress beat counter, and the accumulator one
@@ -49,11 +51,12 @@ mutant-proofs-open:
 	done; \
 	exit $$failed
 
-# killed mutants, one in each unit, on which the proof must fail
+# killed mutants, one in each unit and clock model, on which the proof must fail
 PROOF_coil-reset-value := $(PROOF_SEQUENCER)
 PROOF_round-valid-stuck := $(PROOF_ROUND)
-PROOF_select-reset-inverted := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 3 4 5)
-MUTANT_PROOFS_BAD := coil-reset-value round-valid-stuck select-reset-inverted
+PROOF_round-up-bit-stuck := $(PROOF_slot-last-reset-lost)
+PROOF_select-reset-inverted := $(PROOF_drain-gate-inverted-clock)
+MUTANT_PROOFS_BAD := coil-reset-value round-valid-stuck round-up-bit-stuck select-reset-inverted
 
 .PHONY: mutant-proofs mutant-proofs-bad
 

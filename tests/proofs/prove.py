@@ -16,6 +16,7 @@ STATE_CELLS = {"$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr
 VERDICTS = {
     "Networks are equivalent.": "PASS",
     "Networks are not equivalent.": "FAIL",
+    "Networks are NOT EQUIVALENT.": "FAIL",
 }
 
 
@@ -137,7 +138,7 @@ class Rtlil:
         return found
 
 
-def rewrite(name, folder, start_values, cuts, check_cuts, result, loose):
+def rewrite(name, folder, start_values, cuts, check_cuts, result, loose, two_phase):
     design = Rtlil((folder / "miter.il").read_text())
     start, end = design.module("miter")
     wires = design.wires(start, end)
@@ -150,13 +151,14 @@ def rewrite(name, folder, start_values, cuts, check_cuts, result, loose):
     removed = set()
 
     # check that every flip-flop sits on clk's rising edge once the clock
-    # gates are enables
+    # gates are enables, or on either edge in the two-phase model
     for cell in cells:
-        if cell["type"] in STATE_CELLS:
+        if cell["type"] in STATE_CELLS and not (two_phase and cell["type"] == "$ff"):
             sys.exit(f"proof {name}: {cell['type']} {cell['name']} is left after the clock-gate rewrite")
         if cell["type"] == "$dff":
             clock = cell["ports"]["CLK"][1]
-            if clock != "\\clk" or cell["parameters"].get("CLK_POLARITY") not in ("1", "1'1"):
+            rising = cell["parameters"].get("CLK_POLARITY") in ("1", "1'1")
+            if clock != "\\clk" or not (rising or two_phase):
                 sys.exit(f"proof {name}: {cell['name']} is clocked by {clock}, not by the rising edge of clk")
 
     # connect each probe wire of the wrapper to the net that it names
@@ -233,8 +235,17 @@ def rewrite(name, folder, start_values, cuts, check_cuts, result, loose):
             continue
         free = f"$proof$cut${number}"
         added_wires.append(f"  wire width {width} {free}")
-        added_cells.append(f"  cell $anyseq $proof$cut_value${number}\n    parameter \\WIDTH {width}\n"
-                           f"    connect \\Y {free}\n  end")
+        if two_phase:
+            # a cut net follows rising-edge flip-flops, so it moves only after that edge
+            added_wires.append(f"  wire width {width} {free}$next")
+            added_cells.append(f"  cell $anyseq $proof$cut_value${number}\n    parameter \\WIDTH {width}\n"
+                               f"    connect \\Y {free}$next\n  end")
+            added_cells.append(f"  cell $dff $proof$cut_flop${number}\n    parameter \\CLK_POLARITY 1\n"
+                               f"    parameter \\WIDTH {width}\n    connect \\CLK \\clk\n"
+                               f"    connect \\D {free}$next\n    connect \\Q {free}\n  end")
+        else:
+            added_cells.append(f"  cell $anyseq $proof$cut_value${number}\n    parameter \\WIDTH {width}\n"
+                               f"    connect \\Y {free}\n  end")
         for side_net in (gold_net, gate_net):
             drivers = [index for index in range(start, end)
                        if re.match(r"    connect \\(Y|Q) " + re.escape(side_net) + "$", design.lines[index])]
@@ -282,12 +293,25 @@ def rewrite(name, folder, start_values, cuts, check_cuts, result, loose):
             added_wires.append(f"  attribute \\init {width}'{'0' * width}\n  wire width {width} {raw}")
             line, signal = flop["ports"]["Q"]
             design.lines[line] = f"    connect \\Q {raw}"
+            rising = flop["parameters"].get("CLK_POLARITY") in ("1", "1'1")
+            window = "$proof$first" if rising else "$proof$before_fall"
             added_cells.append(f"  cell $mux $proof$start_{side}${pairs}\n    parameter \\WIDTH {width}\n"
-                               f"    connect \\A {raw}\n    connect \\B {value}\n    connect \\S $proof$first\n"
+                               f"    connect \\A {raw}\n    connect \\B {value}\n    connect \\S {window}\n"
                                f"    connect \\Y {signal}\n  end")
         pairs += 1
     added_wires.append("  wire $proof$first")
     added_cells.append("  cell $initstate $proof$initstate\n    connect \\Y $proof$first\n  end")
+
+    # In the two-phase model clk rises at the first step and falls at the
+    # second, so falling-edge flip-flops hold their start value one step more.
+    added_wires.append("  attribute \\init 1'0\n  wire $proof$second")
+    added_wires.append("  wire $proof$before_fall")
+    added_cells.append("  cell $ff $proof$second_step\n    parameter \\WIDTH 1\n"
+                       "    connect \\D $proof$first\n    connect \\Q $proof$second\n  end")
+    added_cells.append("  cell $or $proof$before_fall_or\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+                       "    parameter \\A_WIDTH 1\n    parameter \\B_WIDTH 1\n    parameter \\Y_WIDTH 1\n"
+                       "    connect \\A $proof$first\n    connect \\B $proof$second\n"
+                       "    connect \\Y $proof$before_fall\n  end")
 
     body = []
     skip_until = None
@@ -349,8 +373,11 @@ write_aiger -I -B -zinit -map model.aim model.aig
 """
 
 
-def prove(name, folder, limit, stem):
-    (folder / f"{stem}.ys").write_text(MODEL.replace("proof.il", f"{stem}.il").replace("model.a", f"{stem}.a"))
+def prove(name, folder, limit, stem, two_phase):
+    model = MODEL.replace("proof.il", f"{stem}.il").replace("model.a", f"{stem}.a")
+    if two_phase:
+        model = model.replace("async2sync", "clk2fflogic")
+    (folder / f"{stem}.ys").write_text(model)
     if run(["yosys", "-q", "-s", f"{stem}.ys"], folder / f"{stem}_model.log", folder) != 0:
         sys.exit(f"proof {name}: no AIGER model, see {folder / f'{stem}_model.log'}")
     command = (f"read_aiger {stem}.aig; print_stats; fold; strash; print_stats; "
@@ -364,7 +391,7 @@ def prove(name, folder, limit, stem):
     text = (folder / f"{stem}_abc.log").read_text()
     for line, verdict in VERDICTS.items():
         if line in text:
-            detail = [entry for entry in text.splitlines() if "asserted in frame" in entry or "was asserted" in entry]
+            detail = [entry for entry in text.splitlines() if "was asserted in frame" in entry]
             return verdict, (detail[0].strip() if detail else line), time.time() - begin
     tail = [entry for entry in text.splitlines() if entry.strip()][-1:]
     return "FAIL", f"no verdict: {tail[0] if tail else 'empty log'}", time.time() - begin
@@ -381,6 +408,8 @@ def main():
     parser.add_argument("--start", nargs="*", default=[], help="NET=VALUE: reset flops of the unit and their value in reset")
     parser.add_argument("--cut", nargs="*", default=[], help="nets driven by one free value in both designs")
     parser.add_argument("--loose", nargs="*", default=[], help="boxes whose inputs the wrapper checks itself")
+    parser.add_argument("--two-phase", action="store_true",
+                        help="model both edges of clk, which the wrapper toggles on every step")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=int, default=3600, help="seconds for the proof engine")
     args = parser.parse_args()
@@ -395,15 +424,15 @@ def main():
         net, value = entry.split("=")
         start_values[net] = int(value, 0)
     if args.cut:
-        rewrite(args.name, folder, start_values, args.cut, True, "cuts.il", args.loose)
-        verdict, detail, seconds = prove(args.name, folder, args.limit, "cuts")
+        rewrite(args.name, folder, start_values, args.cut, True, "cuts.il", args.loose, args.two_phase)
+        verdict, detail, seconds = prove(args.name, folder, args.limit, "cuts", args.two_phase)
         report(args.name, f"{verdict} for the equality of {len(args.cut)} cut nets: {detail} ({seconds:.0f} s)")
         if verdict != "PASS":
             (folder / "verdict.txt").write_text(f"FAIL {args.name}: cut nets differ or undecided: {detail}\n")
             print(f"FAIL proof {args.name}: the cut nets are not shown equal", flush=True)
             sys.exit(1)
-    rewrite(args.name, folder, start_values, args.cut, False, "proof.il", args.loose)
-    verdict, detail, seconds = prove(args.name, folder, args.limit, "proof")
+    rewrite(args.name, folder, start_values, args.cut, False, "proof.il", args.loose, args.two_phase)
+    verdict, detail, seconds = prove(args.name, folder, args.limit, "proof", args.two_phase)
     (folder / "verdict.txt").write_text(f"{verdict} {args.name}: {detail}\n")
     print(f"{verdict} proof {args.name}: {detail} ({seconds:.0f} s)", flush=True)
     sys.exit(0 if verdict == "PASS" else 1)
