@@ -27,12 +27,16 @@ PROOF_round-select-gate-reset-inverted := $(PROOF_ROUND)
 PROOF_slot-last-reset-lost := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 3 4 5)
 PROOF_drain-gate-inverted-clock := $(subst coil-group.sv,coil-group-two-phase.sv,$(PROOF_GROUP)) --two-phase \
 	--cut $(call PROOF_SUMS,0 1 2 3 4 5)
+# The accumulator of lane 3 differs from reset until the first slot of a
+# target coil clears it, which the wrapper states as lemmas for k-induction.
+PROOF_accumulate-gate-shut-in-reset := $(subst coil-group.sv,coil-group-lemmas.sv,$(PROOF_GROUP)) --induction 8 \
+	--cut $(call PROOF_SUMS,0 1 2 4 5) $(call PROOF_PRODUCTS,3)
 MUTANT_PROOFS := sequencer-position-constant round-output-gate-open round-select-gate-reset-inverted \
-	slot-last-reset-lost drain-gate-inverted-clock
+	slot-last-reset-lost drain-gate-inverted-clock accumulate-gate-shut-in-reset
 
-# Proofs that end undecided: the coil memory write needs a relation between
-# the watched address and the ingress beat counter, and the accumulator one
-# between the lane's sums and the slot pipeline, which the engine does not find.
+# A proof that ends undecided: the coil memory write needs a relation between
+# the watched address and the ingress beat counter, which the engine does not
+# find.
 PROOF_TOP := --unit kspace_engine --boxes tests/proofs/memory_boxes.v tests/proofs/top_boxes.v \
 	--start u_reset_sync.u_sync.first=0 u_reset_sync.u_sync.q=0 u_reset_sync.reset=1 group_rst_n=0 \
 	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/synchronizer.sv \
@@ -40,8 +44,7 @@ PROOF_TOP := --unit kspace_engine --boxes tests/proofs/memory_boxes.v tests/proo
 	rtl/top/merge_egress.sv rtl/top/reflection_unit.sv rtl/top/sequencer.sv rtl/top/stream_ingress.sv \
 	rtl/top/kspace_engine.sv
 PROOF_coil-write-held := $(PROOF_TOP) --wrapper tests/proofs/coil-write.sv --loose 'g_coil[2].u_coil_memory.u_ram'
-PROOF_accumulate-gate-shut-in-reset := $(PROOF_GROUP) --cut $(call PROOF_SUMS,0 1 2 4 5) $(call PROOF_PRODUCTS,3)
-MUTANT_PROOFS_OPEN := coil-write-held accumulate-gate-shut-in-reset
+MUTANT_PROOFS_OPEN := coil-write-held
 
 .PHONY: mutant-proofs-open
 mutant-proofs-open:
@@ -56,7 +59,11 @@ PROOF_coil-reset-value := $(PROOF_SEQUENCER)
 PROOF_round-valid-stuck := $(PROOF_ROUND)
 PROOF_round-up-bit-stuck := $(PROOF_slot-last-reset-lost)
 PROOF_select-reset-inverted := $(PROOF_drain-gate-inverted-clock)
-MUTANT_PROOFS_BAD := coil-reset-value round-valid-stuck round-up-bit-stuck select-reset-inverted
+PROOF_select-reset-inverted-induction := $(PROOF_accumulate-gate-shut-in-reset) --induction 14
+PATCH_select-reset-inverted-induction := select-reset-inverted
+
+MUTANT_PROOFS_BAD := coil-reset-value round-valid-stuck round-up-bit-stuck select-reset-inverted \
+	select-reset-inverted-induction
 
 .PHONY: mutant-proofs mutant-proofs-bad
 
@@ -70,7 +77,7 @@ mutant-proofs:
 
 mutant-proof-%:
 	@mkdir -p $(PROOFS)/$*
-	$(PROVE) $* --patch tests/mutants/$*.patch $(PROOF_$*) --out $(PROOFS)/$*
+	$(PROVE) $* --patch tests/mutants/$(or $(PATCH_$*),$*).patch $(PROOF_$*) --out $(PROOFS)/$*
 
 # Each killed mutant must end in a counterexample, not in a proof, a time-out
 # or a broken build.
@@ -80,7 +87,7 @@ mutant-proofs-bad:
 	for proof in $(MUTANT_PROOFS_BAD); do \
 	  if $(MAKE) --no-print-directory mutant-proof-$$proof > $(PROOFS)/$$proof.log 2>&1; then \
 	    echo "mutant-proofs-bad: $$proof was proved equivalent, but the testbench kills it"; failed=1; \
-	  elif grep -q '^FAIL proof .*asserted in frame' $(PROOFS)/$$proof.log; then \
+	  elif grep -q '^FAIL proof .*\(asserted in frame\|failed assertion\)' $(PROOFS)/$$proof.log; then \
 	    grep '^FAIL proof' $(PROOFS)/$$proof.log; \
 	  else \
 	    echo "mutant-proofs-bad: $$proof ended without a counterexample, see $(PROOFS)/$$proof.log"; failed=1; \

@@ -373,6 +373,39 @@ write_aiger -I -B -zinit -map model.aim model.aig
 """
 
 
+INDUCTION = """[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc z3
+
+[script]
+read_rtlil {stem}.il
+prep -top miter
+
+[files]
+{stem}.il
+"""
+
+
+def induction(name, folder, limit, stem, depth):
+    (folder / f"{stem}.sby").write_text(INDUCTION.format(stem=stem, depth=depth))
+    report(name, f"k-induction by SBY and smtbmc z3 to depth {depth}")
+    begin = time.time()
+    try:
+        run(["sby", "-f", f"{stem}.sby"], folder / f"{stem}_sby.log", folder, limit)
+    except subprocess.TimeoutExpired:
+        return "FAIL", f"no verdict within {limit} s", time.time() - begin
+    text = (folder / f"{stem}_sby.log").read_text()
+    if "DONE (PASS, rc=0)" in text:
+        return "PASS", "k-induction proved every assertion", time.time() - begin
+    failed = [line.split("summary:")[-1].strip() for line in text.splitlines() if "failed" in line and "summary" in line]
+    if "DONE (FAIL" in text:
+        return "FAIL", failed[0] if failed else "counterexample", time.time() - begin
+    return "FAIL", "no verdict: " + (text.strip().splitlines()[-1] if text.strip() else "empty log"), time.time() - begin
+
+
 def prove(name, folder, limit, stem, two_phase):
     model = MODEL.replace("proof.il", f"{stem}.il").replace("model.a", f"{stem}.a")
     if two_phase:
@@ -410,6 +443,8 @@ def main():
     parser.add_argument("--loose", nargs="*", default=[], help="boxes whose inputs the wrapper checks itself")
     parser.add_argument("--two-phase", action="store_true",
                         help="model both edges of clk, which the wrapper toggles on every step")
+    parser.add_argument("--induction", type=int, default=0,
+                        help="prove by k-induction to this depth, for wrappers that state their own lemmas")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=int, default=3600, help="seconds for the proof engine")
     args = parser.parse_args()
@@ -432,7 +467,10 @@ def main():
             print(f"FAIL proof {args.name}: the cut nets are not shown equal", flush=True)
             sys.exit(1)
     rewrite(args.name, folder, start_values, args.cut, False, "proof.il", args.loose, args.two_phase)
-    verdict, detail, seconds = prove(args.name, folder, args.limit, "proof", args.two_phase)
+    if args.induction:
+        verdict, detail, seconds = induction(args.name, folder, args.limit, "proof", args.induction)
+    else:
+        verdict, detail, seconds = prove(args.name, folder, args.limit, "proof", args.two_phase)
     (folder / "verdict.txt").write_text(f"{verdict} {args.name}: {detail}\n")
     print(f"{verdict} proof {args.name}: {detail} ({seconds:.0f} s)", flush=True)
     sys.exit(0 if verdict == "PASS" else 1)
