@@ -84,17 +84,17 @@ build, with every own check of the project and the XOR [14]. `signoff/pending`
 is empty. What remains open:
 
 - Eight mutants of the draw survive at the two levels, the same in both
-  revisions, and none has a directed test that kills it. Five are proved to
+  revisions, and none has a directed test that kills it. Six are proved to
   change no output under the interface specification's input rules, by
   sequential equivalence from reset with those rules as assumptions
   (`make mutant-proofs`, seen to fail on mutants that a test kills with
   `make mutant-proofs-bad`): the sequencer's window position held constant,
   the rounding stage's output gate held open, its select gate's reset term
-  inverted, the slot_last pipeline's lost reset and the drain clock gate's
-  inverted clock. Two proofs end undecided (`make mutant-proofs-open`), a
-  coil memory's write enable held on and the accumulate gate held shut in
-  reset, so they stay open. The bank select's reset value has neither a test
-  nor a proof.
+  inverted, the slot_last pipeline's lost reset, the drain clock gate's
+  inverted clock and the accumulate gate held shut in reset. The proof of a
+  coil memory's write enable held on ends undecided
+  (`make mutant-proofs-open`), so it stays open, and the bank select's reset
+  value has neither a test nor a proof.
 - In the respin, the two idle terms of bit 4's set (`computing` and
   `rowset_ready`) never change the result, because the engine keeps
   `s_axis_tready` low from the last beat of a computing row set until its
