@@ -52,7 +52,9 @@ Both revisions passed the whole sign-off at both levels in one build, run 14
 project's own checks of each revision and an XOR that found no difference
 below M1 or above M7. The respin's sign-off holds each level to the base's
 final layout with a ``[frozen]`` table: no cell added, removed, resized or
-moved, and only M1 to M7 and V1 to V6 changed. The README gives the figures
-against the targets, each with its run.
+moved, and only M1 to M7 and V1 to V6 changed. The four runs were then repeated with
+``signoff run --release`` on the same build and its record, and each gave
+SIGNOFF PASS. The README gives the figures against the targets, each with its
+run.
 
 What is open stands in the README's section What is open.

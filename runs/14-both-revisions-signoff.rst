@@ -67,14 +67,12 @@ Release runs
 
 ``signoff run --release`` refuses ``--record`` (a release compares its
 figures with the record), so the four release runs followed on the same
-build, with the record of this run. The partition's two release runs passed::
+build, with the record of this run. All four release runs passed::
 
     SIGNOFF PASS coil_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS coil_group_respin: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-
-The top's two release runs had passed 24 and 25 checks, all but mutants,
-DRC, goals, levels and the record, when this record was written; their
-verdict is not recorded here.
+    SIGNOFF PASS kspace_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kspace_engine_respin: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Not run in this build: CI (``make ci``), whose layout uses the same flow at 8
 threads; the clean checkout's lock, which only the project's own checkout

@@ -34,7 +34,7 @@ estimates.
 | Target | Required | Partition `coil_group`, base / respin | Top `kspace_engine`, base / respin |
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | **PASS** 27 checks / **PASS** 28 [14] | **PASS** 28 checks / **PASS** 29 [14] |
-| Release bars (`--release`) | nothing open | **PASS** 28 checks / **PASS** 29, record included [14] | not ended at this commit |
+| Release bars (`--release`) | nothing open | **PASS** 28 checks / **PASS** 29, record included [14] | **PASS** 29 checks / **PASS** 30, record included [14] |
 | Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14] | +38.0 / +25.5 ps [14] |
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14] | +4.8 / +5.0 ps [14] |
 | Flat timing, both levels | >= 0 | | setup +17.6 / +17.7 ps at SS, hold +4.6 / +4.6 ps at FF, 49,131 endpoints (`make flat-timing`) [14] |
@@ -80,7 +80,9 @@ command's clock check.
 ## What is open
 
 Both revisions are signed off: `SIGNOFF PASS` at all four levels in one
-build, with every own check of the project and the XOR [14]. `signoff/pending`
+build, with every own check of the project and the XOR, and again with the
+release bars and the record at all four levels [14]. Release 1.0 is built
+from commit `3a9c2cd`. `signoff/pending`
 is empty. What remains open:
 
 - Eight mutants of the draw survive at the two levels, the same in both
@@ -115,7 +117,6 @@ is empty. What remains open:
 - The project's own SDC files in the hand-off folder (`func.sdc` and the
   files it sources) use the sign-off command's SDC procedures; the resolved
   `<level>_func.sdc` and `<level>_shift.sdc` beside them stand alone.
-- The release runs (`signoff run --release` on the build of run 14, with its record) passed at both levels of the partition; those of the top, base and respin, had passed every check but mutants, DRC and the record when this README was written, and their verdict is not recorded here.
 
 RTL freeze: the base RTL is frozen at commit `ca67b84`; the respin's RTL is
 that RTL with the two patches in `eco/`. The partition outline is
