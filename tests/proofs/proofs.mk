@@ -31,12 +31,29 @@ PROOF_drain-gate-inverted-clock := $(subst coil-group.sv,coil-group-two-phase.sv
 # target coil clears it, which the wrapper states as lemmas for k-induction.
 PROOF_accumulate-gate-shut-in-reset := $(subst coil-group.sv,coil-group-lemmas.sv,$(PROOF_GROUP)) --induction 8 \
 	--cut $(call PROOF_SUMS,0 1 2 4 5) $(call PROOF_PRODUCTS,3)
+# The bank select's reset value reaches every lane's multiplier pipeline in
+# reset. Each multiplier stage is cut to a value that follows its registers,
+# and the wrapper's lemmas follow the clean banks down the pipeline.
+proof_comma := ,
+proof_empty :=
+proof_space := $(proof_empty) $(proof_empty)
+proof_list = $(subst $(proof_space),$(proof_comma),$(strip $(1)))
+PROOF_STAGE1 = $(foreach part,one_i two_i negative_i one_q two_q negative_q sample_i sample_q,g_lane[$(1)].u_lane.stage1_$(part))
+PROOF_LANE_FUNCTIONS = \
+	$(foreach net,reduced_i reduced_q,'g_lane[$(1)].u_lane.$(net)=$(call proof_list,$(call PROOF_STAGE1,$(1)))') \
+	$(foreach part,i q,'g_lane[$(1)].u_lane.product_sum_$(part)=g_lane[$(1)].u_lane.stage2_$(part)' \
+	  'g_lane[$(1)].u_lane.product_carry_$(part)=g_lane[$(1)].u_lane.stage2_$(part)') \
+	$(foreach part,i q,'g_lane[$(1)].u_lane.total_$(part)=$(call proof_list,$(foreach source,accumulator_$(part) \
+	  stage3_sum_$(part) stage3_carry_$(part),g_lane[$(1)].u_lane.$(source)))')
+PROOF_bank-select-reset-value := $(subst coil-group.sv,coil-group-flush.sv,$(PROOF_GROUP)) --induction 3 \
+	--function $(foreach lane,0 1 2 3 4 5,$(call PROOF_LANE_FUNCTIONS,$(lane)))
+
 MUTANT_PROOFS := sequencer-position-constant round-output-gate-open round-select-gate-reset-inverted \
 	slot-last-reset-lost drain-gate-inverted-clock accumulate-gate-shut-in-reset
 
-# A proof that ends undecided: the coil memory write needs a relation between
+# Proofs that end undecided: the coil memory write needs a relation between
 # the watched address and the ingress beat counter, which the engine does not
-# find.
+# find, and the bank select's induction step runs past an hour in the solver.
 PROOF_TOP := --unit kspace_engine --boxes tests/proofs/memory_boxes.v tests/proofs/top_boxes.v \
 	--start u_reset_sync.u_sync.first=0 u_reset_sync.u_sync.q=0 u_reset_sync.reset=1 group_rst_n=0 \
 	--files rtl/lib/kspace_pkg.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/synchronizer.sv \
@@ -44,7 +61,7 @@ PROOF_TOP := --unit kspace_engine --boxes tests/proofs/memory_boxes.v tests/proo
 	rtl/top/merge_egress.sv rtl/top/reflection_unit.sv rtl/top/sequencer.sv rtl/top/stream_ingress.sv \
 	rtl/top/kspace_engine.sv
 PROOF_coil-write-held := $(PROOF_TOP) --wrapper tests/proofs/coil-write.sv --loose 'g_coil[2].u_coil_memory.u_ram'
-MUTANT_PROOFS_OPEN := coil-write-held
+MUTANT_PROOFS_OPEN := coil-write-held bank-select-reset-value
 
 .PHONY: mutant-proofs-open
 mutant-proofs-open:

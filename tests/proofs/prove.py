@@ -138,7 +138,49 @@ class Rtlil:
         return found
 
 
-def rewrite(name, folder, start_values, cuts, check_cuts, result, loose, two_phase):
+def check_supports(name, folder, functions):
+    """Each function cut's fan-in up to the flip-flops is exactly its support."""
+    script = ["read_rtlil miter.il"]
+    for number, entry in enumerate(functions):
+        net = entry.split("=")[0]
+        script.append(f"tee -q -o support{number}.txt select -list w:\\gold.{net} %ci*:-$dff %ci1:+$dff[Q] t:$dff %i")
+        script.append(f"tee -q -o inputs{number}.txt select -list w:\\gold.{net} %ci*:-$dff i:* %i")
+    (folder / "supports.ys").write_text("\n".join(script) + "\n")
+    if run(["yosys", "-q", "-s", "supports.ys"], folder / "supports.log", folder) != 0:
+        sys.exit(f"proof {name}: the supports of the function cuts cannot be listed, see {folder / 'supports.log'}")
+    for number, entry in enumerate(functions):
+        net, support = entry.split("=")
+        found = set()
+        for line in (folder / f"support{number}.txt").read_text().split():
+            register = re.match(r"miter/\$flatten\\gold\.\$driver\$(\S+)$", line)
+            found.add(re.sub(r"(\[\d+\])+$", "", register.group(1)) if register else line)
+        inputs = (folder / f"inputs{number}.txt").read_text().split()
+        if found != set(support.split(",")) or inputs:
+            sys.exit(f"proof {name}: function cut {net} reads {sorted(found)} and inputs {inputs}, not {support}")
+    report(name, f"{len(functions)} function cuts, each reading its stated registers alone")
+
+
+def whole_drivers(design, start, end, net):
+    """Lines that drive the whole net: a cell output or a module connection."""
+    found = []
+    for index in range(start, end):
+        line = design.lines[index]
+        if re.match(r"    connect \\(Y|Q) " + re.escape(net) + "$", line):
+            found.append(index)
+        elif re.match(r"  connect " + re.escape(net) + " ", line):
+            found.append(index)
+    return found
+
+
+def detach(design, index, net, detached):
+    line = design.lines[index]
+    if line.startswith("    connect"):
+        design.lines[index] = line.replace(net, detached)
+    else:
+        design.lines[index] = "  connect " + detached + line[len("  connect " + net):]
+
+
+def rewrite(name, folder, start_values, cuts, check_cuts, result, loose, two_phase, functions):
     design = Rtlil((folder / "miter.il").read_text())
     start, end = design.module("miter")
     wires = design.wires(start, end)
@@ -247,15 +289,60 @@ def rewrite(name, folder, start_values, cuts, check_cuts, result, loose, two_pha
             added_cells.append(f"  cell $anyseq $proof$cut_value${number}\n    parameter \\WIDTH {width}\n"
                                f"    connect \\Y {free}\n  end")
         for side_net in (gold_net, gate_net):
-            drivers = [index for index in range(start, end)
-                       if re.match(r"    connect \\(Y|Q) " + re.escape(side_net) + "$", design.lines[index])]
+            drivers = whole_drivers(design, start, end, side_net)
             if len(drivers) != 1:
                 sys.exit(f"proof {name}: cut {side_net} has {len(drivers)} whole drivers, not one")
             detached = f"$proof$cut_driver${number}${len(added_wires)}"
             added_wires.append(f"  wire width {width} {detached}")
-            design.lines[drivers[0]] = design.lines[drivers[0]].replace(side_net, detached)
+            detach(design, drivers[0], side_net, detached)
             cut_lines.add(drivers[0])
             connections.append(f"  connect {side_net} {free}")
+    # A function cut stands for combinational logic of known support: both
+    # designs take one free value while their supports agree, and the mutant
+    # an unrelated one otherwise. The logic itself, a multiplier here, drops
+    # out of the proof.
+    for number, entry in enumerate(functions):
+        net, support = entry.split("=")
+        gold_net = "\\gold." + net
+        gate_net = "\\gate." + net
+        inputs = support.split(",")
+        for wire in [gold_net, gate_net] + ["\\gold." + item for item in inputs] + ["\\gate." + item for item in inputs]:
+            if wire not in wires:
+                sys.exit(f"proof {name}: function cut {entry} names {wire}, which the flat miter lacks")
+        width = wires[gold_net]["width"]
+        shared_value = f"$proof$function${number}"
+        other_value = f"$proof$function_other${number}"
+        alike = f"$proof$function_alike${number}"
+        chosen = f"$proof$function_chosen${number}"
+        added_wires += [f"  wire width {width} {shared_value}", f"  wire width {width} {other_value}",
+                        f"  wire width {len(inputs)} {alike}", f"  wire width {width} {chosen}",
+                        f"  wire {alike}$all"]
+        for label, wire in (("value", shared_value), ("other", other_value)):
+            added_cells.append(f"  cell $anyseq $proof$function_source_{label}${number}\n    parameter \\WIDTH {width}\n"
+                               f"    connect \\Y {wire}\n  end")
+        for index, item in enumerate(inputs):
+            item_width = wires["\\gold." + item]["width"]
+            added_cells.append(f"  cell $eq $proof$function_compare${number}${index}\n    parameter \\A_SIGNED 0\n"
+                               f"    parameter \\B_SIGNED 0\n    parameter \\A_WIDTH {item_width}\n"
+                               f"    parameter \\B_WIDTH {item_width}\n    parameter \\Y_WIDTH 1\n"
+                               f"    connect \\A \\gold.{item}\n    connect \\B \\gate.{item}\n"
+                               f"    connect \\Y {alike} [{index}]\n  end")
+        added_cells.append(f"  cell $reduce_and $proof$function_all${number}\n    parameter \\A_SIGNED 0\n"
+                           f"    parameter \\A_WIDTH {len(inputs)}\n    parameter \\Y_WIDTH 1\n"
+                           f"    connect \\A {alike}\n    connect \\Y {alike}$all\n  end")
+        added_cells.append(f"  cell $mux $proof$function_mux${number}\n    parameter \\WIDTH {width}\n"
+                           f"    connect \\A {other_value}\n    connect \\B {shared_value}\n"
+                           f"    connect \\S {alike}$all\n    connect \\Y {chosen}\n  end")
+        for side_net, source in ((gold_net, shared_value), (gate_net, chosen)):
+            drivers = whole_drivers(design, start, end, side_net)
+            if len(drivers) != 1:
+                sys.exit(f"proof {name}: function cut {side_net} has {len(drivers)} whole drivers, not one")
+            detached = f"$proof$function_driver${number}${len(added_wires)}"
+            added_wires.append(f"  wire width {width} {detached}")
+            detach(design, drivers[0], side_net, detached)
+            cut_lines.add(drivers[0])
+            connections.append(f"  connect {side_net} {source}")
+
     if check_cuts:
         for cell in cells:
             if cell["type"] == "$assert" or (cell["type"] == "$check" and cell["parameters"].get("FLAVOR") == '"assert"'):
@@ -445,6 +532,8 @@ def main():
                         help="model both edges of clk, which the wrapper toggles on every step")
     parser.add_argument("--induction", type=int, default=0,
                         help="prove by k-induction to this depth, for wrappers that state their own lemmas")
+    parser.add_argument("--function", nargs="*", default=[],
+                        help="NET=SUPPORT,...: combinational nets replaced by a value that follows their support")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=int, default=3600, help="seconds for the proof engine")
     args = parser.parse_args()
@@ -458,15 +547,17 @@ def main():
     for entry in args.start:
         net, value = entry.split("=")
         start_values[net] = int(value, 0)
+    if args.function:
+        check_supports(args.name, folder, args.function)
     if args.cut:
-        rewrite(args.name, folder, start_values, args.cut, True, "cuts.il", args.loose, args.two_phase)
+        rewrite(args.name, folder, start_values, args.cut, True, "cuts.il", args.loose, args.two_phase, [])
         verdict, detail, seconds = prove(args.name, folder, args.limit, "cuts", args.two_phase)
         report(args.name, f"{verdict} for the equality of {len(args.cut)} cut nets: {detail} ({seconds:.0f} s)")
         if verdict != "PASS":
             (folder / "verdict.txt").write_text(f"FAIL {args.name}: cut nets differ or undecided: {detail}\n")
             print(f"FAIL proof {args.name}: the cut nets are not shown equal", flush=True)
             sys.exit(1)
-    rewrite(args.name, folder, start_values, args.cut, False, "proof.il", args.loose, args.two_phase)
+    rewrite(args.name, folder, start_values, args.cut, False, "proof.il", args.loose, args.two_phase, args.function)
     if args.induction:
         verdict, detail, seconds = induction(args.name, folder, args.limit, "proof", args.induction)
     else:
