@@ -93,10 +93,11 @@ is empty. What remains open:
   `make mutant-proofs-bad`): the sequencer's window position held constant,
   the rounding stage's output gate held open, its select gate's reset term
   inverted, the slot_last pipeline's lost reset, the drain clock gate's
-  inverted clock and the accumulate gate held shut in reset. The proof of a
-  coil memory's write enable held on ends undecided
-  (`make mutant-proofs-open`), so it stays open, and the bank select's reset
-  value has neither a test nor a proof.
+  inverted clock and the accumulate gate held shut in reset. The proofs of a
+  coil memory's write enable held on and of the bank select's reset value
+  end undecided (`make mutant-proofs-open`, which fails), so both stay open.
+  `doc/verification.rst` gives the table, the input rules and what the proofs
+  leave out.
 - In the respin, the two idle terms of bit 4's set (`computing` and
   `rowset_ready`) never change the result, because the engine keeps
   `s_axis_tready` low from the last beat of a computing row set until its
