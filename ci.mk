@@ -81,7 +81,15 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS
 .PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
 signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
 	$(MAKE) -j1 xor
+	$(MAKE) -j1 worst-paths
 	@echo "signoff: both revisions signed off and checked"
+
+# worst setup and hold path of each level, mode and corner, for the run record
+.PHONY: worst-paths
+worst-paths:
+	@for level in coil_group kspace_engine coil_group_respin kspace_engine_respin; do \
+	  python3 scripts/worst_paths.py build/signoff/$$level --level $$level || exit 1; \
+	done | tee build/signoff/worst_paths.txt
 
 # one stage chain at a time: two goals of a level share its stages
 signoff-layout:
