@@ -33,17 +33,42 @@ ci-function:
 	done
 
 # both levels at full size through detailed routing and GDS, with the
-# constraint, tap, floorplan and scan checks of each placed level and the
-# spare-cell check of each final layout
+# constraint, tap, floorplan and scan checks of each placed level, the fixed
+# outline's bad input and the spare-cell check of each final layout
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
+	$(MAKE) coil_group-floorplan-bad kspace_engine-floorplan-bad
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
 	$(MAKE) kspace_engine-check-spares-gated-bad
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
 	$(MAKE) xor xor-bad
+
+# The floorplan must stop on a copy of the level's settings whose fixed die is
+# 10% narrower. The copy runs the stage's own scripts from a scratch tree that
+# links everything but the settings.
+OUTLINE_BAD = $(BUILD)/check/outline_cut
+.PHONY: floorplan-bad
+floorplan-bad: synth
+	@rm -rf $(OUTLINE_BAD)
+	@mkdir -p $(OUTLINE_BAD)/tree/flow/$(LEVEL) $(OUTLINE_BAD)/stage
+	@for path in constraints tools flow/common $(filter-out $(CONFIG),$(wildcard flow/$(LEVEL)/*)); do \
+	  ln -s $(abspath .)/$$path $(OUTLINE_BAD)/tree/$$path; \
+	done
+	awk '$$1 == "set" && $$2 == "die_width" { $$3 = sprintf("%.3f", $$3 * 0.9); cut++ } { print } \
+	  END { exit cut != 1 }' $(CONFIG) > $(OUTLINE_BAD)/tree/$(CONFIG)
+	@grep '^set die_' $(OUTLINE_BAD)/tree/$(CONFIG)
+	@if cd $(OUTLINE_BAD)/tree && LEVEL=$(LEVEL) STAGE=floorplan STAGE_DIR=$(abspath $(OUTLINE_BAD))/stage \
+	    STAGE_IN=$(abspath $(BUILD)/synth/synth.v) BLOCK_VIEWS=$(abspath $(TOP_VIEWS)) \
+	    $(call PNR_RUN,$(abspath $(OUTLINE_BAD))/stage,flow/$(LEVEL)/floorplan.tcl) > $(abspath $(OUTLINE_BAD))/floorplan.log 2>&1; then \
+	  echo "floorplan-bad: the floorplan took a die 10% narrower"; exit 1; \
+	fi
+	@grep '^floorplan: .*\(derived\|fixed\)' $(OUTLINE_BAD)/floorplan.log
+	@grep 'no longer fit' $(OUTLINE_BAD)/floorplan.log \
+	  || { tail -5 $(OUTLINE_BAD)/floorplan.log; echo "floorplan-bad: the floorplan failed, but not on the outline"; exit 1; }
+	@echo "floorplan-bad: the floorplan stopped on the die 10% narrower, as it must"
 
 # router violations and slack of each routed level and its respin, against
 # signoff/pending, and the respin's frozen layers and cells

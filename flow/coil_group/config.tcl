@@ -3,8 +3,16 @@
 set design coil_group
 set memories {fakeram7_256x32}
 
-# outline; utilization counts cells, taps and memories over the core, 66% on the final layout
-# and 64% after detailed placement by the trial below
+# Outline of release 1.0, in um: the die and the margin round the core, which is 119.988 x
+# 80.460 um (298 rows of 2222 sites). The floorplan takes it as it stands.
+set die_width 122.148
+set die_height 82.620
+set core_margin 1.08
+
+# Sizing from the netlist, by which the outline was made. The floorplan still derives the core
+# from it, reports it beside the fixed one and stops when the netlist needs more than the fixed
+# core. Utilization counts cells, taps and memories over the core, 66% on the final layout and
+# 64% after detailed placement by the trial below.
 set utilization 0.66
 set placed_utilization 0.64
 set utilization_tolerance 0.02
@@ -13,7 +21,6 @@ set aspect 1.5
 # synthesized cells grew to 4619 um2 on the routed layout with scan flops, spares, taps, port
 # buffers, the clock tree and its split gates, and repair at every stage.
 set growth 1.23
-set core_margin 1.08
 
 # layers
 set signal_layers M2-M6

@@ -28,20 +28,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core so that the cells, grown by what scan, spares, repair and the clock tree add
-# (the factor measured on a placed trial), fill it to the utilization target beside the memories.
+# Derive the core as it was sized at RTL freeze, so that the cells, grown by what scan, spares,
+# repair and the clock tree add (the factor measured on a placed trial), fill it to the
+# utilization target beside the memories.
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
+set derived_rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
+set derived_height [expr {$derived_rows * $row_height}]
+set derived_sites [expr {int(ceil($core_area / $derived_height / $site_width))}]
+set derived_width [expr {$derived_sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, %.1f um2 of core at %.0f%%, derived core %.3f x %.3f um" \
+  $cell_area $macro_area $core_area [expr {100 * $utilization}] $derived_width $derived_height]
+
+# Take the released outline from the settings. The derived core is only reported, and the
+# netlist must still fit the fixed core at the utilization target.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set fixed_area [expr {$core_width * $core_height}]
+puts [format "floorplan: fixed die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2" \
+  $die_width $die_height $core_width $core_height $fixed_area]
+if {$core_area > $fixed_area} {
+  error [format "floorplan: the netlist no longer fits the fixed outline, it needs %.1f um2 of core at %.0f%% utilization and the core of %.3f x %.3f um has %.1f um2" \
+    $core_area [expr {100 * $utilization}] $core_width $core_height $fixed_area]
+}
+
+# keep the core to whole sites and an even number of rows, as the derivation makes it
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 2 != 0
+    || abs($sites * $site_width - $core_width) > 1e-6} {
+  error [format "floorplan: the fixed core %.3f x %.3f um is not an even number of %.3f um rows by whole %.3f um sites" \
+    $core_width $core_height $row_height $site_width]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $cell_area $macro_area $core_width $core_height $rows $sites]
+puts [format "floorplan: core %.2f x %.2f um (%d rows of %d sites), %.2f%% of it needed" \
+  $core_width $core_height $rows $sites [expr {100 * $core_area / $fixed_area}]]
 
 # make the die, rows and tracks
 set die_width [expr {$core_width + 2 * $core_margin}]

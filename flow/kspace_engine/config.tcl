@@ -4,7 +4,13 @@ set design kspace_engine
 set memories {fakeram_256x128}
 set blocks {coil_group}
 
-# Outline, in um. The channels between the partitions and between a
+# Die of release 1.0, in um, which the floorplan takes as it stands. It was
+# derived from the partition's outline and the spine's content below, and the
+# floorplan still derives it and stops when that no longer fits.
+set die_width 439.290
+set die_height 216.000
+
+# Spine and channels, in um. The channels between the partitions and between a
 # partition and the spine are at most 10 by the specification. The 2 x 267
 # signal pins of a facing pair of coil memories leave their channel on M3, M5
 # and M7 (64 tracks per um), so 12.8 um gives 820 tracks, 65% of them used.

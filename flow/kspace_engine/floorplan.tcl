@@ -38,7 +38,7 @@ proc coil_number {inst} {
 }
 set coils [lsort -command {apply {{a b} {expr {[coil_number $a] - [coil_number $b]}}}} $coils]
 
-# size the die from the partition and the spine
+# measure the partition and the coil memories
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -49,20 +49,37 @@ set memory_master [[lindex $coils 0] getMaster]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
 
-# The die is as high as the taller of the partition stack and the spine,
-# whose memory rows, centre band and edge strips are fixed, and as wide as
-# two partitions, their channels to the spine and the spine.
+# Derive the die as it was sized at RTL freeze: as high as the taller of the
+# partition stack and the spine, whose memory rows, centre band and edge
+# strips are fixed, and as wide as two partitions, their channels to the
+# spine and the spine.
 set site_width 0.054
 set row_height 0.27
 set spine_width [expr {8 * $memory_width + 4 * $memory_pair_channel}]
 set spine_height [expr {2 * $memory_height + $centre_band + 2 * $spine_edge_strip}]
 set stack_height [expr {2 * $partition_height + $partition_row_channel}]
-set die_width [expr {2 * $partition_width + 2 * $partition_spine_channel + $spine_width}]
-set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {max($spine_height, $stack_height)}]
-set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
-puts [format "floorplan: partition %.3f x %.3f, stack %.3f high, spine %.3f x %.3f, die %.3f x %.3f" \
-  $partition_width $partition_height $stack_height $spine_width $spine_height $die_width $die_height]
+set derived_width [expr {2 * $partition_width + 2 * $partition_spine_channel + $spine_width}]
+set derived_width [expr {ceil($derived_width / $site_width - 1e-6) * $site_width}]
+set derived_height [expr {max($spine_height, $stack_height)}]
+set derived_height [expr {ceil($derived_height / $row_height - 1e-6) * $row_height}]
+puts [format "floorplan: partition %.3f x %.3f, stack %.3f high, spine %.3f x %.3f, derived die %.3f x %.3f" \
+  $partition_width $partition_height $stack_height $spine_width $spine_height $derived_width $derived_height]
+
+# Take the released die from the settings. The partitions and the spine must
+# still fit it.
+puts [format "floorplan: fixed die %.3f x %.3f" $die_width $die_height]
+if {$derived_width > $die_width + 1e-6 || $derived_height > $die_height + 1e-6} {
+  error [format "floorplan: the partitions and the spine no longer fit the fixed die of %.3f x %.3f um, they need %.3f x %.3f um" \
+    $die_width $die_height $derived_width $derived_height]
+}
+set sites [expr {int(round($die_width / $site_width))}]
+set rows [expr {int(round($die_height / $row_height))}]
+if {abs($sites * $site_width - $die_width) > 1e-6 || abs($rows * $row_height - $die_height) > 1e-6} {
+  error [format "floorplan: the fixed die %.3f x %.3f um is not whole %.3f um sites by %.3f um rows" \
+    $die_width $die_height $site_width $row_height]
+}
+set die_width [expr {$sites * $site_width}]
+set die_height [expr {$rows * $row_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
