@@ -34,7 +34,8 @@ ci-function:
 
 # both levels at full size through detailed routing and GDS, with the
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
-# outline's bad input and the spare-cell check of each final layout
+# outline's bad input, the spare-cell check of each final layout, and the
+# respin with its XOR against a base that must be the released one
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
@@ -44,7 +45,7 @@ ci-layout:
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
-	$(MAKE) xor xor-bad
+	$(MAKE) xor xor-bad check-base-bad
 
 # The floorplan must stop on a copy of the level's settings whose fixed die is
 # 10% narrower. The copy runs the stage's own scripts from a scratch tree that

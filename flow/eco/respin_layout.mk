@@ -9,6 +9,10 @@ RTL_kspace_engine := $(patsubst rtl/%,build/respin/rtl/%,$(RTL_kspace_engine))
 export RTL_ROOT := build/respin/rtl
 STAGES_respin := eco final
 
+# The change is cut from the released base alone: the stage stops when the base's final layout,
+# GDS, abstract or netlist differs from the digests in flow/eco/base.sha256.
+eco: check-base
+
 # one change for each level
 ECO_SCRIPT_coil_group := flow/eco/round_half_even.tcl
 ECO_SCRIPT_kspace_engine := flow/eco/lanes_starved.tcl
