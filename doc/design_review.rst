@@ -151,7 +151,9 @@ and 20 come from a review of the respin's plan, made by reading alone.
      - serious
      - The outline is sized from the grown cell area (about 15,900 um2,
        154 x 103 um at five lanes), 66% is measured on the final layout, and
-       the die is re-derived (about 513 x 216 um).
+       the die is re-derived (about 513 x 216 um at five lanes). The
+       released outline, derived at six lanes and then fixed, is in the
+       specification, section Floorplan.
      - ``make check-floorplan``, utilization check on the final layout of
        each level
    * - 14

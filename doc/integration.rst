@@ -123,9 +123,13 @@ of ``m_axis_tready``.
 Placement
 ---------
 
-The outline is 438.642 x 216.000 um, fixed at RTL freeze, and the LEF view
-gives it with the pins. The engine routes on M1 to M7 and leaves the layers
-above M7 free.
+The engine's die is 439.290 x 216.000 um, and each partition's is 122.148 x
+82.620 um, with a core of 119.988 x 80.460 um. These are the outlines of
+release 1.0. Both are fixed in the layout settings of their level
+(``flow/kspace_engine/config.tcl`` and ``flow/coil_group/config.tcl``), so a
+later build keeps them or stops at the floorplan. The LEF view gives the
+engine's outline with the pins. The engine routes on M1 to M7 and leaves the
+layers above M7 free.
 
 Inside the block, the four partitions sit 2 x 2 about a vertical spine that
 holds the 16 coil memories and the top's logic. The ingress pins are on the
@@ -243,6 +247,14 @@ respin's in ``build/respin/<level>/``, after the base.
    * - XOR report
      - the respin's GDS against the base's, layer by layer
      - ``build/respin/<level>/xor/xor.txt``
+
+The SHA-256 of each level's final DEF, GDS, LEF view and final netlist in
+release 1.0 (run 14, commit ``3a9c2cd``) are committed in
+``flow/eco/base.sha256``. ``make check-base LEVEL=<level>`` compares a build
+with them, so you can tell whether the views in front of you are the released
+base. A rebuild from the release commit at 8 threads gives the same files,
+and the GDS carries no time stamp. The respin's change stage and ``make xor``
+stop when the base that they read differs from these digests.
 
 The hand-off SDC stands alone: it sources no file and calls no procedure of
 the project or of the sign-off installation. The port budgets count from the

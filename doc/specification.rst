@@ -394,12 +394,14 @@ are these. The section on sizing corrects them from the measured count.
    * - 1.5:1 rectangle
      - 154 x 103 um (estimate)
 
-At six lanes the flow sizes the partition from the synthesized cell area
-instead: the core is (5,457 um2 of synthesized cells and memories, with the
-cells grown by 23% for scan, the tree, repair and spares) / 0.66, a 1.5:1
-rectangle of 119.7 x 80.5 um, and 121.8 x 82.6 um with its margin. The growth
-of 23% was measured between synthesis and the routed layout of the first
-pass, and the final layout comes out at 66.2% utilization.
+At six lanes the partition was sized from the synthesized cell area instead.
+The netlist of release 1.0 has 3,751 um2 of cells and 1,756 um2 of memories.
+With the cells grown by 23% for scan, the tree, repair and spares, they need a
+core of 9,651 um2 at 66%. As a 1.5:1 rectangle of whole rows and sites, that
+is a core of 119.988 x 80.460 um (298 rows of 2,222 sites), and a die of
+122.148 x 82.620 um with a margin of 1.08 um. The growth of 23% was measured
+between synthesis and the routed layout of the first pass. The final layout
+of release 1.0 comes out at 66.3% utilization.
 
 The long side runs east to west, so a short edge faces the spine. All ports
 sit on that edge, grouped by interface, in the half nearest the die's
@@ -444,9 +446,10 @@ every partition's port cluster beside the spine at mid-height.
      - R180
      - west edge, lower half
 
-The die is derived from the partition outline and the spine's content:
+The die was sized from the partition outline and the spine's content. The
+plan, at five lanes and before any netlist existed, sized it as follows:
 
-.. list-table::
+.. list-table:: Planned die at five lanes
    :header-rows: 1
 
    * - Item
@@ -467,24 +470,44 @@ The die is derived from the partition outline and the spine's content:
    * - die
      - about 513 x 216 um (estimate)
 
-At six lanes the partitions are 121.8 x 82.6 um. Two of them and a 9.5 um
-channel give 174.7 um, less than the spine, whose two rows of coil memories
-(2 x 84 um), a centre band of 37 um and two edge strips of 5.4 um set the
-height to 216 um. The spine is 8 x 16.72 um of memories plus four pair
-channels of 12.8 um, 184.96 um. With two 5 um channels between the spine and
-the partitions, the die is 2 x 121.8 + 2 x 5 + 184.96, about 438.6 x 216.0 um.
-A 25 um centre band overflowed at global routing beside the memory pair
-channels, which is why the band is 37 um (see the run records).
+At six lanes the die was derived again from the partition of 122.148 x 82.620
+um. Two partitions and a 9.5 um channel give 174.74 um, less than the spine,
+whose two rows of coil memories (2 x 84 um), a centre band of 37 um and two
+edge strips of 5.4 um set the height to 216 um. The spine is 8 x 16.72 um of
+memories plus four pair channels of 12.8 um, 184.96 um. With two 5 um channels
+between the spine and the partitions, the die is 2 x 122.148 + 2 x 5 + 184.96
+um, that is 439.256 um wide, which whole sites make 439.290 um. A 25 um centre
+band overflowed at global routing beside the memory pair channels, which is
+why the band is 37 um (see the run records).
 
-The outline is fixed at RTL freeze from the measured cell area.
+The released layout has the outlines below, and both are fixed in the
+settings of each level's layout. The floorplan still derives each outline as
+described above and reports the derived size beside the fixed one. It stops
+when the netlist no longer fits: in the partition when the grown cells and the
+memories need more than the fixed core at 66% utilization, and at the top when
+the partitions and the spine need a larger die.
+
+.. list-table:: Outline of release 1.0 (run 14)
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+   * - ``coil_group``
+     - 122.148 x 82.620 um
+     - 119.988 x 80.460 um, 298 rows of 2,222 sites
+   * - ``kspace_engine``
+     - 439.290 x 216.000 um
+     - the whole die, with rows in the spine alone
 
 The spine holds the 16 coil memories in two rows of eight, at its north and
 south ends, in facing pairs whose pin edges share a channel. The two rows take
-2 x 84 = 168 um of the height, which leaves a centre band about 48 um high
-between them for the reflection unit, the sequencer, the window broadcast
-registers and the merge. A coil memory's pins lie on one long edge, with the
-read data in the lower 37 um of that edge. The orientations turn every
-memory's read data toward the centre band:
+2 x 84 = 168 um of the height and the edge strips about 5.4 um each, which
+leaves a centre band of 37.2 um between them on the released layout (37 um
+planned, and the rest from whole rows) for the reflection unit, the sequencer,
+the window broadcast registers and the merge. A coil memory's pins lie on one
+long edge, with the read data in the lower 37 um of that edge. The
+orientations turn every memory's read data toward the centre band:
 
 .. list-table::
    :header-rows: 1
@@ -881,9 +904,9 @@ cells at five lanes and 23,648 at six (about 3,750 cells a lane), so six lanes
 come nearest to the planned 67,000 and still miss it by a factor of almost
 three. The top's own logic gave about 13,000 cells against 30,000. The plan's
 counts were estimates, so the planned size is corrected here, as the table
-shows, and no logic is added to reach them. The outline and die are derived
-from the measured area (see Floorplan), which is why they are smaller than the
-plan's 154 x 103 um and 510 x 216 um.
+shows, and no logic is added to reach them. The outline and die were derived
+from the measured area and are now fixed (see Floorplan), which is why they
+are smaller than the plan's 154 x 103 um and 510 x 216 um.
 
 .. list-table:: Measured size at six lanes (run 14)
    :header-rows: 1
