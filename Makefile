@@ -133,57 +133,64 @@ views: final
 	      $(STAGE_ENV_$(LEVEL)) $(call PNR_RUN,$(BUILD)/views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 
-# Hand-off netlist, SPEF of each corner and a resolved SDC of each mode, from the final database, each
-# corner in a session of its own. HANDOFF_ROOT moves them out of the level's build folder.
+# Hand-off netlist, SPEF of each corner and a resolved SDC of each mode and corner, from the final
+# database and its DEF. The extraction and each mode and corner run in OpenROAD, a session each,
+# as sign-off does. HANDOFF_ROOT moves them out of the level's build folder.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_ROOT ?= build
 FINAL_DB := $(BUILD)/final/final.odb
+HANDOFF_TIMING ?= openroad
+HANDOFF_TIMING_RUN = $(HANDOFF_TIMING) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/stage.log \
+	flow/common/handoff_timing.tcl
+HANDOFF_TIMING_VERSION = $(shell $(HANDOFF_TIMING) -version)
 handoff: private BUILD = $(HANDOFF_ROOT)/$(LEVEL)
 handoff: final
-	$(call stage,handoff,$(FINAL_DB) flow/common/handoff.tcl flow/common/libraries.tcl $(CONFIG) \
-	  $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(HANDOFF_CORNERS) $(HANDOFF_MODES),\
-	  for corner in $(HANDOFF_CORNERS); do \
-	    mkdir -p $(BUILD)/handoff/$$corner; \
-	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) HANDOFF_CORNER=$$corner \
-	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(STAGE_ENV_$(LEVEL)) \
-	      $(call PNR_RUN,$(BUILD)/handoff/$$corner,flow/common/handoff.tcl) || exit 1; \
-	  done; \
-	  for mode in $(HANDOFF_MODES); do \
-	    mkdir -p $(BUILD)/handoff/$$mode; \
-	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) HANDOFF_CORNER=$(firstword $(HANDOFF_CORNERS)) \
-	      HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$mode $(STAGE_ENV_$(LEVEL)) \
-	      $(call PNR_RUN,$(BUILD)/handoff/$$mode,flow/common/handoff.tcl) || exit 1; \
-	  done)
+	$(call stage,handoff,$(FINAL_DB) $(FINAL_DB:.odb=.def) flow/common/handoff.tcl flow/common/handoff_timing.tcl \
+	  flow/common/timing_libraries.tcl flow/common/libraries.tcl $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),\
+	  $(layout_settings) $(HANDOFF_TIMING_VERSION) $(HANDOFF_CORNERS) $(HANDOFF_MODES),\
+	  rm -f $(BUILD)/handoff/$(LEVEL)_*.sdc $(BUILD)/handoff/$(LEVEL)_*.spef; \
+	  mkdir -p $(BUILD)/handoff/netlist $(BUILD)/handoff/extraction; \
+	  LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) $(STAGE_ENV_$(LEVEL)) \
+	    $(call PNR_RUN,$(BUILD)/handoff/netlist,flow/common/handoff.tcl) || exit 1; \
+	  LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB:.odb=.def) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(STAGE_ENV_$(LEVEL)) $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/extraction) || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	    mkdir -p $(BUILD)/handoff/$${mode}_$$corner; \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB:.odb=.def) HANDOFF_CORNER=$$corner \
+	      HANDOFF_MODE=$$mode $(STAGE_ENV_$(LEVEL)) $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/$${mode}_$$corner) || exit 1; \
+	  done; done)
 
-# The hand-off SDC must stand alone: OpenSTA reads each mode's file with the hand-off netlist and
-# SPEF at SS and FF, and any warning or error fails.
+# The hand-off SDC must stand alone: OpenSTA reads the file of each mode and corner with the
+# hand-off netlist and that corner's SPEF, and any warning or error fails, as does a session that
+# gives no slack.
 .PHONY: handoff-read
 HANDOFF_READ = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read
 handoff-read: handoff
 	@mkdir -p $(HANDOFF_READ)
 	@failed=0; \
-	for corner in SS FF; do for mode in $(HANDOFF_MODES); do \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_READ)/$${mode}_$$corner.log; \
 	  HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_ROOT)/$(LEVEL)/handoff HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	    HANDOFF_VIEWS=$(TOP_VIEWS) sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$log 2>&1 || failed=1; \
 	  if awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' $$log | head -3 | grep .; \
 	  then failed=1; fi; \
 	  grep -m 3 -E '^FAIL|^Error' $$log && failed=1; \
-	  grep '^read_handoff: .* read,' $$log || { echo "handoff-read: $$mode at $$corner gave no figure, see $$log"; failed=1; }; \
+	  grep -E '^read_handoff: .* read, worst setup -?[0-9.]+ ps, worst hold -?[0-9.]+ ps at ' $$log || \
+	    { echo "handoff-read: $$mode at $$corner gave no figure, see $$log"; failed=1; }; \
 	done; done; \
 	exit $$failed
 
-# The read must fail on a copy of the functional SDC with one constraint on a port that the level
-# does not have.
+# The read must fail on a copy of the functional SDC at SS with one constraint on a port that the
+# level does not have.
 .PHONY: handoff-read-bad
 HANDOFF_BAD = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read_bad
 handoff-read-bad: handoff
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	@for file in $(LEVEL).v $(LEVEL)_SS.spef; do ln -s $(abspath $(HANDOFF_ROOT)/$(LEVEL)/handoff)/$$file $(HANDOFF_BAD)/$$file; done
-	@{ cat $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_func.sdc; \
-	  echo 'set_input_delay 100 -clock [get_clocks {clk}] [get_ports {no_such_port}]'; } > $(HANDOFF_BAD)/$(LEVEL)_func.sdc
+	@{ cat $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_func_SS.sdc; \
+	  echo 'set_input_delay 100 -clock [get_clocks {clk}] [get_ports {no_such_port}]'; } > $(HANDOFF_BAD)/$(LEVEL)_func_SS.sdc
 	@HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
 	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(HANDOFF_BAD)/read.log 2>&1 || true
 	@if ! awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' \
