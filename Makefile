@@ -83,7 +83,7 @@ layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFI
 help:
 	@echo "make [LEVEL=coil_group|kspace_engine] synth | $(STAGES) | place | early | check-floorplan"
 	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff | timing-scatter | timing-scatter-bad"
-	@echo "  both levels: flat-timing | flat-timing-bad"
+	@echo "  both levels: flat-timing | flat-timing-bad | handoff-compare | handoff-compare-bad"
 	@echo "  also: gds | views | final-picture | layout (all three)"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
 
@@ -198,6 +198,37 @@ handoff-read-bad: handoff
 	  echo "handoff-read-bad: the read passed a constraint on a missing port"; exit 1; \
 	fi
 	@echo "handoff-read-bad: the read failed the constraint on a missing port, as it must"
+
+# Both levels' read-back against the sign-off runs of the same layouts, whose --out folders lie in
+# HANDOFF_SIGNOFF: the worst setup and hold of each mode and corner must agree within 1 ps, each
+# budget must count from sign-off's reference register and each SPEF must be sign-off's extraction.
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_RUN = $(1)$(if $(filter respin,$(REVISION)),_respin)
+HANDOFF_COMPARE = $(HANDOFF_ROOT)/handoff_compare
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare: coil_group-handoff-read kspace_engine-handoff-read
+	python3 scripts/compare_handoff.py $(HANDOFF_ROOT) $(HANDOFF_SIGNOFF) $(HANDOFF_COMPARE)/tables.rst \
+	  $(foreach level,$(LEVELS),$(level):$(call HANDOFF_RUN,$(level)))
+
+# The comparison must fail on a sign-off report without the partition's functional hold at FF.
+handoff-compare-bad: coil_group-handoff-read kspace_engine-handoff-read
+	@rm -rf $(HANDOFF_COMPARE)/bad
+	@mkdir -p $(HANDOFF_COMPARE)/bad/coil_group
+	@for level in $(LEVELS); do \
+	  run=$(abspath $(HANDOFF_SIGNOFF))/$$level$(if $(filter respin,$(REVISION)),_respin); \
+	  if [ $$level = coil_group ]; then \
+	    ln -s $$run/parasitics $$run/timing $(HANDOFF_COMPARE)/bad/coil_group; \
+	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_func_FF_ns"]; \
+	      json.dump(report, open(sys.argv[2], "w"))' $$run/report.json $(HANDOFF_COMPARE)/bad/coil_group/report.json; \
+	  else ln -s $$run $(HANDOFF_COMPARE)/bad/$$level; fi; \
+	done
+	@if python3 scripts/compare_handoff.py $(HANDOFF_ROOT) $(HANDOFF_COMPARE)/bad $(HANDOFF_COMPARE)/bad/tables.rst \
+	    $(LEVELS) > $(HANDOFF_COMPARE)/bad/compare.log; then \
+	  echo "handoff-compare-bad: the comparison passed a report without a figure"; exit 1; \
+	fi
+	@grep '^FAIL' $(HANDOFF_COMPARE)/bad/compare.log
+	@grep -q '^FAIL coil_group func FF: sign-off gives no hold_slack_func_FF_ns' $(HANDOFF_COMPARE)/bad/compare.log
+	@echo "handoff-compare-bad: the comparison failed the missing figure, as it must"
 
 # picture of the final layout
 final-picture: final

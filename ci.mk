@@ -97,7 +97,7 @@ ci-checks:
 # against its base and the project's own checks of each revision: floorplan
 # targets on the placed and final layouts, spare cells, flat timing across
 # both levels, equivalence, scan shift, unknown values and the hand-off
-# SDC. SIGNOFF_ARGS = --release holds each run to the release bars. Each
+# SDC, whose read-back slack must match each run's. SIGNOFF_ARGS = --release holds each run to the release bars. Each
 # top's run follows its partition's. It runs outside CI and takes about two
 # hours, or about half that as make -j2 signoff SIGNOFF_JOBS=7.
 SIGNOFF_ARGS ?=
@@ -107,15 +107,18 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS
 .PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
 signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
 	$(MAKE) -j1 xor
+	$(MAKE) -j1 handoff-compare handoff-compare-bad
+	$(MAKE) -j1 handoff-compare handoff-compare-bad REVISION=respin
 	$(MAKE) -j1 worst-paths
 	@echo "signoff: both revisions signed off and checked"
 
 # worst setup and hold path of each level, mode and corner, for the run record
 .PHONY: worst-paths
 worst-paths:
+	@rm -f build/signoff/worst_paths.txt
 	@for level in coil_group kspace_engine coil_group_respin kspace_engine_respin; do \
-	  python3 scripts/worst_paths.py build/signoff/$$level --level $$level || exit 1; \
-	done | tee build/signoff/worst_paths.txt
+	  python3 scripts/worst_paths.py build/signoff/$$level --level $$level >> build/signoff/worst_paths.txt || failed=1; \
+	done; cat build/signoff/worst_paths.txt; exit $${failed:-0}
 
 # one stage chain at a time: two goals of a level share its stages
 signoff-layout:
