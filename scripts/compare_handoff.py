@@ -159,13 +159,13 @@ def main():
                     theirs = figures.get(key)
                     if not isinstance(theirs, (int, float)):
                         fail(f"{level} {mode} {corner}: sign-off gives no {key}")
-                        row += [ps(figure[index]) if figure else "missing", "missing"]
+                        row += [f"{figure[index]:.2f}" if figure else "missing", "missing"]
                         continue
                     theirs *= 1000
                     if figure is None:
-                        row += ["missing", f"{theirs:.1f}"]
+                        row += ["missing", f"{theirs:.2f}"]
                         continue
-                    row += [f"{figure[index]:.1f}", f"{theirs:.1f}"]
+                    row += [f"{figure[index]:.2f}", f"{theirs:.2f}"]
                     if abs(figure[index] - theirs) > TOLERANCE_PS:
                         fail(f"{level} {mode} {corner}: {side} {figure[index]:.2f} ps read back, "
                              f"{theirs:.2f} ps at sign-off")
@@ -196,11 +196,11 @@ def main():
                     row.append(f"{value * 1000:.1f}")
             insertion.append(row)
 
-    budget_rows = []
+    budget_rows = {}
     for (level, bus), (direction, clock, delay, slacks) in sorted(budgets.items()):
         clock = ", ".join(f"``{name}``" for name in sorted(clock))
-        budget_rows.append([level, f"``{bus}``", direction, clock, f"{delay:.0f}"]
-                           + [ps(slacks.get(corner)) for corner in CORNERS])
+        budget_rows.setdefault(level, []).append([f"``{bus}``", direction, clock, f"{delay:.0f}"]
+                                                 + [ps(slacks.get(corner)) for corner in CORNERS])
 
     text = "\n".join([
         table("Worst slack in ps, read back and at sign-off",
@@ -208,9 +208,10 @@ def main():
                "Hold, sign-off", "Reference pins"], comparison),
         table("Mean clock insertion delay in ps",
               ["Level", "Clock"] + list(CORNERS), insertion),
-        table("Minimum delays and port hold slack in ps, func",
-              ["Level", "Port", "Direction", "Clock", "Minimum delay"] + [f"Hold slack, {corner}" for corner in CORNERS],
-              budget_rows),
+    ] + [
+        table(f"Minimum delays and port hold slack of {level} in ps, func",
+              ["Port", "Direction", "Clock", "Minimum delay"] + [f"Hold slack, {corner}" for corner in CORNERS], rows)
+        for level, rows in budget_rows.items()
     ])
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text(text)
