@@ -215,7 +215,7 @@ handoff-compare-bad: coil_group-handoff-read kspace_engine-handoff-read
 	@rm -rf $(HANDOFF_COMPARE)/bad
 	@mkdir -p $(HANDOFF_COMPARE)/bad/coil_group
 	@for level in $(LEVELS); do \
-	  run=$(abspath $(HANDOFF_SIGNOFF))/$$level$(if $(filter respin,$(REVISION)),_respin); \
+	  run=$(abspath $(HANDOFF_SIGNOFF))/$${level}$(if $(filter respin,$(REVISION)),_respin); \
 	  if [ $$level = coil_group ]; then \
 	    ln -s $$run/parasitics $$run/timing $(HANDOFF_COMPARE)/bad/coil_group; \
 	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_func_FF_ns"]; \
