@@ -237,13 +237,16 @@ respin's in ``build/respin/<level>/``, after the base.
      - Verilog timing netlist, without supplies, taps and fill
      - ``handoff/<level>.v``
    * - SPEF
-     - extracted parasitics at SS, TT and FF; read the partition's once a
-       copy with ``read_spef -path u_group0`` and so on
+     - extracted parasitics, the same extraction as sign-off's, under the
+       name of each corner; read the partition's once a copy with
+       ``read_spef -path u_group0`` and so on
      - ``handoff/<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
-     - constraints of ``func`` and ``shift``, every value resolved to a
-       number in ps and fF and the port budgets' reference pin named
-     - ``handoff/<level>_func.sdc``, ``handoff/<level>_shift.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, every value
+       resolved to a number in ps and fF and the port budgets' reference
+       pin named
+     - ``handoff/<level>_<mode>_<corner>.sdc``, such as
+       ``kspace_engine_func_FF.sdc``
    * - XOR report
      - the respin's GDS against the base's, layer by layer
      - ``build/respin/<level>/xor/xor.txt``
@@ -258,15 +261,22 @@ stop when the base that they read differs from these digests.
 
 The hand-off SDC stands alone: it sources no file and calls no procedure of
 the project or of the sign-off installation. The port budgets count from the
-mean clock arrival at the registers, which the hand-off session measures on
-the extracted tree at SS, and the SDC names the register clock pin nearest
-that mean as each budget's ``-reference_pin``. ``make LEVEL-handoff-read``
-reads each mode's SDC with the hand-off netlist and SPEF in OpenSTA at SS and
-FF, and fails on any warning after the SDC starts, such as a constraint that
-matches nothing; ``handoff-read-bad`` shows it failing on a constraint that
-names a missing port. The SDC copies beside them (``func.sdc`` and the files
-it sources) are the project's own and need the sign-off command's SDC
-procedures.
+mean clock arrival at the registers. A hand-off session for each mode and
+corner reads the final layout and that corner's SPEF, measures the mean on
+the extracted tree, and names the register clock pin nearest it as each
+budget's ``-reference_pin``. That register differs from corner to corner,
+so read the SDC of the corner that you time: the SS file read at FF counts
+the budgets from another register. On the top of run 14, a single file
+resolved at SS read +4.3 ps of hold at FF where sign-off read +4.8 ps. The
+SDC copies beside them (``func.sdc`` and the files it sources) are the
+project's own and need the sign-off command's SDC procedures.
+
+Time the views as sign-off does. The kit's clock gates carry a ``when``
+condition on their clock arcs, which stops the clock in OpenSTA where the
+enable or the test enable is held at 1, so in ``shift`` every gated register
+goes untimed. The read-back reads run-time copies of the kit's sequential
+Liberty without that condition. Use on-chip variation, and enable the
+recovery, removal and clock gating checks.
 
 To integrate a revision, read the top's LEF and Liberty (or its netlist,
 SPEF and SDC for flat timing), and merge its GDS with the partition's GDS of
@@ -279,9 +289,325 @@ the filled rows on ``m_axis_tdata``. Take the views of both levels from one
 revision: the respin's top is timed with the respin's partition views.
 
 ``make flat-timing`` times both levels flat from these views, in ``func`` and
-``shift`` at SS and FF. On the base of run 14 it read 17.6 ps of setup
-slack at SS and 4.6 ps of hold slack at FF over 49,131 endpoints, and on the
-respin 17.7 ps and 4.6 ps.
+``shift`` at SS and FF. On the base of run 14, with the SPEF of the
+hand-off stage above, it read 20.8 ps of setup slack at SS and 5.4 ps of
+hold slack at FF over 49,131 endpoints, and on the respin 20.8 ps and
+5.4 ps. With the layout tool's own extraction, which the hand-off stage used
+before, it had read 17.6 ps and 4.6 ps on the base, and 17.7 ps and 4.6 ps
+on the respin.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL-handoff-read`` reads the SDC of each mode and corner in OpenSTA
+with the hand-off netlist, that corner's SPEF and Liberty, one corner a
+session, and prints the worst setup and hold slack. It fails on any warning
+after the SDC starts, such as a constraint that matches nothing, and on a
+session that gives no slack. ``handoff-read-bad`` shows it failing on a
+constraint that names a missing port.
+
+``make handoff-compare`` then holds both levels to the sign-off runs of the
+same layouts (``HANDOFF_SIGNOFF``, by default ``build/signoff``). Each
+worst setup and hold slack must agree with sign-off's within 1 ps, each
+budget must count from the register that sign-off took, and each SPEF must
+equal sign-off's extraction. It fails on a missing or unparsed figure, and
+``handoff-compare-bad`` shows that on a sign-off report without the
+partition's hold at FF. ``scripts/compare_handoff.py`` generates the tables
+of this section into ``build/handoff_compare/tables.rst``. The table below
+is its output for the base of run 14, in which every pair agrees to within
+0.01 ps. On the respin of run 14 every pair agrees to within 0.01 ps as
+well, and every budget counts from sign-off's register.
+
+.. list-table:: Worst slack in ps, read back and at sign-off
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, read back
+     - Setup, sign-off
+     - Hold, read back
+     - Hold, sign-off
+     - Reference pins
+   * - coil_group
+     - func
+     - SS
+     - 2.80
+     - 2.80
+     - 25.83
+     - 25.83
+     - same
+   * - coil_group
+     - func
+     - TT
+     - 63.61
+     - 63.61
+     - 13.90
+     - 13.90
+     - same
+   * - coil_group
+     - func
+     - FF
+     - 96.13
+     - 96.13
+     - 8.64
+     - 8.64
+     - same
+   * - coil_group
+     - shift
+     - SS
+     - 4696.75
+     - 4696.75
+     - 25.83
+     - 25.83
+     - same
+   * - coil_group
+     - shift
+     - TT
+     - 4779.75
+     - 4779.75
+     - 13.96
+     - 13.96
+     - same
+   * - coil_group
+     - shift
+     - FF
+     - 4822.18
+     - 4822.18
+     - 8.64
+     - 8.64
+     - same
+   * - kspace_engine
+     - func
+     - SS
+     - 37.98
+     - 37.98
+     - 22.19
+     - 22.19
+     - same
+   * - kspace_engine
+     - func
+     - TT
+     - 134.37
+     - 134.37
+     - 11.80
+     - 11.80
+     - same
+   * - kspace_engine
+     - func
+     - FF
+     - 180.32
+     - 180.32
+     - 4.84
+     - 4.84
+     - same
+   * - kspace_engine
+     - shift
+     - SS
+     - 4489.84
+     - 4489.84
+     - 22.19
+     - 22.19
+     - same
+   * - kspace_engine
+     - shift
+     - TT
+     - 4656.79
+     - 4656.79
+     - 11.80
+     - 11.80
+     - same
+   * - kspace_engine
+     - shift
+     - FF
+     - 4744.61
+     - 4744.61
+     - 4.84
+     - 4.84
+     - same
+
+Insertion delay and hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock insertion delay is the sign-off command's mean arrival at
+each level's own registers, from the clock pin, on the layouts of run 14.
+The top's figure leaves out the partitions' registers, whose mean arrival in
+flat timing at FF lies 8 to 18 ps after the top's (214.0 ps in ``u_group0``
+to 224.3 ps in ``u_group2``). The respin's figures differ by less than
+0.1 ps.
+
+.. list-table:: Mean clock insertion delay in ps
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - coil_group
+     - ``clk``
+     - 187.2
+     - 137.6
+     - 109.7
+   * - kspace_engine
+     - ``clk``
+     - 352.6
+     - 258.5
+     - 206.0
+   * - kspace_engine
+     - ``ring_clk``
+     - 110.2
+     - 80.4
+     - 63.5
+
+Every minimum input and output delay of the engine is 0 ps, counted from the
+register nearest the mean arrival of its clock, that is from the clock edge
+at the engine's pin plus the insertion delay above at that corner. An input
+must therefore hold its value until that long after the edge at the pin
+(206 ps for ``clk`` at FF, 353 ps at SS). At an output, the neighbour's
+hold time, plus any lateness of its clock behind that point, must not
+exceed 0 ps. The hold slack below is the margin
+that the engine leaves beyond these budgets in ``func``, from the read-back
+of run 14; a port under case analysis in ``func`` (``scan_en``,
+``test_mode``) is untimed there and keeps the same budget in ``shift``. The
+partition's budgets, which the top keeps, are in the generated file.
+
+.. list-table:: Minimum delays and port hold slack of kspace_engine in ps, func
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Minimum delay
+     - Hold slack, SS
+     - Hold slack, TT
+     - Hold slack, FF
+   * - ``m_axis_tdata``
+     - output
+     - ``clk``
+     - 0
+     - 95.9
+     - 64.9
+     - 46.5
+   * - ``m_axis_tlast``
+     - output
+     - ``clk``
+     - 0
+     - 175.9
+     - 121.9
+     - 90.9
+   * - ``m_axis_tready``
+     - input
+     - ``clk``
+     - 0
+     - 53.7
+     - 34.8
+     - 24.1
+   * - ``m_axis_tuser``
+     - output
+     - ``clk``
+     - 0
+     - 166.9
+     - 115.6
+     - 86.0
+   * - ``m_axis_tvalid``
+     - output
+     - ``clk``
+     - 0
+     - 177.2
+     - 125.4
+     - 94.7
+   * - ``ring_in_data``
+     - input
+     - ``ring_clk``
+     - 0
+     - 35.6
+     - 17.8
+     - 9.4
+   * - ``ring_in_valid``
+     - input
+     - ``ring_clk``
+     - 0
+     - 44.5
+     - 26.5
+     - 15.3
+   * - ``ring_out_data``
+     - output
+     - ``ring_clk``
+     - 0
+     - 100.3
+     - 65.2
+     - 45.0
+   * - ``ring_out_valid``
+     - output
+     - ``ring_clk``
+     - 0
+     - 111.4
+     - 71.5
+     - 49.0
+   * - ``s_axis_tdata``
+     - input
+     - ``clk``
+     - 0
+     - 39.7
+     - 23.6
+     - 11.3
+   * - ``s_axis_tlast``
+     - input
+     - ``clk``
+     - 0
+     - 32.6
+     - 19.9
+     - 13.6
+   * - ``s_axis_tready``
+     - output
+     - ``clk``
+     - 0
+     - 153.4
+     - 105.8
+     - 79.5
+   * - ``s_axis_tuser``
+     - input
+     - ``clk``
+     - 0
+     - 64.2
+     - 39.2
+     - 22.7
+   * - ``s_axis_tvalid``
+     - input
+     - ``clk``
+     - 0
+     - 73.8
+     - 47.2
+     - 30.3
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - input
+     - ``clk``, ``ring_clk``
+     - 0
+     - 22.2
+     - 11.8
+     - 4.8
+   * - ``scan_out``
+     - output
+     - ``clk``, ``ring_clk``
+     - 0
+     - 88.4
+     - 59.5
+     - 42.9
+   * - ``test_mode``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
 
 Where the cells go
 ------------------
