@@ -364,7 +364,7 @@ clean:
 # project checks: equivalence, scan shift and unknown-value simulation
 -include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
 -include eco/respin.mk
--include scripts/cell_classes.mk scripts/xor.mk
+-include scripts/cell_classes.mk scripts/xor.mk scripts/channels.mk
 
 # equivalence proofs of the testbench's surviving mutants
 -include tests/proofs/proofs.mk
