@@ -34,14 +34,16 @@ ci-function:
 
 # both levels at full size through detailed routing and GDS, with the
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
-# outline's bad input, the spare-cell check of each final layout, and the
-# respin with its XOR against a base that must be the released one
+# outline's bad input, the spare-cell check of each final layout, the
+# channels of the top, and the respin with its XOR against a base that must
+# be the released one
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
 	$(MAKE) coil_group-floorplan-bad kspace_engine-floorplan-bad
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
 	$(MAKE) kspace_engine-check-spares-gated-bad
+	$(MAKE) channels channels-bad
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
