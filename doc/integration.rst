@@ -158,6 +158,66 @@ north edge, facing the FFT and the ring.
 The coil memories of the north row are placed R0 and MY, and those of the
 south row MX and R180.
 
+Channels
+~~~~~~~~
+
+The table gives every gap between the partitions, the spine, the coil
+memories and the die edges on the routed base layout of run 14.
+``make channels`` measures them on the top's final database and writes the
+full report, with rows, cells by class, wire and tracks by layer and the pins
+that face each channel, to ``build/kspace_engine/channels/channels.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Count
+     - Width
+     - What it holds
+   * - between the upper and lower partition of a column
+     - 2
+     - 9.504 um
+     - wires only, 22 and 25 nets
+   * - between a partition and the spine
+     - 4
+     - 5.000 um west, 5.034 um east
+     - wires only, the partition's 423 port pins face it, about 440 nets
+   * - between the coil memories of a facing pair
+     - 8
+     - 12.800 um
+     - the 267 signal pins of each memory (M4), and 311 rows of 8.748 um
+       with repeaters and spine logic on 7% to 66% of their area
+   * - centre band between the two memory rows
+     - 1
+     - 37.224 um
+     - the top's logic on 186 rows
+   * - spine edge strips
+     - 2
+     - 5.400 um south, 5.376 um north
+     - the port registers on 44 rows each
+   * - above and below the partition columns
+     - 4
+     - 20.6 um
+     - nothing, they lie at the die edge
+
+The specification's limit of 10 um is read as a limit on plain channels,
+which carry only wires between blocks: the two channels between partitions
+and the four between a partition and the spine. The channels between facing
+coil memories are pin channels inside the spine, as the specification's
+floorplan places them, and hold rows of the spine's cells, so the limit is
+not applied to them. The east channels are 0.034 um wider than the west ones
+because the die width is rounded up to the site width. ``make channels``
+fails when a plain channel is wider than 10 um.
+
+The pair channels are 12.8 um wide because the spine's width was set from its
+planned area, and the four pair channels took what the memories left of it.
+The memories' pins do not need that width: half of their nets end on cells
+placed in the channel, mostly buffers, and most of the others leave sideways
+on M6 over the memories, which block only M1 to M4. A trial layout with
+10 um pair channels routed without violations and passed sign-off's slack
+and electrical checks (run 16), so the next base layout can narrow them and
+save 11.2 um of die width. The released layout keeps 12.8 um.
+
 Power
 -----
 
