@@ -213,10 +213,13 @@ The pair channels are 12.8 um wide because the spine's width was set from its
 planned area, and the four pair channels took what the memories left of it.
 The memories' pins do not need that width: half of their nets end on cells
 placed in the channel, mostly buffers, and most of the others leave sideways
-on M6 over the memories, which block only M1 to M4. A trial layout with
-10 um pair channels routed without violations and passed sign-off's slack
-and electrical checks (run 16), so the next base layout can narrow them and
-save 11.2 um of die width. The released layout keeps 12.8 um.
+on M6 over the memories, which block only M1 to M4. Trial layouts with 10 um
+pair channels routed without violations and met timing at sign-off, but the
+static IR drop in the channels' shorter rows, which carry the memories'
+clock buffers, went over the top's 1.0% share with the present supply grid
+(run 16). The next base layout can narrow the pair channels and save 11.2 um
+of die width once the grid feeds those rows better. The released layout
+keeps 12.8 um.
 
 Power
 -----
