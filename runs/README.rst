@@ -151,5 +151,17 @@ the router's violations after detailed routing.
      - 0; 0
      - 66.3%; die 439.3 x 216.0 um
 
+   * - 16
+     - kspace_engine, channels of run 14's layout and two trials with
+       10 um pair channels
+     - channel check PASS; trials a and b failed sign-off's IR drop (1.35%,
+       1.15% against 1.0%)
+     - +38.0; +15.4, +29.8
+     - 0
+     - +4.8; +10.3, +6.1
+     - 1 edge; 4, 13 edges
+     - 0; 0, 0
+     - die 439.3 x 216.0 um; 428.1 x 216.0 um
+
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
