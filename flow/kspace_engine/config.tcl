@@ -11,9 +11,12 @@ set die_width 439.290
 set die_height 216.000
 
 # Spine and channels, in um. The channels between the partitions and between a
-# partition and the spine are at most 10 by the specification. The 2 x 267
-# signal pins of a facing pair of coil memories leave their channel on M3, M5
-# and M7 (64 tracks per um), so 12.8 um gives 820 tracks, 65% of them used.
+# partition and the spine are at most 10 by the specification. The channels
+# between facing coil memories are what the eight memory columns leave of the
+# spine's planned 185 um, (185 - 8 x 16.72) / 4. The memories' pins need less:
+# half of their nets end on buffers in the channel and most of the rest leave
+# over the memories on M6. A 10 um trial routed and met timing but missed the
+# top's share of IR drop at the channel rows' clock buffers (run 16).
 # The centre band between the memory rows holds the reflection unit,
 # sequencer, broadcast registers and merge, and the edge strips the port
 # registers. The band carries the write data, the read data of all sixteen
