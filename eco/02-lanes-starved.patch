@@ -1,13 +1,14 @@
 Sticky STATUS bit 4, lanes_starved, set by a host gap
 
 The ingress pin stage registers a gap of the host (s_axis_tready high and
-s_axis_tvalid low) on the free-running clk. At the top, a gap sets the new
-sticky bit lanes_starved in ring_status while the lanes have no row set to
-compute or hand over. The bit is cleared by the existing write-1-to-clear,
+s_axis_tvalid low) on the free-running clk, and the gap sets the new sticky
+bit lanes_starved in ring_status. The set needs no term for idle lanes,
+because s_axis_tready is low in every cycle in which the lanes compute or a
+loaded row set waits. The bit is cleared by the existing write-1-to-clear,
 a set winning over a clear in the same cycle, and read through the STATUS
 synchronizer, which widens to five bits. lanes_waiting is not used as the
-set, because the engine's own hand-over bubbles raise it in every row set
-of back-to-back traffic. The top-level ports do not change.
+set, because the engine's own hand-over bubbles raise it in every row set of
+back-to-back traffic. The top-level ports do not change.
 
 --- a/rtl/top/ingress_skid.sv
 +++ b/rtl/top/ingress_skid.sv
@@ -23,13 +24,15 @@ of back-to-back traffic. The top-level ports do not change.
  );
  
    // Capture the pins. The header kinds are decoded on the way in, where
-@@ -62,6 +65,13 @@
+@@ -62,6 +65,15 @@
  
    assign beat_taken = pin_valid;
  
 +  // Register the host's gap on the free-running clock, with no reset, so
 +  // that a gap of one cycle is seen. Ready is low while the port is in
-+  // reset, so the flop clears itself one edge after ready falls.
++  // reset, so the flop clears itself one edge after ready falls. Ready is
++  // also low while the lanes compute or a loaded row set waits, so a gap
++  // always finds the lanes idle and needs no term of its own for them.
 +  always_ff @(posedge clk) begin
 +    host_gap <= s_axis_tready & ~s_axis_tvalid;
 +  end
@@ -79,25 +82,13 @@ of back-to-back traffic. The top-level ports do not change.
    );
  
    // sequencer
-@@ -358,6 +360,11 @@
-     .result_data    (result_data)
-   );
- 
-+  // a host gap starves the lanes while no row set is computed or handed over
-+  logic set_lanes_starved;
-+
-+  assign set_lanes_starved = host_gap & ~computing & ~rowset_ready;
-+
-   // register ring
-   ring_node u_ring (
-     .ring_clk          (ring_clk),
-@@ -373,7 +380,8 @@
+@@ -373,7 +375,8 @@
      .weights_valid     (weights_valid),
      .lanes_waiting     (lanes_waiting),
      .set_block_error   (set_block_error),
 -    .set_rowset_dropped(set_rowset_dropped)
 +    .set_rowset_dropped(set_rowset_dropped),
-+    .set_lanes_starved (set_lanes_starved)
++    .set_lanes_starved (host_gap)
    );
  
    // The top's own chains are stitched after placement, so their outputs

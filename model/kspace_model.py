@@ -274,8 +274,10 @@ class Engine:
                 | (LANES_STARVED if self.lanes_starved else 0))
 
     # The model has no cycles, so it sets bit 4 only when told of a host gap:
-    # a cycle in which the engine was ready, the host offered no beat and the
-    # lanes had no row set. A clear that meets a gap is a clear, then a gap.
+    # a cycle in which the engine was ready and the host offered no beat. The
+    # engine is never ready while the lanes compute or a loaded row set waits,
+    # so a gap needs no test of the lanes. A clear that meets a gap is a
+    # clear, then a gap.
     def host_gap(self):
         if self.revision == "respin":
             self.lanes_starved = True

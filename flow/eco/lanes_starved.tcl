@@ -12,8 +12,6 @@ global_route -start_incremental
 # change is read from QN, and an inverter restores the true value where the RTL's register takes
 # it, so that each spare flop holds what the RTL's register holds.
 set ready [eco_find {u_ingress.u_skid.s_axis_tready$*}]
-set computing [eco_find {u_sequencer.computing$*}]
-set rowset_ready [eco_find {u_ingress.rowset_ready$*}]
 set output [eco_find {u_ring.ring_out_data\\\[4\\\]$*}]
 set valid [eco_port_net s_axis_tvalid]
 set clear [eco_find_net {u_ring.u_status.status_clear[4]}]
@@ -40,30 +38,20 @@ eco_connect $gate B $valid
 eco_connect $gap_flop D [eco_output $gate Y eco_host_gap_next]
 set gap_n [eco_net $gap_flop QN]
 
-# set in a gap while no row set computes or waits to start
-set busy [eco_spare NAND2* $computing]
-eco_connect $busy A [eco_net $computing QN]
-eco_connect $busy B [eco_net $rowset_ready QN]
-set starve [eco_spare NOR2* $computing]
-eco_connect $starve A $gap_n
-eco_connect $starve B [eco_output $busy Y eco_lanes_busy]
-set set_net [eco_output $starve Y eco_lanes_starved_set]
-
-# Sticky bit: held unless cleared, set wins over a clear, and the clk reset clears it. An AOI21
-# with both AND inputs on one net and an AOI22 with both pairs on one net each serve as NOR2s.
+# Sticky bit: set by a gap, held unless cleared, a set winning over a clear, and cleared by the clk
+# reset. No term for idle lanes is needed, because s_axis_tready is low whenever the lanes compute
+# or a loaded row set waits. With the flops' inverted outputs the next state is
+# NOT((gap_n AND (sticky_n OR clear)) OR reset): an AO22 with both pairs on one net each serves as
+# the OR2, and one AOI21 does the rest.
 set sticky_n [eco_net $sticky_flop QN]
-set kept [eco_spare AOI21* $sticky_flop]
-eco_connect $kept A1 $sticky_n
-eco_connect $kept A2 $sticky_n
-eco_connect $kept B $clear
-set kept_net [eco_output $kept Y eco_lanes_starved_kept]
-set either [eco_spare AOI22* $sticky_flop]
-eco_connect $either A1 $set_net
-eco_connect $either A2 $set_net
-eco_connect $either B1 $kept_net
-eco_connect $either B2 $kept_net
-set next [eco_spare NOR2* $sticky_flop]
-eco_connect $next A [eco_output $either Y eco_lanes_starved_either_n]
+set dropped [eco_spare AO22* $sticky_flop]
+eco_connect $dropped A1 $sticky_n
+eco_connect $dropped A2 $sticky_n
+eco_connect $dropped B1 $clear
+eco_connect $dropped B2 $clear
+set next [eco_spare AOI21* $sticky_flop]
+eco_connect $next A1 $gap_n
+eco_connect $next A2 [eco_output $dropped Y eco_lanes_starved_dropped]
 eco_connect $next B [eco_copy_of $reset_n 1 $sticky_flop]
 eco_connect $sticky_flop D [eco_output $next Y eco_lanes_starved_next]
 lappend eco_endpoints [$sticky_flop getName]/D [$gap_flop getName]/D
