@@ -18,14 +18,15 @@ ci-lock:
 
 # testbench, coverage and mutants on the RTL, at each level, and the
 # testbench and coverage of the respin's patched RTL; the respin's mutants
-# run outside CI, since its RTL differs from the base in a few gates
+# run outside CI, since its RTL differs from the base in a few gates. The
+# port checker's rule on s_axis_tready is seen to fire on changed RTL.
 ci-function:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: function checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-function || exit 1; \
 	done
-	$(MAKE) respin-rtl respin-rtl-bad
+	$(MAKE) respin-rtl respin-rtl-bad ready-invariant-bad
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: function checks of the respin of $$level"; \
 	  $(SIGNOFF) run signoff/$${level}_respin.toml --only lock,design,bench,coverage -j $(THREADS) \

@@ -54,3 +54,29 @@ respin-rtl-bad:
 .PHONY: respin-designs
 respin-designs:
 	python3 eco/respin_designs.py
+
+# The testbench's port checker must fire on RTL that raises s_axis_tready while the lanes
+# compute, the invariant that lets a host gap alone set STATUS bit 4: here, in a copy of rtl/,
+# the ingress stops holding a header while a row set computes.
+READY_BAD := $(RESPIN_DIR)/ready_bad
+READY_BAD_FILE := rtl/top/stream_ingress.sv
+.PHONY: ready-invariant-bad
+ready-invariant-bad:
+	@rm -rf $(READY_BAD)
+	@mkdir -p $(READY_BAD)
+	cp -r rtl $(READY_BAD)/rtl
+	sed -i 's/assign hold = computing | handoff_pending | rowset_ready;/assign hold = handoff_pending | rowset_ready;/' \
+	  $(READY_BAD)/$(READY_BAD_FILE)
+	@grep -q 'assign hold = handoff_pending | rowset_ready;' $(READY_BAD)/$(READY_BAD_FILE) \
+	  || { echo "ready-invariant-bad: the hold line was not changed"; exit 1; }
+	@printf '%s\n' --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
+	  $(addprefix $(READY_BAD)/,$(RTL_kspace_engine)) $(wildcard tb/models/*.sv) tb/kspace_engine_tb.sv tb/port_checker.sv \
+	  +test=basic > $(READY_BAD)/files.f
+	@echo "ready-invariant-bad: bench run basic on the changed RTL"
+	@$(call SIM_RUN,kspace_engine_tb,1,$(READY_BAD)/files.f) > $(READY_BAD)/sim.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(READY_BAD)/sim.log; then \
+	  echo "ready-invariant-bad: the bench passed RTL that raises s_axis_tready while the lanes compute"; exit 1; \
+	fi
+	@grep -m 3 -E 'port rule|^BENCH' $(READY_BAD)/sim.log
+	@grep -q 'BENCH ERROR port rule .*s_axis_tready high while the lanes computed' $(READY_BAD)/sim.log
+	@echo "ready-invariant-bad: the port checker fired on the changed RTL, as it must"
