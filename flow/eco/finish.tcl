@@ -43,6 +43,9 @@ foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 >> $report
   report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 >> $report
 }
+# Start the changed paths' report afresh, since each endpoint and corner appends to it and the
+# stage folder keeps the report of an earlier run.
+file delete -force $stage_dir/changed_paths.rpt
 foreach pin $eco_endpoints {
   foreach corner $corners {
     report_checks -path_delay max -scenes $corner -to $pin -digits 1 >> $stage_dir/changed_paths.rpt

@@ -16,7 +16,6 @@ eco: check-base
 # one change for each level
 ECO_SCRIPT_coil_group := flow/eco/round_half_even.tcl
 ECO_SCRIPT_kspace_engine := flow/eco/lanes_starved.tcl
-COMMON_SCRIPTS += flow/eco/spares.tcl flow/eco/finish.tcl
 script = $(if $(filter eco,$(1)),$(ECO_SCRIPT_$(LEVEL)),$(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl))
 input = $(if $(filter eco,$(1)),build/$(LEVEL)/final/final.odb,$(call result,$(call before,$(1))))
 
@@ -30,7 +29,12 @@ CHECKS_FLOW := build/respin
 CHECKS := build/respin/checks
 CHECK_USED := build/respin/$(LEVEL)/eco/used_spares.txt
 SCAN_REPORT = build/respin/$(1)/eco/chains.txt
-STAGE_INPUTS_$(LEVEL) += build/$(LEVEL)/clock/chains.txt
+
+# The change stage also reads the shared change procedures, its closing script and the base's
+# chains. The Makefile sets COMMON_SCRIPTS and a level's make file sets its stage inputs after
+# this file is read, so the stage adds them as its own.
+eco: COMMON_SCRIPTS += flow/eco/spares.tcl flow/eco/finish.tcl
+eco: STAGE_INPUTS_$(LEVEL) += build/$(LEVEL)/clock/chains.txt
 
 # the patched RTL before synthesis and the four-state run
 synth xcheck: respin-rtl
