@@ -37,7 +37,8 @@ ci-function:
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
 # outline's bad input, the spare-cell check of each final layout, the
 # channels of the top, and the respin with its XOR against a base that must
-# be the released one
+# be the released one; in the respin the top's spare check also compares the
+# used flops' roles with the crossings of its configuration
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
@@ -47,7 +48,7 @@ ci-layout:
 	$(MAKE) channels channels-bad
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares kspace_engine-check-spares-roles-bad REVISION=respin
 	$(MAKE) xor xor-bad check-base-bad
 
 # The floorplan must stop on a copy of the level's settings whose fixed die is

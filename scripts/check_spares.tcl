@@ -41,8 +41,10 @@ set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
 
 # A respin's change uses some spare cells; its ECO lists them, one name to a
-# line, and the check counts them as used rather than spare.
+# line with the cell's role where it has one, and the check counts them as
+# used rather than spare.
 set used [dict create]
+set used_roles [dict create]
 if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
   if {![file readable $::env(CHECK_USED)]} {
     unreadable "missing list of used spares $::env(CHECK_USED)"
@@ -50,12 +52,92 @@ if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
   set file [open $::env(CHECK_USED)]
   foreach line [split [read $file] "\n"] {
     set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
-      dict set used $line 1
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[llength $line] > 2} {
+      unreadable "line of $::env(CHECK_USED) with more than a name and a role: $line"
+    }
+    lassign $line name role
+    dict set used $name 1
+    if {$role ne ""} {
+      if {[dict exists $used_roles $role]} {
+        unreadable "role $role given twice in $::env(CHECK_USED)"
+      }
+      dict set used_roles $role $name
     }
   }
   close $file
   puts "check_spares: [dict size $used] spare cells used by the change, from $::env(CHECK_USED)"
+}
+
+# The spare flops that a crossing of the sign-off configuration names, by role:
+# the sticky bit as the source of the status synchronizer crossing and the
+# target of the clear-mask crossing, and the synchronizer's first stage among
+# the crossing's targets. A crossing names first stages alone, so the second
+# stage is the used flop whose input the first stage drives.
+set crossing_roles [dict create]
+if {[info exists ::env(CHECK_CROSSINGS)] && $::env(CHECK_CROSSINGS) ne ""} {
+  if {![info exists ::env(CHECK_USED)] || $::env(CHECK_USED) eq ""} {
+    unreadable "CHECK_CROSSINGS is set without a list of used spares"
+  }
+  if {![file readable $::env(CHECK_CROSSINGS)]} {
+    unreadable "missing configuration $::env(CHECK_CROSSINGS)"
+  }
+  set file [open $::env(CHECK_CROSSINGS)]
+  set text [read $file]
+  close $file
+  set blocks [split [string map [list "\n\[\[crossing\]\]" "\x01"] "\n$text"] "\x01"]
+  foreach entry [lrange $blocks 1 end] {
+    regexp {^(.*?)\n\[} $entry -> entry
+    set lists [dict create]
+    foreach key {scheme from to} {
+      if {[regexp -line "^$key\\s*=\\s*(.*)\$" $entry -> value]} {
+        if {$key ne "scheme" && ![regexp {^\[.*\]\s*$} $value]} {
+          unreadable "list $key of a crossing not on one line in $::env(CHECK_CROSSINGS)"
+        }
+        dict set lists $key [regexp -all -inline {"[^"]*"} $value]
+      }
+    }
+    if {![dict exists $lists scheme] || ![dict exists $lists from]} {
+      unreadable "crossing without scheme or from in $::env(CHECK_CROSSINGS)"
+    }
+    set scheme [string trim [lindex [dict get $lists scheme] 0] {"}]
+    foreach key {from to} {
+      set names {}
+      foreach quoted [expr {[dict exists $lists $key] ? [dict get $lists $key] : {}}] {
+        set name [string trim $quoted {"}]
+        if {[string match spare_* $name]} {
+          if {[string first * $name] >= 0 || [string first ? $name] >= 0} {
+            report FAIL roles "$::env(CHECK_CROSSINGS) names spare flops by the pattern $name, not by instance"
+            finish
+          }
+          lappend names $name
+        }
+      }
+      dict set lists spare_$key $names
+    }
+    set from [dict get $lists spare_from]
+    set to [dict get $lists spare_to]
+    if {$scheme eq "synchroniser" && [llength $from]} {
+      if {[llength $from] != 1 || [llength $to] != 1 || [dict exists $crossing_roles sticky_flop]} {
+        unreadable "status synchronizer crossing with [llength $from] spare sources and [llength $to] spare targets"
+      }
+      dict set crossing_roles sticky_flop [lindex $from 0]
+      dict set crossing_roles first_stage [lindex $to 0]
+    } elseif {$scheme eq "qualified" && [llength $to]} {
+      if {[llength $to] != 1 || [dict exists $crossing_roles clear_target]} {
+        unreadable "clear-mask crossing with [llength $to] spare targets"
+      }
+      dict set crossing_roles clear_target [lindex $to 0]
+    }
+  }
+  foreach role {sticky_flop first_stage clear_target} {
+    if {![dict exists $crossing_roles $role]} {
+      unreadable "no spare $role in the crossings of $::env(CHECK_CROSSINGS)"
+    }
+  }
+  puts "check_spares: crossings of $::env(CHECK_CROSSINGS): [join [lmap {role name} $crossing_roles {list $role $name}] {, }]"
 }
 if {![dict exists $targets $level]} {
   unreadable "no targets for level $level"
@@ -433,6 +515,60 @@ foreach inst $spare_flops {
 }
 report [expr {[llength $spare_gates] && [llength $spare_flops] && ![llength $misused] ? "PASS" : "FAIL"}] unused \
   "[llength $misused] faults on [llength $spare_gates] gates and [llength $spare_flops] flops [lrange $misused 0 2]"
+
+# Whether a net is driven by an instance, straight or through one inverter or
+# buffer.
+proc fed_by {net source} {
+  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+    set drivers [driver_of $net]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {$inst eq $source} {
+      return 1
+    }
+    if {![is_buffer [$inst getMaster]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# The change's roles against the crossings: the sticky bit and the first stage
+# are the same flops in the used list and in the configuration, the clear
+# mask's target is the sticky bit, and each synchronizer stage takes its D
+# from the flop before it, so the second stage follows the named first stage.
+if {[dict size $crossing_roles]} {
+  set faults {}
+  if {[dict exists $used_roles second_stage]} {
+    dict set crossing_roles second_stage [dict get $used_roles second_stage]
+  } else {
+    lappend faults "no second_stage in the used list"
+    dict set crossing_roles second_stage none
+  }
+  foreach role {sticky_flop first_stage} {
+    set listed [expr {[dict exists $used_roles $role] ? [dict get $used_roles $role] : "none"}]
+    if {$listed ne [dict get $crossing_roles $role]} {
+      lappend faults "$role is $listed in the used list and [dict get $crossing_roles $role] in the crossings"
+    }
+  }
+  if {[dict get $crossing_roles clear_target] ne [dict get $crossing_roles sticky_flop]} {
+    lappend faults "clear-mask target [dict get $crossing_roles clear_target] is not the sticky flop"
+  }
+  foreach {stage before} {first_stage sticky_flop second_stage first_stage} {
+    set inst [$block findInst [dict get $crossing_roles $stage]]
+    set source [$block findInst [dict get $crossing_roles $before]]
+    if {$inst eq "NULL" || $source eq "NULL"} {
+      lappend faults "no instance of the $stage or the $before in $def"
+    } elseif {![fed_by [[$inst findITerm D] getNet] $source]} {
+      lappend faults "[$inst getName] ($stage) does not take D from [$source getName] ($before)"
+    }
+  }
+  report [expr {![llength $faults] ? "PASS" : "FAIL"}] roles \
+    "sticky flop, first and second stage of the status synchronizer against the crossings, [llength $faults] faults [lrange $faults 0 2]"
+}
 
 # Clock leaves: each spare flop's clock net is driven by a tree buffer or
 # clock gate that also clocks registers or memories of the function.

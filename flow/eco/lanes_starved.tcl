@@ -30,6 +30,10 @@ if {hypot($ox - $sx, $oy - $sy) < hypot($fx - $sx, $fy - $sy)} {
 }
 puts "eco: host gap [$gap_flop getName], sticky bit [$sticky_flop getName],\
   synchronizer [$first getName] then [$second getName]"
+eco_role $gap_flop host_gap_flop
+eco_role $sticky_flop sticky_flop
+eco_role $first first_stage
+eco_role $second second_stage
 
 # host gap at the ingress pins: s_axis_tready high and s_axis_tvalid low
 set gate [eco_spare NOR2* $ready]

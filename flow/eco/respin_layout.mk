@@ -38,3 +38,23 @@ eco: STAGE_INPUTS_$(LEVEL) += build/$(LEVEL)/clock/chains.txt
 
 # the patched RTL before synthesis and the four-state run
 synth xcheck: respin-rtl
+
+# The top's spare check compares the roles in the change's used list with the spare flops that
+# the sign-off configuration's crossings name.
+export CHECK_CROSSINGS := $(if $(filter kspace_engine,$(LEVEL)),signoff/kspace_engine_respin.toml)
+
+# The role check must fail on a copy of the used list with the synchronizer's two stages swapped.
+ROLES_BAD := $(CHECKS)/spares_roles_bad
+.PHONY: check-spares-roles-bad
+check-spares-roles-bad: final
+	@test -n "$(CHECK_CROSSINGS)" || { echo "check-spares-roles-bad: $(LEVEL) has no crossings to compare"; exit 1; }
+	@mkdir -p $(ROLES_BAD)
+	awk '{ if ($$2 == "first_stage") { $$2 = "second_stage"; swapped++ } else if ($$2 == "second_stage") { $$2 = "first_stage"; swapped++ } } \
+	  { print } END { exit swapped != 2 }' $(CHECK_USED) > $(ROLES_BAD)/used_spares.txt
+	@if CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(ROLES_BAD)/used_spares.txt $(STAGE_ENV_$(LEVEL)) \
+	    $(call CHECK_RUN,scripts/check_spares.tcl) > $(ROLES_BAD)/check.log 2>&1; then \
+	  echo "check-spares-roles-bad: the check passed a used list with the two stages swapped"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(ROLES_BAD)/check.log
+	@grep -q '^FAIL roles .*first_stage is spare_[0-9_]*flop[0-9] in the used list' $(ROLES_BAD)/check.log
+	@echo "check-spares-roles-bad: the check failed the swapped stages, as it must"

@@ -8,6 +8,7 @@ set eco_used {}
 set eco_nets {}
 set eco_endpoints {}
 set eco_unchained {}
+set eco_roles [dict create]
 
 # the one instance whose name matches a pattern
 proc eco_find {pattern} {
@@ -208,6 +209,12 @@ proc eco_reserved {purpose} {
   error "eco: no spare flops reserved for $purpose"
 }
 
+# Name the part that a used spare cell plays, for the used list and the checks that compare it with
+# the sign-off configuration's crossings.
+proc eco_role {inst role} {
+  dict set ::eco_roles [$inst getName] $role
+}
+
 # Connect a pin to a net, taking it off its old net. The flow holds spare cells and their tie
 # nets with dont_touch, which the change lifts for the moment of the edit alone.
 proc eco_connect {inst pin net} {
@@ -277,14 +284,16 @@ proc eco_route {drc_report} {
   detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 }
 
-# Write the list of spare cells used, and a table of each with its cluster, clock leaf, distance
-# to the nearest cell of the logic that it joins, and the nets on its pins.
+# Write the list of spare cells used, each with its role where it has one, and a table of each with
+# its cluster, clock leaf, distance to the nearest cell of the logic that it joins, and the nets on
+# its pins.
 proc eco_tables {used_file table_file} {
   set used [open $used_file w]
   set table [open $table_file w]
   puts $table [format "%-26s %-22s %-10s %-30s %8s  %s" spare cell cluster leaf "logic um" pins]
   foreach inst $::eco_used {
-    puts $used [$inst getName]
+    set role [expr {[dict exists $::eco_roles [$inst getName]] ? [dict get $::eco_roles [$inst getName]] : ""}]
+    puts $used [string trimright "[$inst getName] $role"]
     regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster
     lassign [$inst getLocation] x y
     set nearest {}
@@ -317,7 +326,7 @@ proc eco_tables {used_file table_file} {
       }
     }
     puts $table [format "%-26s %-22s %-10s %-30s %8s  %s" [$inst getName] [[$inst getMaster] getName] $cluster \
-      $leaf [expr {$nearest eq "" ? "-" : [format %.1f $nearest]}] [join $pins " "]]
+      $leaf [expr {$nearest eq "" ? "-" : [format %.1f $nearest]}] [string trimright "[join $pins " "] [expr {$role eq "" ? "" : "role=$role"}]"]]
   }
   puts $table "cells used: [llength $::eco_used], nets routed again: [llength $::eco_nets]"
   close $used
