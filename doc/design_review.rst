@@ -14,7 +14,8 @@ placed timing at SS (flow stage ``place``), the floorplan check
 sign-off runs of each level. Findings 7 and 8 are covered by the respin's
 equivalence proof and timing sign-off, which are planned with the respin, and
 by testbench runs on the patched design with ``+revision=respin``. Findings 19
-and 20 come from a review of the respin's plan, made by reading alone.
+and 20 come from a review of the respin's plan, made by reading alone, and
+finding 21 from a review of release 1.0, also made by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,22 @@ and 20 come from a review of the respin's plan, made by reading alone.
      - ``make check-spares`` on the final layout of each level, and
        ``check-spares-gated-bad``; the respin's equivalence proof and
        sign-off
+   * - 21
+     - The respin set bit 4 on ``host_gap`` AND NOT ``computing`` AND NOT
+       ``rowset_ready``. The two idle terms never changed the result, because
+       the engine holds ``s_axis_tready`` low from the last beat of a row set
+       that computes until its last slot has left the lanes, so no host gap
+       falls in a cycle in which the lanes compute or a loaded row set waits.
+       Two of the change's gates served no function, mutants of either term
+       survived every run, and nothing stated or checked the invariant that
+       made them redundant.
+     - moderate
+     - The interface specification states the invariant under "Timing at the
+       ports", and the testbench's port checker holds every run of both
+       revisions to it. The idle terms are dropped from the patch, the model
+       and the change script, and the respin was cut again with 11 spare
+       cells in place of 14.
+     - the port checker's rule on ``s_axis_tready`` in every bench run of
+       both revisions, ``make ready-invariant-bad`` (the rule fires on a copy
+       of the RTL whose ingress stops holding headers during a computation),
+       and in run 15 the respin's equivalence proof, frozen check and XOR

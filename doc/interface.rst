@@ -324,6 +324,14 @@ already loaded takes about ``2048 + 1280 * GROUPS`` cycles.
 
 The engine never holds a payload beat of a row set without a copy flag.
 
+``s_axis_tready`` is low in every cycle in which the lanes compute or a
+loaded row set waits, that is from the cycle after the last beat of a row set
+that computes until the last slot of its computation has left the lanes. At
+the ports this shows as ``s_axis_tready`` staying low from that last beat
+until the first beat of the last group of the row set's filled-row block has
+been taken, because the computation cannot end before then. The testbench
+holds every run of both revisions to this rule.
+
 A header held by a computation is taken at the earliest ``2 * LANES + 6``
 cycles (18 at six lanes) before the last beat of that computation's
 filled-row block, when ``m_axis_tready`` stays high through the block. By
@@ -488,13 +496,11 @@ same cycle as the clear, the bit stays set.
      - each is answered in its own slot
 
 ``lanes_starved`` (respin). A host gap is a cycle n in which
-``s_axis_tready`` is high and ``s_axis_tvalid`` low. If the lanes are idle in
-cycle n + 1, with no row set being computed or handed over to them, the gap
-sets the bit at e(n + 1), the rising edge of ``clk`` at the end of cycle
-n + 1. ``s_axis_tready`` is low from the cycle after the last beat of a row
-set that computes until the last slot of its computation has left the lanes,
-so the lanes are always idle after a host gap and every host gap sets the
-bit. A host that keeps ``s_axis_tvalid`` high through row sets and weight
+``s_axis_tready`` is high and ``s_axis_tvalid`` low. Every host gap sets the
+bit at e(n + 1), the rising edge of ``clk`` at the end of cycle n + 1. The
+lanes are idle after every gap, because ``s_axis_tready`` is low while they
+compute or a loaded row set waits (see "Timing at the ports"). A host that
+keeps ``s_axis_tvalid`` high through row sets and weight
 blocks sent back to back never sets it, although ``lanes_waiting`` rises in
 the engine's own hand-over bubbles. With no traffic, every cycle in which the
 engine is ready is a gap, so the bit sets soon after every ``clk`` reset of

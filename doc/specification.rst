@@ -686,6 +686,9 @@ alone:
 The spare check (``make check-spares``) reports every spare flop's leaf as
 gated, with the gate's enable, or free-running, and fails where a reserved
 flop is gated or a cluster lacks the free-running flop that it should have.
+On the respin's top it also fails where the roles of the used flops differ
+from the crossings of the sign-off configuration, or where a synchronizer
+stage does not take its input from the flop before it.
 
 Late change
 -----------
@@ -704,18 +707,16 @@ gates, and the base design is shaped for them.
      - What the base design keeps
    * - round half to even in place of round half up
      - select stage of ``round_saturate`` in each partition
-     - two or three
+     - one (an AO22)
      - the sticky bit of every drain register and a registered copy of the
        selected sticky bit in the select stage
-   * - sticky ``STATUS`` bit 4 (``lanes_starved``), set when the host leaves
-       idle lanes without a beat
+   * - sticky ``STATUS`` bit 4 (``lanes_starved``), set by a host gap
      - two spare ``clk`` flops (the host-gap register at the ingress pins and
        the sticky bit), two spare ``ring_clk`` flops (bit 4 of the ``STATUS``
        synchronizer)
-     - under 30 with the four flops
-     - ``STATUS`` bit 4 reserved (reads 0), and ``computing``,
-       ``rowset_ready``, the ``STATUS`` read select and the write-1-to-clear
-       strobe as nets
+     - seven, with the four flops 11 cells
+     - ``STATUS`` bit 4 reserved (reads 0), and the ``STATUS`` read select
+       and the write-1-to-clear strobe as nets
 
 For round half to even, the round-up bit becomes bit 14 AND (bit 15 OR
 sticky). In the base design nothing reads the sticky bit, and synthesis would
@@ -739,9 +740,14 @@ give the same results as in the respin.
 
 The sticky status bit is set by a host gap. The ingress pin stage registers,
 on the free-running ``clk``, a cycle in which ``s_axis_tready`` was high and
-``s_axis_tvalid`` low (``host_gap``). At the top, ``host_gap`` AND NOT
-``computing`` AND NOT ``rowset_ready`` sets ``lanes_starved`` in the ``clk``
-side of the ring node, so a gap of one cycle is seen. The bit is cleared
+``s_axis_tvalid`` low (``host_gap``). At the top, ``host_gap`` alone sets
+``lanes_starved`` in the ``clk`` side of the ring node, so a gap of one cycle
+is seen. The set needs no term for idle lanes, because ``s_axis_tready`` is
+low in every cycle in which the lanes compute or a loaded row set waits, as
+the interface specification states under "Timing at the ports". An earlier
+form of the set also required ``computing`` and ``rowset_ready`` to be low.
+Those two terms never changed the result, so their gates served no function
+(finding 21 of the design review). The bit is cleared
 through the existing write-1-to-clear path, a set winning over a clear in the
 same cycle as for bits 2 and 3, and read through a fifth bit of the
 ``STATUS`` synchronizer.
@@ -752,10 +758,9 @@ leaves the bit clear, while ``lanes_waiting`` rises in the engine's own
 hand-over bubbles (finding 19 of the design review). ``lanes_waiting`` stays
 the live bit 1 in both revisions.
 
-In the base design ``computing``, ``rowset_ready``, the ``STATUS`` read select
-and the clear of bit 4 (the write-1-to-clear strobe AND bit 4 of the held
-write data) exist as nets. The last two have no reader there, so they carry
-keep attributes in the RTL.
+In the base design the ``STATUS`` read select and the clear of bit 4 (the
+write-1-to-clear strobe AND bit 4 of the held write data) exist as nets.
+Neither has a reader there, so both carry keep attributes in the RTL.
 
 Each change is a patch in ``eco/`` to the frozen RTL and a Tcl script on the
 routed database that rewires spare cells only, on M1 to M7 and their vias.
@@ -769,13 +774,37 @@ round half to even change waits for approval of its effect on image quality,
 so the base design ships without it.
 
 As made, the partition's change takes one spare AO22 next to the round-up
-register, and the top's change takes ten spare gates (three NOR2, a NAND2, an
-AOI21, an AOI22, three inverters and an AO22) and the four reserved spare
-flops, in three clusters beside the ingress pin registers, the sequencer and
-the ring node. The first synchronizer stage leaves the ring chain, whose link
-is re-stitched by metal around it. The run record "Respin: round half to even
-and STATUS bit 4 as metal-only changes" lists each spare cell with its
-cluster, clock leaf, distance to the logic and nets.
+register and routes 5 nets again. The top's change takes seven spare gates
+and the four reserved spare flops, 11 cells in two clusters, ``spare_3_3``
+beside the ingress pin registers and ``spare_3_7`` beside the ring node, and
+routes 20 nets again. Every cell serves the function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - host gap, ``s_axis_tready`` high and ``s_axis_tvalid`` low
+     - NOR2 and the reserved ``clk`` flop ``spare_3_3_1_flop0``
+   * - sticky bit, set by a gap, held unless cleared, cleared by the
+       ``clk`` reset
+     - AO22 (as an OR2), AOI21 and the reserved ``clk`` flop
+       ``spare_3_7_0_flop0``
+   * - two-flop synchronizer into ``ring_clk``
+     - two inverters and the reserved ``ring_clk`` flops
+       ``spare_3_7_1_flop1`` (first stage) and ``spare_3_7_0_flop1``
+       (second stage)
+   * - bit 4 of the ``STATUS`` read data
+     - inverter and AO22
+
+The first synchronizer stage leaves the ring chain, whose link is
+re-stitched by metal around it. The change's list of used spares gives each
+of its flops a role (host-gap flop, sticky flop, first stage, second stage).
+The top's spare check compares the sticky flop and the first stage with the
+instance names in the crossings of the respin's sign-off configuration, and
+checks that the second stage takes its input from the first. The
+run record "Respin recut: STATUS bit 4 from the host gap alone" lists each
+spare cell with its cluster, clock leaf, distance to the logic and nets.
 
 Resets and mode changes
 -----------------------

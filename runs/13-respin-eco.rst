@@ -132,6 +132,13 @@ added, removed, resized or moved:
     frozen  cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=5   (coil_group_respin)
     frozen  cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=27  (kspace_engine_respin)
 
+The top's change routed 26 nets again, as its own report
+(``build/respin/kspace_engine/eco/changes.txt``) gives. The frozen check
+counts 27 nets because it counts every net whose wires differ from the base:
+detailed routing also moved a wire of ``net14083``, a net that the change
+did not touch, which a comparison of the nets of the two final DEF files
+shows.
+
 .. list-table::
    :header-rows: 1
 
@@ -196,4 +203,4 @@ Not checked: the change's logic on silicon; the two idle terms of the set
 engine keeps ``s_axis_tready`` low from the last beat of a computing row set
 until its last slot leaves the lanes, so a mutant of either term survives
 every run (found with hand-made mutants; the sign-off draw did not pick
-them).
+them). Run 15 drops both terms.

@@ -151,6 +151,17 @@ the router's violations after detailed routing.
      - 0; 0
      - 66.3%; die 439.3 x 216.0 um
 
+   * - 15
+     - respin of both levels, cut again
+     - sign-off checks crossings, frozen, equiv, rtl, routing, slack (top);
+       routing, slack, frozen (partition)
+     - +2.8; +25.5
+     - 0
+     - +8.6; +5.0
+     - not run (metal-only change)
+     - 0; 0
+     - 66.3%; die 439.3 x 216.0 um
+
    * - 16
      - kspace_engine, channels of run 14's layout and two trials with
        10 um pair channels
