@@ -177,14 +177,46 @@ added wire and the base against itself:
     PASS above: 5 layers above M7 (V7, M8, V8, M9, V9), no difference
     PASS metal: 12 of 23 layers of M1-M7 and V1-V6 differ: M2 drawing (20/0) 222, V1 drawing (21/0) 216, ...
 
+Whole sign-off
+--------------
+
+The whole sign-off of the top's respin then ran on the recut
+(``signoff run signoff/kspace_engine_respin.toml -j 4``), with the
+partition's report of run 14 copied into ``build/signoff/coil_group_respin``,
+since the partition's layout is the same:
+
+::
+
+    PASS  mutants  27 of 30 caught (2 others proved equivalent); control 19 of 20 caught (1 set aside)
+    PASS  gatesim  24 of 24 items passed
+    PASS  drc      3 of 3 items passed (194 of 968 windows)
+    PASS  ir       VDD 0.67%, VSS 0.71% (at most 1%)
+    FAIL  levels   coil_group: build/signoff/coil_group_respin/report.json says PASS, but changed since:
+                   build/respin/rtl/top/ingress_skid.sv, build/respin/rtl/top/kspace_engine.sv
+    SIGNOFF FAIL kspace_engine_respin (not signed off): 29 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults
+
+The partition's report lists the whole patched RTL among its inputs, and
+the patch changed two of the top's files, so the copied report no longer
+counts. The partition's respin sign-off was therefore run whole on this
+build, and the top's ``levels`` check again with its own ``--out``:
+
+::
+
+    SIGNOFF PASS coil_group_respin: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+      (setup +2.8 ps, hold +8.6 ps, mutants 29 of 30 and 17 of 20, 57.54 mW)
+    kspace_engine_respin --only levels: PASS levels 1 of 1 items passed
+
+Together the two runs of the top pass every check of its configuration, but
+not in one run, so the top's respin has no single ``SIGNOFF PASS`` on this
+recut.
+
 Not run
 -------
 
-The whole sign-off of either respin level was not run on this recut. Gate
-simulation, mutants, power, IR drop, DRC, LVS and the clock and electrical
-checks of the top respin stand as in run 14, whose layout differs from this
-one only in the wires of the changed nets. The respin's mutants and the
-base's bench, coverage and mutants at the partition level were not run again
-with the new port checker. The layouts were cut at 4 threads, where CI and
-run 14 use 8; the partition's came out the same, and the top's may route its
+The base was not rebuilt or signed off again. The base's coverage and
+mutants at both levels, and the partition's base bench, were not run again
+with the new port checker; the top's base bench was (16 of 16 runs pass).
+The respin's hand-off files, their read-back and the flat timing across both
+levels were not made again. The layouts were cut at 4 threads, where CI and
+run 14 use 8. The partition's came out the same, and the top's may route its
 changed nets differently at 8 threads.

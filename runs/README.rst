@@ -153,8 +153,8 @@ the router's violations after detailed routing.
 
    * - 15
      - respin of both levels, cut again
-     - sign-off checks crossings, frozen, equiv, rtl, routing, slack (top);
-       routing, slack, frozen (partition)
+     - sign-off, PASS at the partition; the top 29 passed with ``levels``
+       failed on a copied partition report, then ``levels`` PASS alone
      - +2.8; +25.5
      - 0
      - +8.6; +5.0
