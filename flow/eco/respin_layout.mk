@@ -30,7 +30,7 @@ CHECKS := build/respin/checks
 CHECK_USED := build/respin/$(LEVEL)/eco/used_spares.txt
 SCAN_REPORT = build/respin/$(1)/eco/chains.txt
 
-# The change stage also reads the shared change procedures, its closing script and the base's
+# The change stage also reads the change procedures, its closing script and the base's
 # chains. The Makefile sets COMMON_SCRIPTS and a level's make file sets its stage inputs after
 # this file is read, so the stage adds them as its own.
 eco: COMMON_SCRIPTS += flow/eco/spares.tcl flow/eco/finish.tcl
