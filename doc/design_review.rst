@@ -15,7 +15,7 @@ sign-off runs of each level. Findings 7 and 8 are covered by the respin's
 equivalence proof and timing sign-off, which are planned with the respin, and
 by testbench runs on the patched design with ``+revision=respin``. Findings 19
 and 20 come from a review of the respin's plan, made by reading alone, and
-finding 21 from a review of release 1.0, also made by reading alone.
+findings 21 to 25 from a review of release 1.0, also made by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,58 @@ finding 21 from a review of release 1.0, also made by reading alone.
        both revisions, ``make ready-invariant-bad`` (the rule fires on a copy
        of the RTL whose ingress stops holding headers during a computation),
        and in run 15 the respin's equivalence proof, frozen check and XOR
+   * - 22
+     - Both floorplans derived the die from each build's synthesized cell
+       area. The partition had grown from 121.8 to 122.148 um and the top
+       from 438.6 to 439.290 um since RTL freeze, while the integration
+       notes gave 438.642 um as fixed, so a chip team would reserve 0.65 um
+       too little for each engine, and a netlist change would move the
+       hand-off LEF unseen.
+     - serious
+     - Each level's released outline stands as fixed numbers in its
+       settings. The floorplan derives the size only to report it, and
+       stops when the netlist no longer fits the fixed core at the
+       utilization target.
+     - ``make coil_group-floorplan-bad`` and ``kspace_engine-floorplan-bad``
+       (a die 10% narrower must stop the floorplan), in CI; run 17 rebuilt
+       both levels from a clean checkout equal by SHA-256 to release 1.0's
+   * - 23
+     - The respin's change stage, its ``[frozen]`` start and the XOR read
+       whatever base the current build made. A base built with another
+       thread count or tool version would pass as the base of a respin whose
+       layers below M1 differ from the released masks.
+     - serious
+     - The SHA-256 of each level's released final DEF, GDS, LEF view and
+       final netlist are committed in ``flow/eco/base.sha256``. The change
+       stage and ``make xor`` compare the base they read with them and stop
+       on a difference.
+     - ``make check-base-bad`` (a base DEF with one cell moved), in CI; run
+       17's clean-checkout digests equal run 14's
+   * - 24
+     - The respin's sign-off configuration listed ``spare_*`` among the
+       sources and targets of the status synchronizer crossing and the
+       clear-mask crossing, so swapped synchronizer stages, or the sticky
+       flop wired straight to the second stage, would still pass.
+     - serious
+     - The sticky flop and the first synchronizer stage are named by
+       instance in the crossings. The change's list of used spares gives each
+       flop its role, and the spare check compares the roles with those
+       names and checks that each stage takes its D input from the flop
+       before it. The second stage cannot stand in the crossing, which names
+       first stages alone.
+     - ``make kspace_engine-check-spares-roles-bad REVISION=respin``
+       (stages swapped in the used list), in CI; the respin's crossing check
+       in runs 15 and 17
+   * - 25
+     - The hand-off's resolved SDC was written at SS alone, with the SS
+       choice of the port budgets' reference register, while sign-off picks
+       that register at each corner. FF hold at the ingress depends on the
+       choice: the read-back gave +4.3 ps where sign-off gave +4.8 ps.
+     - serious
+     - A resolved SDC of each mode at each corner, on sign-off's
+       extraction, each read back with its corner's netlist, SPEF and
+       Liberty. The integration notes give each level's clock insertion
+       delay at each corner and the hold budgets.
+     - ``make handoff-read`` and ``handoff-compare`` (within 1 ps of
+       sign-off at every mode and corner, same reference registers) and
+       their bad inputs, in ``make signoff`` of run 17
