@@ -61,7 +61,7 @@ kspace_engine_respin,hold_slack_ns,0.004956
 kspace_engine_respin,max_delays_ns,10.709
 kspace_engine_respin,period_ns,0.709
 kspace_engine_respin,power_mw,379.077
-kspace_engine_respin,setup_slack_ns,0.025477
-kspace_engine_respin,synth_cells,13135
+kspace_engine_respin,setup_slack_ns,0.025537
+kspace_engine_respin,synth_cells,13126
 kspace_engine_respin,timed_endpoints,26436
-kspace_engine_respin,wire_length_um,560493
+kspace_engine_respin,wire_length_um,560452
