@@ -379,7 +379,9 @@ partition's hold at FF. ``scripts/compare_handoff.py`` generates the tables
 of this section into ``build/handoff_compare/tables.rst``. The table below
 is its output for the base of run 14, in which every pair agrees to within
 0.01 ps. On the respin of run 14 every pair agrees to within 0.01 ps as
-well, and every budget counts from sign-off's register.
+well, and every budget counts from sign-off's register. Run 17, the
+clean-checkout build of release 1.0.1, passed the same comparison on both
+revisions, its base giving this table again.
 
 .. list-table:: Worst slack in ps, read back and at sign-off
    :header-rows: 1
