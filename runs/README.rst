@@ -174,5 +174,16 @@ the router's violations after detailed routing.
      - 0; 0, 0
      - die 439.3 x 216.0 um; 428.1 x 216.0 um
 
+   * - 17
+     - both revisions from a clean checkout, release 1.0.1
+     - sign-off, PASS at all four levels with ``lock`` judged, and with
+       ``--release``; base equal to run 14's by SHA-256
+     - +2.8; +38.0; +25.5 (top respin)
+     - 0
+     - +8.6; +4.8; +5.0 (top respin)
+     - not read
+     - 0; 0
+     - 66.3%; die 439.3 x 216.0 um
+
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
