@@ -13,38 +13,42 @@ ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 Two revisions are kept. The base is the design as first signed off. The
 respin is made from the base's final databases by two metal-only changes on
 spare cells: round half to even in each partition, and a sticky `STATUS`
-bit 4 (`lanes_starved`) that a host gap sets. Release 1.0
-(`doc/release-1.0.rst`) holds both.
+bit 4 (`lanes_starved`) that a host gap sets. Release 1.0.1
+(`doc/release-1.0.1.rst`) holds both; it keeps release 1.0's base layout bit
+for bit and cuts the respin again with a simpler bit 4.
 
 ![Routed top level: four partition abstracts about the spine of 16 coil memories](doc/images/kspace_engine.png)
 
 The picture is the routed top of the base in run 14 (see `runs/`), with the
-partitions drawn as their abstracts. `doc/images/coil_group.png` shows the
+partitions drawn as their abstracts; run 17 rebuilt the same layout, equal
+by SHA-256. `doc/images/coil_group.png` shows the
 routed partition.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` (run numbers in brackets), all of
-one build: run 14, `make -j2 signoff` on a clean clone of commit `3a9c2cd`,
+Figures are from the runs named in `runs/` (run numbers in brackets). Run 17
+is release 1.0.1: `make -j2 signoff` on a clean clone of commit `9a035a9`,
 which rebuilt both revisions, signed off all four levels and ran every check
-of the project. Later commits change documents, tests of the survivors and
-flow comments only. Figures that rest on the SRAMs' typical-only views are
-estimates.
+of the project, then `signoff run --release` at all four levels. Its base
+equals that of run 14 (release 1.0, commit `3a9c2cd`) by SHA-256, so the
+base's figures marked [14] are those of both runs; run 17 gave each of them
+again. Later commits change documents and the record of figures only.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Required | Partition `coil_group`, base / respin | Top `kspace_engine`, base / respin |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS** 27 checks / **PASS** 28 [14] | **PASS** 28 checks / **PASS** 29 [14] |
-| Release bars (`--release`) | nothing open | **PASS** 28 checks / **PASS** 29, record included [14] | **PASS** 29 checks / **PASS** 30, record included [14] |
-| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14] | +38.0 / +25.5 ps [14] |
-| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14] | +4.8 / +5.0 ps [14] |
-| Flat timing, both levels | >= 0 | | setup +17.6 / +17.7 ps at SS, hold +4.6 / +4.6 ps at FF, 49,131 endpoints (`make flat-timing`) [14] |
+| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29, `lock` judged [17] | **PASS** 29 checks / **PASS** 30 [17] |
+| Release bars (`--release`) | nothing open | **PASS** 29 checks / **PASS** 30, `lock` and record included [17] | **PASS** 30 checks / **PASS** 31, `lock` and record included [17] |
+| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +38.0 / +25.5 ps [17] |
+| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +4.8 / +5.0 ps [17] |
+| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +5.4 / +5.4 ps at FF, 49,131 endpoints, on the hand-off SPEF of sign-off's extraction (`make flat-timing`) [17] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
 | Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` |
-| Outline and aspect | partition 1.5:1 at 66% | die 122.1 x 82.6 um (1.48:1), core 120.0 x 80.5 um (1.49:1), 66.3% on the final layout | die and core 439.3 x 216.0 um (2.03:1) |
+| Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
 | Die area (goal) | <= 10,100 / 95,000 um2 | 10,092 um2 [14] | 94,887 um2 [14] |
-| Channels | <= 10 um | | 9.5 um between partitions, 5.0 um to the spine |
+| Channels | <= 10 um (plain) | | 9.5 um between partitions, 5.0 um to the spine (`make channels`); the eight 12.8 um channels between facing coil-memory pairs are pin channels holding spine rows, not held to the limit; 10 um trials routed and met timing but missed the top's 1.0% IR share [16] |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
 | Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.67% VDD, 0.71% VSS [14] |
@@ -53,19 +57,20 @@ estimates.
 | SLVT share | <= 35% of cells | 0% | 0% |
 | Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
 | Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.85%, farthest site 23.4 um, 80 of 218 `clk` and 4 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
-| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again | 0 (`frozen`), 10 spare gates and 4 spare flops used, 27 nets routed again |
+| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again [17] | 0 (`frozen`), 7 spare gates and 4 spare flops used, 20 nets routed again [17] |
 | Respin: XOR below M1 | no difference | 0 on 21 layers, none above M7 (`make xor`) | 0 on 21 layers, none above M7 |
-| Respin: change size | < 30 gates each | 1 | 14 cells |
+| Respin: change size | < 30 gates each | 1 | 11 cells |
 | Power on the workload | reported | 57.5 mW [14] | 379.1 mW, partitions included [14] |
 | Coverage, lines and branches | 90% | 100%, 100% (both) | 100%, 100% (both; one unreachable arm excluded) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) | 27 of 30, 19 of 20 (both) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) [17] | 27 of 30, 19 of 20 (both) [17] |
 
 The top's die holds its partitions (40,368 um2, 42.5%), its coil memories
 (22,472 um2, 23.7%) and its own cells (4,502 um2, 4.7%); its rows lie in the
 185 x 216 um spine alone. The spine's height is set by two rows of 84 um coil
 memories, the 37 um centre band and two 5.4 um strips, while the stack of two
-partitions and their channel needs 174.7 um, so two strips of 41.3 um above
-and below the partition columns (10,080 um2, 10.6% of the die) hold nothing.
+partitions and their channel needs 174.7 um, so four strips of 20.6 um above
+and below the two partition columns (10,080 um2, 10.6% of the die) hold
+nothing.
 A die of 175 um height (about 76,900 um2, 19% less) would take coil memories
 of half the height, that is twice as many SRAMs (52 in all, against the
 required 36), or partitions of about 1.2:1 against the required 1.5:1.
@@ -80,10 +85,11 @@ command's clock check.
 ## What is open
 
 Both revisions are signed off: `SIGNOFF PASS` at all four levels in one
-build, with every own check of the project and the XOR, and again with the
-release bars and the record at all four levels [14]. Release 1.0 is built
-from commit `3a9c2cd`. `signoff/pending`
-is empty. What remains open:
+build from a clean checkout, with every own check of the project, the XOR
+and the hand-off comparison, and again with the release bars and the record
+at all four levels, with the lock of the specification's limits judged [17].
+The base of that build equals release 1.0's by SHA-256. `signoff/pending` is
+empty. What remains open:
 
 - Eight mutants of the draw survive at the two levels, the same in both
   revisions, and none has a directed test that kills it. Six are proved to
@@ -98,30 +104,54 @@ is empty. What remains open:
   end undecided (`make mutant-proofs-open`, which fails), so both stay open.
   `doc/verification.rst` gives the table, the input rules and what the proofs
   leave out.
-- In the respin, the two idle terms of bit 4's set (`computing` and
-  `rowset_ready`) never change the result, because the engine keeps
-  `s_axis_tready` low from the last beat of a computing row set until its
-  last slot leaves the lanes. Hand-made mutants of either term survive every
-  run; the sign-off draw did not pick them.
+- The partition's setup slack at sign-off is +2.8 ps, the least of all
+  levels, on the budgeted input `step_bank[2]` into
+  `u_control.slot_bank[2]`. The same path has +148.2 ps (`u_group2`) to
+  +183.8 ps in flat timing: the sequencer's `bank` register reaches the pin
+  about 385 ps after the partition's clock, against the step ports' input
+  budget of 500 ps, and two hold buffers (73 ps at SS) that the ports' hold budget of
+  0 ps asks for sit on the path. Step budgets drawn from the routed top
+  would widen it, at the next base layout (run 17).
+- The top's routed hold margin stays at 3.1 ps, the value of the released
+  layout, where the scatter rule of run 11 gives 4.2 ps; the flow still reads
+  long nets about 15% lighter and short nets about 10% heavier than
+  sign-off's extraction, and output ports from the other clock edge. For the
+  next base layout.
+- The eight channels between facing coil memories are 12.8 um, what the
+  memory columns leave of the planned spine. Trials at 10 um routed and met
+  timing but missed the top's 1.0% share of IR drop at the channel rows'
+  clock buffers (run 16); the grid there needs work before the next base
+  layout narrows them. The four empty strips of 20.6 um above and below the
+  partition columns (10.6% of the die) likewise merit a trial at about
+  175 um die height.
+- The partition's netlist fills 99.96% of what the fixed outline allows at
+  the 66% target, so any RTL change that adds cells will stop the floorplan
+  and needs the outline sized again.
+- The status synchronizer's second stage is not named in the respin's
+  crossing, which names first stages alone; the spare check names it from
+  the change's list of used spares and checks that it takes its input from
+  the first stage.
+- The testbench checks the `s_axis_tready` invariant at the pins: from a
+  row set's last beat until the first beat of its last filled group, which
+  leaves out the last few result beats of a computation.
 - RTL assertions are judged only after the first reset; from a random start
   state they would fire before the reset synchronizer has cleared.
-- The flow still reads long nets about 15% lighter and short nets about 10%
-  heavier than sign-off's extraction, and output ports from the other clock
-  edge (run 11). The routed margins cover the measured scatter, except the
-  top's hold margin, which stays at 3.1 ps, the value of the signed-off
-  layout, where the scatter rule gives 4.2 ps.
-- The partition's setup slack at sign-off is +2.8 ps, the least of all
-  levels: its routed margin now follows the measured scatter (6.1 ps) and no
-  longer pads the partition's paths by 12 ps.
 - Global routing of the top leaves one gcell edge above what detailed
   routing can fill; the router finishes with no violation.
 - The project's own SDC files in the hand-off folder (`func.sdc` and the
   files it sources) use the sign-off command's SDC procedures; the resolved
-  `<level>_func.sdc` and `<level>_shift.sdc` beside them stand alone.
+  `<level>_<mode>_<corner>.sdc` files beside them stand alone.
 
 RTL freeze: the base RTL is frozen at commit `ca67b84`; the respin's RTL is
-that RTL with the two patches in `eco/`. The partition outline is
-122.148 x 82.620 um and the top's die 439.290 x 216.000 um. A later RTL
+that RTL with the two patches in `eco/`. The outlines of release 1.0 are
+fixed in `flow/coil_group/config.tcl` (die 122.148 x 82.620 um, core
+119.988 x 80.460 um) and `flow/kspace_engine/config.tcl` (die 439.290 x
+216.000 um); the floorplan still derives them, prints the derived size
+beside the fixed one, and stops when the netlist no longer fits
+(`make coil_group-floorplan-bad`). The SHA-256 of each level's released
+final DEF, GDS, LEF view and final netlist (run 14, commit `3a9c2cd`) are
+in `flow/eco/base.sha256`, and the respin's change stage and `make xor`
+stop on a base that differs. A later RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
@@ -145,7 +175,11 @@ of each placed level, the spare-cell check of each final layout, the hand-off
 SDC read back, the XOR of each respin level against its base, the router,
 slack and frozen checks of each routed level, the equivalence proofs, the
 scan shift simulation of every chain and the unknown-value simulation of each
-revision, and each own check's bad input. A clean run takes about 55
+revision, the channel check of the top, the respin's base held to the
+released base's digests, and each own check's bad input (among them a die
+10% narrower, a base DEF with one cell moved, swapped synchronizer stages in
+the respin's used spares, and an ingress that stops holding
+`s_axis_tready` low during a computation). A clean run takes about 70
 minutes on this machine.
 
 Other targets (`REVISION=respin` builds and checks the respin in
@@ -156,7 +190,12 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make LEVEL=coil_group synth` (or `coil_group-synth`) | synthesis of a level |
 | `make coil_group-place`, `make kspace_engine-place` | a level through detailed placement, with a timing report and a picture |
 | `make coil_group-layout`, `make kspace_engine-layout` | a level through GDS and its abstract and timing views; the top needs the partition's views |
-| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner and a resolved SDC of each mode |
+| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner (sign-off's extraction) and a resolved SDC of each mode and corner |
+| `make handoff-compare` | both levels' hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF |
+| `make check-base LEVEL=...` | a level's base in `build/` against the released base's digests in `flow/eco/base.sha256` |
+| `make base-digests DIGEST_BUILD=... DIGEST_RUN=... DIGEST_COMMIT=...` | writes `flow/eco/base.sha256` from a build |
+| `make channels` | every channel of the routed top, with what it holds; fails a plain channel over 10 um |
+| `make worst-paths` | the worst setup and hold path of each level, mode and corner of the sign-off runs in `build/signoff` |
 | `make respin-rtl` | the respin's RTL: `rtl/` with the patches in `eco/`, in `build/respin/rtl/` |
 | `make coil_group-layout REVISION=respin` | the respin of a level: its change on the base's final database, then final database, GDS, views and picture |
 | `make xor` | each respin level's GDS against its base, layer by layer |
@@ -166,8 +205,8 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make cell-classes` | count and area of every class of cell on each final layout |
 | `make timing-scatter` | the flow's slack against sign-off's on the worst endpoints |
 | `make mutant-proofs` | the proofs that the surviving mutants change no port |
-| `signoff run signoff/coil_group.toml` | the whole sign-off of a level |
-| `make -j2 signoff SIGNOFF_JOBS=7` | both revisions rebuilt, signed off and checked by the project's own scripts, with the XOR; `SIGNOFF_ARGS=--release` for the release bars |
+| `signoff run signoff/coil_group.toml` | the whole sign-off of a level; with `--release --out build/release/<level>` the release bars, which the project runs after `make signoff` |
+| `make -j2 signoff SIGNOFF_JOBS=7` | both revisions rebuilt, signed off and checked by the project's own scripts, with the XOR, the hand-off comparison and the worst paths; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
 Every stage is redone when the SHA-256 of its inputs or its settings changes.
