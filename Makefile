@@ -10,6 +10,13 @@ LEVEL ?= coil_group
 BUILD := build/$(LEVEL)
 LEVELS := coil_group kspace_engine
 
+# The compact top is a level of its own, laid out from the top's RTL and
+# constraints on another floorplan. DESIGN names the RTL module, the
+# constraints and the flow scripts that a level shares with another.
+TOP_LEVELS := kspace_engine kspace_engine_compact
+DESIGN_kspace_engine_compact := kspace_engine
+DESIGN = $(or $(DESIGN_$(LEVEL)),$(LEVEL))
+
 # thresholds that synthesis and layout may use
 VT_FLAVOURS ?= LVT RVT
 export VT_FLAVOURS
@@ -17,7 +24,8 @@ export VT_FLAVOURS
 # sources of each level
 RTL_coil_group := rtl/lib/kspace_pkg.sv $(filter-out rtl/lib/kspace_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/group/*.sv)))
 RTL_kspace_engine := $(RTL_coil_group) $(sort $(wildcard rtl/top/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+RTL_kspace_engine_compact = $(RTL_kspace_engine)
+CONSTRAINTS = $(sort $(wildcard constraints/$(DESIGN)/*.sdc))
 
 # Revision: the base design, or with REVISION=respin the metal-only respin, which the changes in
 # flow/eco/ make from the base's final databases in build/respin/
@@ -44,8 +52,8 @@ PLACED_DEF = $(BUILD)/$(PLACED)/$(PLACED).def
 # the top's own targets and settings, when its flow is there
 -include $(sort $(wildcard flow/kspace_engine/*.mk))
 
-# a stage's script: the level's own, else the common one
-script ?= $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
+# a stage's script: the level's own, its design's, else the common one
+script ?= $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl)
 
 # the stage before a stage, and the database that it leaves
 position_of = $(if $(filter $(1),$(firstword $(2))),$(3),$(call position_of,$(1),$(wordlist 2,999,$(2)),$(3) x))
@@ -73,7 +81,7 @@ define stage
 endef
 
 # a layout stage's command, its settings and its inputs
-layout = LEVEL=$(LEVEL) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(call input,$(1)) $(STAGE_ENV_$(LEVEL)) \
+layout = LEVEL=$(LEVEL) DESIGN=$(DESIGN) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(call input,$(1)) $(STAGE_ENV_$(LEVEL)) \
 	$(call PNR_RUN,$(BUILD)/$(1),$(call script,$(1)))
 layout_settings = $(LEVEL) $(VT_FLAVOURS) $(PNR_VERSION) threads $(THREADS)
 layout_inputs = $(call input,$(1)) $(call script,$(1)) $(COMMON_SCRIPTS) $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL))
@@ -90,7 +98,7 @@ help:
 # synthesis
 synth:
 	$(call stage,synth,$(RTL_$(LEVEL)) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_BLOCK_LIBS),$(LEVEL) $(VT_FLAVOURS) $(SYNTH_EFFORT) $(SYNTH_VERSION) threads $(THREADS),\
-	  $(call SYNTH_RUN,$(BUILD)/synth,$(LEVEL)) 2>&1 | tee $(BUILD)/synth/synth.log)
+	  $(call SYNTH_RUN,$(BUILD)/synth,$(DESIGN)) 2>&1 | tee $(BUILD)/synth/synth.log)
 
 # layout stages, each from the database of the one before
 .SECONDEXPANSION:
@@ -126,10 +134,10 @@ gds: final
 VIEW_CORNERS := SS TT FF
 views: final
 	$(call stage,views,$(BUILD)/final/final.odb $(call script,views) flow/common/libraries.tcl $(CONFIG) \
-	  constraints/$(LEVEL)/views.sdc $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(VIEW_CORNERS),\
+	  constraints/$(DESIGN)/views.sdc $(STAGE_INPUTS_$(LEVEL)),$(layout_settings) $(VIEW_CORNERS),\
 	  for corner in $(VIEW_CORNERS); do \
 	    mkdir -p $(BUILD)/views/$$corner; \
-	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
+	    LEVEL=$(LEVEL) DESIGN=$(DESIGN) STAGE_DIR=$(BUILD)/views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
 	      $(STAGE_ENV_$(LEVEL)) $(call PNR_RUN,$(BUILD)/views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 
@@ -357,6 +365,9 @@ coil_group-%:
 
 kspace_engine-%:
 	$(MAKE) LEVEL=kspace_engine $*
+
+kspace_engine_compact-%:
+	$(MAKE) LEVEL=kspace_engine_compact $*
 
 clean:
 	rm -rf $(BUILD)

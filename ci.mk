@@ -59,7 +59,8 @@ OUTLINE_BAD = $(BUILD)/check/outline_cut
 floorplan-bad: synth
 	@rm -rf $(OUTLINE_BAD)
 	@mkdir -p $(OUTLINE_BAD)/tree/flow/$(LEVEL) $(OUTLINE_BAD)/stage
-	@for path in constraints tools flow/common $(filter-out $(CONFIG),$(wildcard flow/$(LEVEL)/*)); do \
+	@for path in constraints tools flow/common $(filter-out flow/$(LEVEL),flow/$(DESIGN)) \
+	    $(filter-out $(CONFIG),$(wildcard flow/$(LEVEL)/*)); do \
 	  ln -s $(abspath .)/$$path $(OUTLINE_BAD)/tree/$$path; \
 	done
 	awk '$$1 == "set" && $$2 == "die_width" { $$3 = sprintf("%.3f", $$3 * 0.9); cut++ } { print } \

@@ -9,7 +9,7 @@ set read_views 1
 source flow/common/libraries.tcl
 read_verilog $::env(STAGE_IN)
 link_design $design
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

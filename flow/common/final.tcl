@@ -36,7 +36,7 @@ write_verilog $stage_dir/$stage.v
 # port paths by 4 ps in the partition and up to 38 ps in the top.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 set report $stage_dir/timing.rpt
 report_clock_skew > $report
@@ -52,7 +52,7 @@ source flow/common/figures.tcl
 # ones, which they replace command by command, so this comes last.
 foreach timing_mode {func shift} {
   if {$timing_mode ne "func"} {
-    read_sdc constraints/$level/$timing_mode.sdc
+    read_sdc constraints/$design/$timing_mode.sdc
   }
   report_checks -path_delay max -scenes SS -group_path_count 10000000 -format end -digits 3 \
     > $stage_dir/endpoints_${timing_mode}_setup_SS.rpt

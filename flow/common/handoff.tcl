@@ -27,7 +27,7 @@ write_verilog -remove_cells $physical $stage_dir/$design.v
 puts "handoff: wrote $stage_dir/$design.v without supplies and [llength $physical] kinds of cell without signal pins"
 
 # copy the project's own constraints beside the resolved ones
-foreach sdc [lsort [glob constraints/$level/*.sdc]] {
+foreach sdc [lsort [glob constraints/$design/*.sdc]] {
   file copy -force $sdc $stage_dir
 }
-puts "handoff: copied [llength [glob constraints/$level/*.sdc]] SDC files of $level"
+puts "handoff: copied [llength [glob constraints/$design/*.sdc]] SDC files of $level"

@@ -62,7 +62,7 @@ suppress_message STA 1212
 source flow/common/timing_libraries.tcl
 read_spef $stage_dir/${design}_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
+read_sdc constraints/$design/$mode.sdc
 
 set sdc $stage_dir/${design}_${mode}_$corner.sdc
 write_sdc -no_timestamp -digits 4 $sdc

@@ -20,7 +20,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 set read_views 0
 source flow/common/libraries.tcl
 read_db $::env(STAGE_IN)
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 
 # set wire values and routing layers
 source $platform/setRC.tcl

@@ -18,7 +18,7 @@ detailed_route -output_drc $stage_dir/route_drc.rpt \
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 
 # repair on extracted wires where the tool can, and route what the repair touched

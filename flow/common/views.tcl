@@ -12,7 +12,7 @@ set corners [list $corner]
 set read_views 0
 source flow/common/libraries.tcl
 read_db $::env(STAGE_IN)
-read_sdc constraints/$level/views.sdc
+read_sdc constraints/$design/views.sdc
 set_propagated_clock [all_clocks]
 
 # time the extracted wires and write the Liberty view

@@ -16,7 +16,8 @@ eco: check-base
 # one change for each level
 ECO_SCRIPT_coil_group := flow/eco/round_half_even.tcl
 ECO_SCRIPT_kspace_engine := flow/eco/lanes_starved.tcl
-script = $(if $(filter eco,$(1)),$(ECO_SCRIPT_$(LEVEL)),$(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl))
+ECO_SCRIPT_kspace_engine_compact := flow/eco/lanes_starved.tcl
+script = $(if $(filter eco,$(1)),$(ECO_SCRIPT_$(LEVEL)),$(firstword $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl))
 input = $(if $(filter eco,$(1)),build/$(LEVEL)/final/final.odb,$(call result,$(call before,$(1))))
 
 # the respin's partition under the respin's top

@@ -123,7 +123,7 @@ detailed_placement
 # count from the mean clock arrival at the registers.
 source flow/common/restitch.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 

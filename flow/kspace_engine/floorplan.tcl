@@ -11,7 +11,7 @@ source flow/common/libraries.tcl
 
 read_verilog $::env(STAGE_IN)
 link_design $design
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$design/func.sdc
 
 # find the partitions and the coil memories by their cells
 set block [ord::get_db_block]

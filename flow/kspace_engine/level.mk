@@ -3,6 +3,7 @@
 # The supply grid and the pins are part of the floorplan stage, since the
 # pins must keep off the grid's M5 straps.
 STAGES_kspace_engine := floorplan scan spares global stitch timed detail clock groute route final
+STAGES_kspace_engine_compact := $(STAGES_kspace_engine)
 
 # partition views: the abstract and a timing view for each corner
 TOP_VIEWS ?= build/coil_group/views
@@ -10,9 +11,11 @@ PARTITION_GDS ?= build/coil_group/gds/coil_group.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/coil_group.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/coil_group_$(corner).lib)
 STAGE_ENV_kspace_engine := BLOCK_VIEWS=$(TOP_VIEWS)
 STAGE_INPUTS_kspace_engine := $(TOP_VIEW_FILES) flow/kspace_engine/power_grid.tcl
+STAGE_ENV_kspace_engine_compact := $(STAGE_ENV_kspace_engine)
+STAGE_INPUTS_kspace_engine_compact := $(STAGE_INPUTS_kspace_engine)
 
 # the top is synthesized with the partition as a black box timed by its view
-ifeq ($(LEVEL),kspace_engine)
+ifeq ($(DESIGN),kspace_engine)
 export SYNTH_BLOCK_LIBS := $(TOP_VIEWS)/coil_group_SS.lib
 endif
 
@@ -20,7 +23,7 @@ endif
 # the partition's own GDS beside the kit's cells. The partition's abstract is
 # named by its full path, since the reader counts LEF paths from the DEF's
 # folder.
-ifeq ($(LEVEL),kspace_engine)
+ifeq ($(DESIGN),kspace_engine)
 gds: GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/coil_group.lef)
@@ -31,6 +34,7 @@ endif
 # The floorplan check must fail on a layout with one port on the wrong
 # edge: the ingress valid of the top, the window load of the partition.
 BAD_PORT_kspace_engine := s_axis_tvalid
+BAD_PORT_kspace_engine_compact := s_axis_tvalid
 BAD_PORT_coil_group := window_load
 BAD_DEF := $(BUILD)/check/misplaced_port.def
 
