@@ -8,12 +8,14 @@ include tools/tools.mk
 # level and its build folder
 LEVEL ?= coil_group
 BUILD := build/$(LEVEL)
-LEVELS := coil_group kspace_engine
 
-# The compact top is a level of its own, laid out from the top's RTL and
-# constraints on another floorplan. DESIGN names the RTL module, the
-# constraints and the flow scripts that a level shares with another.
+# Partitions are hardened first, and every top level places them from their views and GDS.
+# The compact top is a level of its own, laid out from the top's RTL and constraints on
+# another floorplan. DESIGN names the RTL module, the constraints and the flow scripts that
+# a level shares with another.
+PARTITION_LEVELS := coil_group
 TOP_LEVELS := kspace_engine kspace_engine_compact
+LEVELS := $(PARTITION_LEVELS) $(TOP_LEVELS)
 DESIGN_kspace_engine_compact := kspace_engine
 DESIGN = $(or $(DESIGN_$(LEVEL)),$(LEVEL))
 
@@ -118,15 +120,17 @@ picture: $(PLACED)
 
 place: report picture
 
-# GDS of the final layout, merged with the kit's cells
+# GDS of the final layout, merged with the kit's cells. Every file that the merge reads is an
+# input by content, so a top's GDS is merged again when a partition's GDS or abstract changes.
 GDS_DIR = $(BUILD)/gds
 FINAL_DEF = $(BUILD)/final/final.def
+GDS_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 GDS_CELLS = $(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 gds: final
-	$(call stage,gds,$(FINAL_DEF) flow/common/gds.py,$(LEVEL) $(GDS_LEFS) $(GDS_CELLS),\
+	$(call stage,gds,$(FINAL_DEF) flow/common/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(LEVEL) $(GDS_LEFS) $(GDS_CELLS),\
 	  $(call GDS_RUN,$(LEVEL),$(FINAL_DEF),$(GDS_DIR)/$(LEVEL).gds,$(GDS_LEFS),$(GDS_CELLS),fakeram) \
 	  2>&1 | tee $(GDS_DIR)/gds.log)
 

@@ -19,11 +19,12 @@ ifeq ($(DESIGN),kspace_engine)
 export SYNTH_BLOCK_LIBS := $(TOP_VIEWS)/coil_group_SS.lib
 endif
 
-# The top's GDS takes the coil memories' and the partition's abstracts, and
+# A top's GDS takes the coil memories' and the partition's abstracts, and
 # the partition's own GDS beside the kit's cells. The partition's abstract is
 # named by its full path, since the reader counts LEF paths from the DEF's
-# folder.
-ifeq ($(DESIGN),kspace_engine)
+# folder. The GDS stage hashes each of these files, so a partition cut again
+# merges again into every top.
+ifneq ($(filter $(LEVEL),$(TOP_LEVELS)),)
 gds: GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/coil_group.lef)
