@@ -24,7 +24,7 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -thread
 # GDS merge: layout name, DEF, GDS, LEF files, cell GDS files, names of cells without layout
 GDS_TOOL ?= klayout
 GDS_RUN = $(GDS_TOOL) -zz -rd top=$(1) -rd layout_def=$(2) -rd out=$(3) \
-	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd "lefs=$(4)" -rd "cells=$(5)" \
+	-rd tech=$(GDS_TECH) -rd "lefs=$(4)" -rd "cells=$(5)" \
 	-rd "allow_empty=$(6)" -r flow/common/gds.py
 
 # simulation
