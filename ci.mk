@@ -38,7 +38,9 @@ ci-function:
 # outline's bad input, the spare-cell check of each final layout, the
 # channels of the top, and the respin with its XOR against a base that must
 # be the released one; in the respin the top's spare check also compares the
-# used flops' roles with the crossings of its configuration
+# used flops' roles with the crossings of its configuration. The digest
+# checks see their bad inputs here; the respin itself is held to the signed-off
+# one by make signoff, since every build cuts it again.
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
@@ -49,7 +51,7 @@ ci-layout:
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares kspace_engine-check-spares-roles-bad REVISION=respin
-	$(MAKE) xor xor-bad check-base-bad
+	$(MAKE) xor xor-bad check-base-bad check-respin-bad
 
 # The floorplan must stop on a copy of the level's settings whose fixed die is
 # 10% narrower. The copy runs the stage's own scripts from a scratch tree that
@@ -99,7 +101,8 @@ ci-checks:
 
 # Both revisions rebuilt to GDS and signed off in full at every level, the
 # base and then the respin made from it, with the XOR of each respin level
-# against its base and the project's own checks of each revision: floorplan
+# against its base, the respin held to the release's digests, and the
+# project's own checks of each revision: floorplan
 # targets on the placed and final layouts, spare cells, flat timing across
 # both levels, equivalence, scan shift, unknown values and the hand-off
 # SDC, whose read-back slack must match each run's. SIGNOFF_ARGS = --release holds each run to the release bars. Each
@@ -111,7 +114,7 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS
 .PHONY: signoff signoff-layout signoff-respin-layout signoff-checks signoff-respin-checks
 .PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
 signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
-	$(MAKE) -j1 xor
+	$(MAKE) -j1 xor check-respin
 	$(MAKE) -j1 handoff-compare handoff-compare-bad
 	$(MAKE) -j1 handoff-compare handoff-compare-bad REVISION=respin
 	$(MAKE) -j1 worst-paths

@@ -8,12 +8,12 @@ RESPIN_ROOT ?= build/respin
 xor_run = $(XOR_PYTHON) scripts/xor_gds.py $(1) $(2) $(3) --threads $(THREADS)
 
 # digests of the released base, which the XOR holds its base to
-include scripts/base_digests.mk
+include scripts/digests.mk
 
 # Compare each level's respin with its base, once the base is known to be the released one. A
 # level whose respin GDS is not there fails.
 xor:
-	@python3 scripts/base_digests.py check build $(BASE_DIGESTS) $(XOR_LEVELS) \
+	@$(DIGESTS) check base build $(BASE_DIGESTS) $(call digest_levels,$(XOR_LEVELS)) \
 	  || { echo "xor: the base in build/ is not the released one, so no level was compared"; exit 1; }
 	@failed=0; \
 	for level in $(XOR_LEVELS); do \

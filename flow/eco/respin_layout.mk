@@ -9,8 +9,9 @@ RTL_kspace_engine := $(patsubst rtl/%,build/respin/rtl/%,$(RTL_kspace_engine))
 export RTL_ROOT := build/respin/rtl
 STAGES_respin := eco final
 
-# The change is cut from the released base alone: the stage stops when the base's final layout,
-# GDS, abstract or netlist differs from the digests in flow/eco/base.sha256.
+# The change is cut from the released base alone: the stage stops when a file of the base differs
+# from the digests in flow/eco/base.sha256, which hold the final database and scan chains that the
+# change reads beside the final layout, GDS, abstract and netlist.
 eco: check-base
 
 # one change for each level
