@@ -379,7 +379,7 @@ clean:
 # project checks: equivalence, scan shift and unknown-value simulation
 -include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
 -include eco/respin.mk
--include scripts/cell_classes.mk scripts/xor.mk scripts/channels.mk
+-include scripts/cell_classes.mk scripts/xor.mk scripts/channels.mk scripts/partition_gds.mk
 
 # equivalence proofs of the testbench's surviving mutants
 -include tests/proofs/proofs.mk

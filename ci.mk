@@ -36,7 +36,8 @@ ci-function:
 # both levels at full size through detailed routing and GDS, with the
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
 # outline's bad input, the spare-cell check of each final layout, the
-# channels of the top, and the respin with its XOR against a base that must
+# channels of the top, the partitions inside each top's GDS in both
+# revisions, and the respin with its XOR against a base that must
 # be the released one; in the respin the top's spare check also compares the
 # used flops' roles with the crossings of its configuration. The digest
 # checks see their bad inputs here; the respin itself is held to the signed-off
@@ -49,9 +50,17 @@ ci-layout:
 	$(MAKE) kspace_engine-check-spares-gated-bad
 	$(MAKE) channels channels-bad
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
+	$(partition_checks)
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
 	$(MAKE) coil_group-check-spares kspace_engine-check-spares kspace_engine-check-spares-roles-bad REVISION=respin
+	$(call partition_checks,REVISION=respin)
 	$(MAKE) xor xor-bad check-base-bad check-respin-bad
+
+# Each top's partitions against their own GDS, with the comparison's bad input
+# and the GDS stage's rerun on a changed partition GDS in the base.
+partition_checks = @for top in $(TOP_LEVELS); do \
+	  $(MAKE) LEVEL=$$top partition-gds $(if $(1),$(1),partition-gds-bad gds-input-bad) || exit 1; \
+	done
 
 # The floorplan must stop on a copy of the level's settings whose fixed die is
 # 10% narrower. The copy runs the stage's own scripts from a scratch tree that
@@ -103,7 +112,8 @@ ci-checks:
 # base and then the respin made from it, with the XOR of each respin level
 # against its base, the respin held to the release's digests, and the
 # project's own checks of each revision: floorplan
-# targets on the placed and final layouts, spare cells, flat timing across
+# targets on the placed and final layouts, spare cells, the partitions inside
+# each top's GDS, flat timing across
 # both levels, equivalence, scan shift, unknown values and the hand-off
 # SDC, whose read-back slack must match each run's. SIGNOFF_ARGS = --release holds each run to the release bars. Each
 # top's run follows its partition's. It runs outside CI and takes about two
@@ -154,6 +164,7 @@ signoff-checks: signoff-layout
 	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final
 	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares
 	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds || exit 1; done
 	$(MAKE) -j1 flat-timing
 	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
 
@@ -161,5 +172,6 @@ signoff-respin-checks: signoff-respin-layout signoff-checks
 	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
 	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares REVISION=respin
 	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds REVISION=respin || exit 1; done
 	$(MAKE) -j1 flat-timing REVISION=respin FLAT_DIR=build/respin/kspace_engine/flat_timing
 	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin

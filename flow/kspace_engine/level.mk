@@ -5,9 +5,11 @@
 STAGES_kspace_engine := floorplan scan spares global stitch timed detail clock groute route final
 STAGES_kspace_engine_compact := $(STAGES_kspace_engine)
 
-# partition views: the abstract and a timing view for each corner
+# partition views (the abstract and a timing view for each corner) and the
+# GDS of every partition that a top merges
 TOP_VIEWS ?= build/coil_group/views
 PARTITION_GDS ?= build/coil_group/gds/coil_group.gds
+BLOCK_GDS = $(PARTITION_GDS)
 TOP_VIEW_FILES := $(TOP_VIEWS)/coil_group.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/coil_group_$(corner).lib)
 STAGE_ENV_kspace_engine := BLOCK_VIEWS=$(TOP_VIEWS)
 STAGE_INPUTS_kspace_engine := $(TOP_VIEW_FILES) flow/kspace_engine/power_grid.tcl
@@ -29,7 +31,7 @@ gds: GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/coil_group.lef)
 gds: GDS_CELLS = $(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
-	$(PARTITION_GDS)
+	$(BLOCK_GDS)
 endif
 
 # The floorplan check must fail on a layout with one port on the wrong
