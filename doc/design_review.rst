@@ -14,8 +14,9 @@ placed timing at SS (flow stage ``place``), the floorplan check
 sign-off runs of each level. Findings 7 and 8 are covered by the respin's
 equivalence proof and timing sign-off, which are planned with the respin, and
 by testbench runs on the patched design with ``+revision=respin``. Findings 19
-and 20 come from a review of the respin's plan, made by reading alone, and
-findings 21 to 25 from a review of release 1.0, also made by reading alone.
+and 20 come from a review of the respin's plan, made by reading alone,
+findings 21 to 25 from a review of release 1.0, and findings 26 and 27 from a
+review of release 1.0.1, both also made by reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,41 @@ findings 21 to 25 from a review of release 1.0, also made by reading alone.
      - ``make handoff-read`` and ``handoff-compare`` (within 1 ps of
        sign-off at every mode and corner, same reference registers) and
        their bad inputs, in ``make signoff`` of run 17
+   * - 26
+     - The base's digests held the final DEF, GDS, LEF view and netlist,
+       while the respin's change stage opens the base's final database and
+       scan chains, and ``check-base-bad`` damaged the final DEF, which the
+       change never opens. A database whose routing differed from the
+       released DEF would pass ``check-base``, the change would be cut from
+       it, and the XOR accepts any difference in M1 to M7. The signed-off
+       respin had no digest at all.
+     - moderate
+     - ``flow/eco/base.sha256`` also holds each level's final database and
+       scan chains. It was written again from the build of run 17, and every
+       earlier entry kept its value. The signed-off respin's final DEF and
+       GDS of each level stand in ``flow/eco/respin.sha256``, with the
+       partition's SS and FF timing views, which the top's change reads and
+       which belong to the respin, not the base. ``make check-respin``
+       compares a built respin with them.
+     - ``make check-base-bad`` (a copy of the partition's final database
+       with one cell moved must fail, and no other file) and
+       ``check-respin-bad`` (a respin DEF with one cell moved), in CI;
+       ``check-respin`` in ``make signoff``
+   * - 27
+     - The top's GDS stage hashed the top's final DEF and the merge script,
+       and named the partition's GDS and abstract by path alone. Once the
+       partition's respin was cut again, the top's DEF came out the same, so
+       the stage found its inputs unchanged and kept the old partition inside
+       the top's GDS. Nothing compared the partition inside a top with the
+       partition's own GDS, and the top's XOR allows any metal difference.
+     - serious
+     - The technology file and every LEF and GDS that the merge reads are
+       inputs of the GDS stage by content, at every level. A check compares
+       each partition instance in each top's GDS with the partition's own
+       GDS, by cell tree and by XOR of each cell on every layer, in both
+       revisions.
+     - ``make kspace_engine-gds-input-bad`` (a partition GDS with one more
+       M3 wire must make the top's GDS stage run again, which the old input
+       list did not), ``partition-gds-bad`` (the same wire must fail the
+       comparison), and ``partition-gds`` of both revisions, in CI and
+       ``make signoff``

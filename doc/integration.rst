@@ -314,13 +314,24 @@ respin's in ``build/respin/<level>/``, after the base.
      - the respin's GDS against the base's, layer by layer
      - ``build/respin/<level>/xor/xor.txt``
 
-The SHA-256 of each level's final DEF, GDS, LEF view and final netlist in
-release 1.0 (run 14, commit ``3a9c2cd``) are committed in
-``flow/eco/base.sha256``. ``make check-base LEVEL=<level>`` compares a build
-with them, so you can tell whether the views in front of you are the released
-base. A rebuild from the release commit at 8 threads gives the same files,
-and the GDS carries no time stamp. The respin's change stage and ``make xor``
-stop when the base that they read differs from these digests.
+The SHA-256 of each level's released base stand in ``flow/eco/base.sha256``:
+the final DEF, the final database and the scan chains that the respin's
+change stage opens, the GDS, the LEF view and the final netlist. They were
+written from the build of run 17 (commit ``9a035a9``). The entries of release
+1.0 (run 14, commit ``3a9c2cd``) kept their values, and run 17 found both
+final databases equal to run 14's. ``make check-base LEVEL=<level>`` compares
+a build with them, so you can tell whether the views in front of you are the
+released base. A rebuild from the release commit at
+8 threads gives the same files, and the GDS carries no time stamp. The
+respin's change stage and ``make xor`` stop when the base that they read
+differs from these digests.
+
+The signed-off respin of run 17 stands in ``flow/eco/respin.sha256``: the
+final DEF and GDS of each level, and the partition's SS and FF timing views,
+which the top's change reads. ``make check-respin`` compares the respin in
+``build/respin/`` with them, so a rebuilt release can be shown equal to the
+signed-off one. Every build cuts the respin again from the base, so only a
+respin that passes this check is the released one.
 
 The hand-off SDC stands alone: it sources no file and calls no procedure of
 the project or of the sign-off installation. The port budgets count from the
@@ -344,12 +355,17 @@ recovery, removal and clock gating checks.
 To integrate a revision, read the top's LEF and Liberty (or its netlist,
 SPEF and SDC for flat timing), and merge its GDS with the partition's GDS of
 the same revision, which the top's GDS already holds, and the SRAMs' own
-layouts. The respin changes no port, pin, outline or timing arc name. Its
-only change seen at the ports is ``STATUS`` bit 4 (``lanes_starved``), which
-reads 0 in the base and is specified in the interface specification; the
-partitions' ``result_data`` rounds half to even in the respin, which shows in
-the filled rows on ``m_axis_tdata``. Take the views of both levels from one
-revision: the respin's top is timed with the respin's partition views.
+layouts. ``make kspace_engine-partition-gds`` checks that each partition
+instance in the top's GDS equals the partition's own GDS, by cell tree and
+by XOR of every layer. Note that the top's GDS holds the shapes of each kit
+cell that the partition uses twice, once from the kit's GDS and once from
+the partition's, and the two copies coincide. The respin changes no port,
+pin, outline or timing arc name. Its only change seen at the ports is
+``STATUS`` bit 4 (``lanes_starved``), which reads 0 in the base and is
+specified in the interface specification; the partitions' ``result_data``
+rounds half to even in the respin, which shows in the filled rows on
+``m_axis_tdata``. Take the views of both levels from one revision: the
+respin's top is timed with the respin's partition views.
 
 ``make flat-timing`` times both levels flat from these views, in ``func`` and
 ``shift`` at SS and FF. On the base of run 14, with the SPEF of the

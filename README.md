@@ -149,10 +149,12 @@ fixed in `flow/coil_group/config.tcl` (die 122.148 x 82.620 um, core
 216.000 um); the floorplan still derives them, prints the derived size
 beside the fixed one, and stops when the netlist no longer fits
 (`make coil_group-floorplan-bad`). The SHA-256 of each level's released
-final DEF, GDS, LEF view and final netlist (run 14, commit `3a9c2cd`) are
-in `flow/eco/base.sha256`, and the respin's change stage and `make xor`
-stop on a base that differs. A later RTL
-change needs a reason from a report, a review or a failing test.
+final DEF, final database, scan chains, GDS, LEF view and final netlist
+(run 17, commit `9a035a9`, equal to run 14's) are in `flow/eco/base.sha256`,
+and the respin's change stage and `make xor` stop on a base that differs.
+The signed-off respin's final DEF and GDS of each level, and the partition's
+timing views that the top's change reads, are in `flow/eco/respin.sha256`.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -175,9 +177,11 @@ of each placed level, the spare-cell check of each final layout, the hand-off
 SDC read back, the XOR of each respin level against its base, the router,
 slack and frozen checks of each routed level, the equivalence proofs, the
 scan shift simulation of every chain and the unknown-value simulation of each
-revision, the channel check of the top, the respin's base held to the
-released base's digests, and each own check's bad input (among them a die
-10% narrower, a base DEF with one cell moved, swapped synchronizer stages in
+revision, the channel check of the top, the partitions inside each top's
+GDS against their own GDS, the respin's base held to the released base's
+digests, and each own check's bad input (among them a die 10% narrower, a
+base database with one cell moved, a partition GDS with one more wire, which
+must also make the top's GDS stage run again, swapped synchronizer stages in
 the respin's used spares, and an ingress that stops holding
 `s_axis_tready` low during a computation). A clean run takes about 70
 minutes on this machine.
@@ -193,7 +197,9 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner (sign-off's extraction) and a resolved SDC of each mode and corner |
 | `make handoff-compare` | both levels' hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF |
 | `make check-base LEVEL=...` | a level's base in `build/` against the released base's digests in `flow/eco/base.sha256` |
-| `make base-digests DIGEST_BUILD=... DIGEST_RUN=... DIGEST_COMMIT=...` | writes `flow/eco/base.sha256` from a build |
+| `make check-respin` | every level's respin in `build/respin/` against the signed-off respin's digests in `flow/eco/respin.sha256` |
+| `make base-digests DIGEST_BUILD=... DIGEST_RUN=... DIGEST_COMMIT=...` | writes `flow/eco/base.sha256` from a build (`respin-digests` the respin's); an entry that changes needs `DIGEST_REPLACE=yes` |
+| `make kspace_engine-partition-gds` | each partition instance in the top's GDS against the partition's own GDS, by cell tree and XOR |
 | `make channels` | every channel of the routed top, with what it holds; fails a plain channel over 10 um |
 | `make worst-paths` | the worst setup and hold path of each level, mode and corner of the sign-off runs in `build/signoff` |
 | `make respin-rtl` | the respin's RTL: `rtl/` with the patches in `eco/`, in `build/respin/rtl/` |
