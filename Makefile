@@ -95,6 +95,8 @@ help:
 	@echo "  after final: check-floorplan-final | check-spares | check-spares-bad | handoff | timing-scatter | timing-scatter-bad"
 	@echo "  both levels: flat-timing | flat-timing-bad | handoff-compare | handoff-compare-bad"
 	@echo "  also: gds | views | final-picture | layout (all three)"
+	@echo "  top levels: partition-gds | partition-gds-bad | gds-input-bad"
+	@echo "  digests: check-base | check-base-bad | check-respin | check-respin-bad | base-digests | respin-digests"
 	@echo "  or LEVEL-STAGE, such as coil_group-place; LEVEL is now $(LEVEL)"
 
 # synthesis

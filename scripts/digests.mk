@@ -34,42 +34,43 @@ check-respin:
 
 # The base check must fail on a copy of the partition's base whose final database, which the
 # change stage opens, has one cell moved by a site, and on that file alone.
+BAD_LEVEL := $(firstword $(PARTITION_LEVELS))
 BASE_BAD := build/base_bad
-BASE_BAD_LINKED := final/final.def final/final.v clock/chains.txt gds/coil_group.gds views/coil_group.lef
+BASE_BAD_LINKED := final/final.def final/final.v clock/chains.txt gds/$(BAD_LEVEL).gds views/$(BAD_LEVEL).lef
 check-base-bad:
 	@rm -rf $(BASE_BAD)
-	@mkdir -p $(addprefix $(BASE_BAD)/coil_group/,final clock gds views)
+	@mkdir -p $(addprefix $(BASE_BAD)/$(BAD_LEVEL)/,final clock gds views)
 	@for file in $(BASE_BAD_LINKED); do \
-	  ln -s $(abspath build/coil_group)/$$file $(BASE_BAD)/coil_group/$$file; \
+	  ln -s $(abspath build/$(BAD_LEVEL))/$$file $(BASE_BAD)/$(BAD_LEVEL)/$$file; \
 	done
-	MOVE_IN=build/coil_group/final/final.odb MOVE_OUT=$(BASE_BAD)/coil_group/final/final.odb \
+	MOVE_IN=build/$(BAD_LEVEL)/final/final.odb MOVE_OUT=$(BASE_BAD)/$(BAD_LEVEL)/final/final.odb \
 	  $(call CHECK_RUN,scripts/move_cell.tcl) > $(BASE_BAD)/move_cell.log 2>&1 || { cat $(BASE_BAD)/move_cell.log; exit 1; }
 	@grep '^move_cell: ' $(BASE_BAD)/move_cell.log
-	@if $(DIGESTS) check base $(BASE_BAD) $(BASE_DIGESTS) --partitions coil_group > $(BASE_BAD)/check.log 2>&1; then \
+	@if $(DIGESTS) check base $(BASE_BAD) $(BASE_DIGESTS) --partitions $(BAD_LEVEL) > $(BASE_BAD)/check.log 2>&1; then \
 	  cat $(BASE_BAD)/check.log; echo "check-base-bad: the check passed a base database with a moved cell"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL) ' $(BASE_BAD)/check.log
 	@test "$$(grep -c '^FAIL ' $(BASE_BAD)/check.log)" = 1 -a "$$(grep -c '^PASS ' $(BASE_BAD)/check.log)" = 5 \
-	  && grep -q '^FAIL base: $(BASE_BAD)/coil_group/final/final.odb differs' $(BASE_BAD)/check.log \
+	  && grep -q '^FAIL base: $(BASE_BAD)/$(BAD_LEVEL)/final/final.odb differs' $(BASE_BAD)/check.log \
 	  || { echo "check-base-bad: the check did not fail the moved database alone"; exit 1; }
 	@echo "check-base-bad: the check failed the base database with a moved cell, as it must"
 
 # The respin check must fail on a copy of the partition's respin whose final DEF has one cell
 # moved by a site, and on that file alone.
 RESPIN_BAD := build/respin_bad
-RESPIN_BAD_LINKED := gds/coil_group.gds views/coil_group_SS.lib views/coil_group_FF.lib
+RESPIN_BAD_LINKED := gds/$(BAD_LEVEL).gds views/$(BAD_LEVEL)_SS.lib views/$(BAD_LEVEL)_FF.lib
 check-respin-bad:
 	@rm -rf $(RESPIN_BAD)
-	@mkdir -p $(addprefix $(RESPIN_BAD)/coil_group/,final gds views)
+	@mkdir -p $(addprefix $(RESPIN_BAD)/$(BAD_LEVEL)/,final gds views)
 	@for file in $(RESPIN_BAD_LINKED); do \
-	  ln -s $(abspath build/respin/coil_group)/$$file $(RESPIN_BAD)/coil_group/$$file; \
+	  ln -s $(abspath build/respin/$(BAD_LEVEL))/$$file $(RESPIN_BAD)/$(BAD_LEVEL)/$$file; \
 	done
-	python3 scripts/move_cell.py build/respin/coil_group/final/final.def $(RESPIN_BAD)/coil_group/final/final.def
-	@if $(DIGESTS) check respin $(RESPIN_BAD) $(RESPIN_DIGESTS) --partitions coil_group > $(RESPIN_BAD)/check.log 2>&1; then \
+	python3 scripts/move_cell.py build/respin/$(BAD_LEVEL)/final/final.def $(RESPIN_BAD)/$(BAD_LEVEL)/final/final.def
+	@if $(DIGESTS) check respin $(RESPIN_BAD) $(RESPIN_DIGESTS) --partitions $(BAD_LEVEL) > $(RESPIN_BAD)/check.log 2>&1; then \
 	  cat $(RESPIN_BAD)/check.log; echo "check-respin-bad: the check passed a respin with a moved cell"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL) ' $(RESPIN_BAD)/check.log
 	@test "$$(grep -c '^FAIL ' $(RESPIN_BAD)/check.log)" = 1 -a "$$(grep -c '^PASS ' $(RESPIN_BAD)/check.log)" = 3 \
-	  && grep -q '^FAIL respin: $(RESPIN_BAD)/coil_group/final/final.def differs' $(RESPIN_BAD)/check.log \
+	  && grep -q '^FAIL respin: $(RESPIN_BAD)/$(BAD_LEVEL)/final/final.def differs' $(RESPIN_BAD)/check.log \
 	  || { echo "check-respin-bad: the check did not fail the moved DEF alone"; exit 1; }
 	@echo "check-respin-bad: the check failed the respin with a moved cell, as it must"
