@@ -39,9 +39,9 @@ ci-function:
 # channels of the top, the partitions inside each top's GDS in both
 # revisions, and the respin with its XOR against a base that must
 # be the released one; in the respin the top's spare check also compares the
-# used flops' roles with the crossings of its configuration. The digest
-# checks see their bad inputs here; the respin itself is held to the signed-off
-# one by make signoff, since every build cuts it again.
+# used flops' roles and wiring with the crossings of its configuration. The
+# digest checks see their bad inputs here; the respin itself is held to the
+# signed-off one by make signoff, since every build cuts it again.
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
 	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
@@ -52,7 +52,8 @@ ci-layout:
 	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
 	$(partition_checks)
 	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares kspace_engine-check-spares-roles-bad REVISION=respin
+	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
+	$(MAKE) kspace_engine-check-spares-roles-bad kspace_engine-check-spares-bypass-bad REVISION=respin
 	$(call partition_checks,REVISION=respin)
 	$(MAKE) xor xor-bad check-base-bad check-respin-bad
 

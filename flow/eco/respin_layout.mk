@@ -60,3 +60,22 @@ check-spares-roles-bad: final
 	@grep -E '^(PASS|FAIL) ' $(ROLES_BAD)/check.log
 	@grep -q '^FAIL roles .*first_stage is spare_[0-9_]*flop[0-9] in the used list' $(ROLES_BAD)/check.log
 	@echo "check-spares-roles-bad: the check failed the swapped stages, as it must"
+
+# The role check must also fail on a copy of the final DEF whose second synchronizer stage takes
+# its D from the net that feeds the first stage, so the sticky flop reaches it without the first.
+BYPASS_BAD := $(CHECKS)/spares_bypass_bad
+.PHONY: check-spares-bypass-bad
+check-spares-bypass-bad: final
+	@test -n "$(CHECK_CROSSINGS)" || { echo "check-spares-bypass-bad: $(LEVEL) has no crossings to compare"; exit 1; }
+	@mkdir -p $(BYPASS_BAD)
+	first=$$(awk '$$2 == "first_stage" { print $$1 }' $(CHECK_USED)); \
+	second=$$(awk '$$2 == "second_stage" { print $$1 }' $(CHECK_USED)); \
+	test -n "$$first" -a -n "$$second" || { echo "check-spares-bypass-bad: no stages in $(CHECK_USED)"; exit 1; }; \
+	python3 scripts/rewire_pin.py $(FINAL_DEF) $(BYPASS_BAD)/bypass.def "$$second" D "$$first" D
+	@if CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(BYPASS_BAD)/bypass.def CHECK_USED=$(CHECK_USED) $(STAGE_ENV_$(LEVEL)) \
+	    $(call CHECK_RUN,scripts/check_spares.tcl) > $(BYPASS_BAD)/check.log 2>&1; then \
+	  echo "check-spares-bypass-bad: the check passed a second stage wired past the first"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(BYPASS_BAD)/check.log
+	@grep -q '^FAIL roles .*(second_stage) does not take D from .*(first_stage)' $(BYPASS_BAD)/check.log
+	@echo "check-spares-bypass-bad: the check failed the second stage wired past the first, as it must"
