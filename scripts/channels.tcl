@@ -1,9 +1,5 @@
 # Channels of the top level
 
-# The specification's limit on plain channels, in um. A pin channel between
-# facing coil memories, a placement band with logic rows and a strip at the
-# die edge are reported but not held to it.
-set channel_limit 10.0
 set tolerance 0.005
 
 set failures 0
@@ -31,14 +27,14 @@ proc unreadable {what} {
   finish
 }
 
-foreach name {CHANNELS_DB CHANNELS_DIR} {
+foreach name {CHANNELS_LEVEL CHANNELS_DB CHANNELS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     unreadable "$name is not set"
   }
 }
 set database $::env(CHANNELS_DB)
 set out $::env(CHANNELS_DIR)
-set level kspace_engine
+set level $::env(CHANNELS_LEVEL)
 puts "channels: $level, $database"
 
 # read the flow's settings in an interpreter of their own
@@ -77,6 +73,12 @@ proc box_um {box} {
 }
 set die [box_um [$block getDieArea]]
 lassign $die die_xl die_yl die_xh die_yh
+
+# class bounds from the level's settings
+set channel_limit [setting channel_limit]
+set utilization_floor [expr {[setting utilization] - [setting utilization_tolerance]}]
+set signal_layers [setting signal_layers]
+set routing_adjustment [setting routing_adjustment]
 
 # sort the instances into partitions, coil memories and standard cells
 set partitions {}
@@ -326,6 +328,72 @@ foreach cell $cells {
       break
     }
   }
+}
+
+# Memories and cells without fill in the spine, against the spine's area: the
+# spine may grow across its height or width until they fill it at the floor of
+# the level's utilization.
+set occupied 0.0
+foreach inst $memories {
+  set master [$inst getMaster]
+  set occupied [expr {$occupied + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach cell $cells {
+  lassign $cell name master x y area
+  if {$x > $spine_xl && $x < $spine_xh && ![regexp {^(FILLER|DECAP)} $master]} {
+    set occupied [expr {$occupied + $area}]
+  }
+}
+set spine_width [expr {$spine_xh - $spine_xl}]
+set spine_height [expr {$die_yh - $die_yl}]
+set spine_filled [expr {$occupied / ($spine_width * $spine_height)}]
+set spine_room_x [expr {$occupied / ($utilization_floor * $spine_height) - $spine_width}]
+set spine_room_y [expr {$occupied / ($utilization_floor * $spine_width) - $spine_height}]
+puts [format "channels: spine %.3f x %.3f um holds %.0f um2 of memories and cells, %.1f%%; at %.0f%% it could be %.3f um wider or %.3f um higher" \
+  $spine_width $spine_height $occupied [expr {100 * $spine_filled}] [expr {100 * $utilization_floor}] $spine_room_x $spine_room_y]
+
+# A memory pair's share of the spine's width at the utilization floor: what
+# the memories and the other gaps of its row leave, shared by the row's pairs.
+proc pair_share {low high} {
+  global memories regions occupied utilization_floor spine_height spine_xl spine_xh tolerance
+  set taken 0.0
+  foreach inst $memories {
+    lassign [box_um [$inst getBBox]] xl yl xh yh
+    if {$yl < $high && $yh > $low} {
+      set taken [expr {$taken + $xh - $xl}]
+    }
+  }
+  set pairs 0
+  foreach region $regions {
+    lassign $region kind class axis first second box
+    lassign $box xl yl xh yh
+    if {$axis ne "x" || $yl >= $high || $yh <= $low || $xl < $spine_xl - $tolerance || $xh > $spine_xh + $tolerance} continue
+    if {$kind eq "coil memory pair"} {
+      incr pairs
+    } else {
+      set taken [expr {$taken + $xh - $xl}]
+    }
+  }
+  return [expr {($occupied / ($utilization_floor * $spine_height) - $taken) / max($pairs, 1)}]
+}
+
+# share of each signal layer's tracks that global routing may use
+proc layer_number {name} {
+  return [string range $name 1 end]
+}
+proc usable_share {name} {
+  global routing_adjustment signal_layers
+  lassign [split $signal_layers -] low high
+  if {[layer_number $name] < [layer_number $low] || [layer_number $name] > [layer_number $high]} {
+    return 0.0
+  }
+  foreach {range adjustment} $routing_adjustment {
+    lassign [split $range -] first last
+    if {[layer_number $name] >= [layer_number $first] && [layer_number $name] <= [layer_number $last]} {
+      return [expr {1.0 - $adjustment}]
+    }
+  }
+  return 1.0
 }
 
 # tracks of each routing layer, as coordinates in database units
@@ -615,8 +683,8 @@ lappend text [format "Die %.3f x %.3f um, spine %.3f to %.3f um, %d routed signa
   [expr {$die_xh - $die_xl}] [expr {$die_yh - $die_yl}] $spine_xl $spine_xh $routed_nets]
 lappend text ""
 set summary {}
-lappend summary [format "%-3s %-22s %-9s %8s %8s %5s %6s %6s %6s %6s %6s %s" \
-  # kind class width length rows cells logic filled nets pins between]
+lappend summary [format "%-3s %-22s %-9s %8s %8s %8s %5s %6s %6s %6s %6s %6s %s" \
+  # kind class width bound length rows cells logic filled nets pins between]
 set widest_plain 0.0
 set plain_count 0
 for {set index 0} {$index < $count} {incr index} {
@@ -647,47 +715,20 @@ for {set index 0} {$index < $count} {incr index} {
   foreach class_name {spare clock buffer logic} {
     incr logic [dict get $tally [list $index $class_name]]
   }
+  set rows_area [expr {[dict exists $row_area $index] ? [dict get $row_area $index] : 0.0}]
+  set cells_area [expr {[dict exists $cell_area $index] ? [dict get $cell_area $index] : 0.0}]
+  set filled [expr {$rows_area > 0 ? [format "%.1f%%" [expr {100.0 * $cells_area / $rows_area}]] : "-"}]
   set facing [facing_pins $box]
   set pin_count 0
   foreach entry $facing {
     incr pin_count [lindex $entry 1]
   }
 
-  # Judge the region. A pin channel needs the pin edges of both memories on
-  # it, a placement band needs rows that hold logic; any other gap between
-  # blocks is a plain channel and must keep to the limit.
-  if {$class eq "pin" && [llength $facing] != 2} {
-    set class plain
-  }
-  if {$class eq "placement" && ($row_count == 0 || $logic == 0)} {
-    set class plain
-  }
-  set verdict PASS
-  set reason {}
-  switch -- $class {
-    plain {
-      incr plain_count
-      set widest_plain [expr {max($widest_plain, $width)}]
-      if {$width > $channel_limit + $tolerance} {
-        set verdict FAIL
-      }
-      set reason [format "plain channel, limit %.1f um" $channel_limit]
-    }
-    pin {
-      set reason "pin channel of a facing memory pair"
-    }
-    placement {
-      set reason "placement band, rows with logic"
-    }
-    outline {
-      set reason "strip at the die edge, not between blocks"
-    }
-  }
-  report $verdict "channel [expr {$index + 1}]" [format "%s %.3f um, %s (%s)" $kind $width $reason $between]
-
   # routing in the region, by layer
   set layer_lines {}
   set nets_in {}
+  set usable_tracks 0.0
+  set along_peak 0
   foreach name $routing_layers {
     set vertical [expr {[dict get $direction $name] eq "VERTICAL"}]
     set along [expr {($axis eq "x") == $vertical}]
@@ -712,15 +753,84 @@ for {set index 0} {$index < $count} {incr index} {
     lappend layer_lines [format "  %-4s %-6s %7d %7d %7d %7d %7d %10.1f %6.1f%%" $name \
       [expr {$along ? "along" : "across"}] [llength $coordinates] $taken [dict size $used] $peak \
       [dict size $layer_nets] $wire_length $share]
+    if {$along} {
+      set usable_tracks [expr {$usable_tracks + $free * [usable_share $name]}]
+      incr along_peak $peak
+    }
   }
+  set density [expr {$width > 0 ? $usable_tracks / $width : 0.0}]
 
-  set rows_area [expr {[dict exists $row_area $index] ? [dict get $row_area $index] : 0.0}]
-  set cells_area [expr {[dict exists $cell_area $index] ? [dict get $cell_area $index] : 0.0}]
-  set filled [expr {$rows_area > 0 ? [format "%.1f%%" [expr {100.0 * $cells_area / $rows_area}]] : "-"}]
-  lappend summary [format "%-3d %-22s %-9s %8.3f %8.3f %5d %6d %6d %6s %6d %6d %s" [expr {$index + 1}] $kind $class \
-    $width $length $row_count $cell_count $logic $filled [dict size $nets_in] $pin_count $between]
+  # Class and bound from the demand. A gap with rows that hold logic is a
+  # placement region, bounded by the cells that the spine must hold. A gap
+  # between two memory pin edges without rows is a pin channel, bounded by its
+  # pins' nets. Any other gap between blocks is a plain channel, bounded by the
+  # specification's limit, and its own wires must fit it.
+  set pair [expr {$class eq "pin" && [llength $facing] == 2}]
+  set pin_nets {}
+  foreach entry $facing {
+    lappend pin_nets {*}[lindex $entry 3]
+  }
+  set pin_nets [llength [lsort -unique $pin_nets]]
+  set pins_need [expr {$density > 0 ? $pin_nets / $density : 1e9}]
+  set tracks_need [expr {$density > 0 ? $along_peak / $density : 1e9}]
+  if {$row_count > 0 && $logic > 0} {
+    set class placement
+  } elseif {$class ne "outline"} {
+    set class [expr {$pair ? "pin" : "plain"}]
+  }
+  set verdict PASS
+  switch -- $class {
+    plain {
+      incr plain_count
+      set widest_plain [expr {max($widest_plain, $width)}]
+      set bound $channel_limit
+      set against [format "plain, bound %.3f um by the specification, its %d wires at the busiest cut need %.3f um" \
+        $bound $along_peak $tracks_need]
+      if {$width > $bound + $tolerance || $tracks_need > $width + $tolerance} {
+        set verdict FAIL
+      }
+    }
+    pin {
+      set bound [expr {max($channel_limit, $pins_need)}]
+      set against [format "pin channel, bound %.3f um by the %d nets of its %d pins, which need %.3f um" \
+        $bound $pin_nets $pin_count $pins_need]
+      if {$width > $bound + $tolerance} {
+        set verdict FAIL
+      }
+    }
+    placement {
+      set bound [expr {$width + ($axis eq "x" ? $spine_room_x : $spine_room_y)}]
+      if {$pair} {
+        set bound [pair_share $yl $yh]
+      }
+      set against [format "placement region, %s filled, bound %.3f um by the spine's cells at %.0f%%" \
+        $filled $bound [expr {100 * $utilization_floor}]]
+      if {$width > $bound + $tolerance} {
+        set verdict FAIL
+      }
+      if {$pair} {
+        append against [format ", pins need %.3f um for %d nets" $pins_need $pin_nets]
+        if {$pins_need > $width + $tolerance} {
+          set verdict FAIL
+        }
+      }
+    }
+    outline {
+      set bound 0.0
+      set against "strip at the die edge without rows, not between blocks"
+    }
+  }
+  report $verdict "channel [expr {$index + 1}]" [format "%s %.3f um, %s (%s)" $kind $width $against $between]
 
-  lappend text [format "Channel %d: %s, %s, %s" [expr {$index + 1}] $kind $reason $verdict]
+  set bound_text [format %.3f $bound]
+  if {$class eq "outline"} {
+    set bound_text -
+  }
+  lappend summary [format "%-3d %-22s %-9s %8.3f %8s %8.3f %5d %6d %6d %6s %6d %6d %s" [expr {$index + 1}] $kind $class \
+    $width $bound_text $length $row_count $cell_count $logic $filled \
+    [dict size $nets_in] $pin_count $between]
+
+  lappend text [format "Channel %d: %s, %s, %s" [expr {$index + 1}] $kind $against $verdict]
   lappend text [format "  between %s" $between]
   lappend text [format "  box %.3f %.3f %.3f %.3f um, width %.3f um, length %.3f um, runs %s" \
     $xl $yl $xh $yh $width $length [expr {$axis eq "x" ? "north-south" : "east-west"}]]
@@ -738,8 +848,8 @@ for {set index 0} {$index < $count} {incr index} {
   lappend text [format "  %-4s %-6s %7s %7s %7s %7s %7s %10s %7s" layer runs tracks supply used peak nets "wire um" share]
   lappend text {*}$layer_lines
 
-  # where the nets of a pin channel's memories leave it
-  if {$class eq "pin"} {
+  # where the nets of a memory pair's channel leave it
+  if {$pair} {
     set nets {}
     foreach entry $facing {
       lappend nets {*}[lindex $entry 3]
@@ -779,7 +889,14 @@ report [expr {$plain_count > 0 && $widest_plain <= $channel_limit + $tolerance ?
 set file [open $out/channels.txt w]
 puts $file [join $summary \n]
 puts $file ""
-puts $file "Columns: width and length in um, rows and cells (fill left out) inside the box, logic = logic,"
+puts $file "Classes: a placement region holds rows with logic, and its bound is its width plus what the spine"
+puts $file "may grow before its memories and cells fill it at the floor of the level's utilization; for the"
+puts $file "channel of a memory pair, an equal share of the spine's width at that floor among its row's pairs. A pin"
+puts $file "channel lies between two memory pin edges without rows, and its bound is the width whose usable"
+puts $file "tracks along it carry every net of its pins, or the plain limit where that is wider. A plain"
+puts $file "channel carries wires only, and its bound is the specification's limit. Usable tracks are the"
+puts $file "free tracks of the signal layers along the gap less the share that global routing holds back."
+puts $file "Columns: width, bound and length in um, rows and cells (fill left out) inside the box, logic = logic,"
 puts $file "buffers, clock cells and spares, filled = cell area without fill over row area, nets with"
 puts $file "wire inside, signal pins of the macros facing it."
 puts $file "Per layer: tracks across the box on a layer that runs along it (or along it on one that"

@@ -29,6 +29,23 @@ set memory_pair_channel 12.8
 set centre_band 37.0
 set spine_edge_strip 5.4
 
+# Bounds of the channel check, one for each class of gap. A plain channel
+# carries wires only and is held to the specification's 10 um. Its own wires
+# need far less: at most 207 cross the busiest cut of a partition to spine
+# channel, about 4.1 um of the tracks that global routing may use. A pin
+# channel between two facing memories without rows may be as wide as the
+# usable tracks along it need to carry one net of each of its 2 x 267 pins,
+# about 10.1 to 10.3 um of M3, M5 and M7 after the supply straps, or 10 um
+# where that is less. A gap whose rows hold logic is a placement region,
+# bounded by the spine's cells: its memories and cells (26,974 um2 released)
+# fill a spine 189.2 um wide at 66%, the floor of the utilization below. The
+# memory pairs of a row share the width that the memories leave of that,
+# (189.2 - 8 x 16.72) / 4 = 13.9 um each, and the centre band and edge strips
+# may grow by the 5.0 um of height left at 66%. The pair channels of the
+# release hold rows, so they are placement regions that must also carry
+# their pins' nets: 12.8 um against 13.9 um and at least 10.3 um.
+set channel_limit 10.0
+
 # Utilization of the core, which the rows give and which is the spine at
 # the top: cells, taps and coil memories. The memories alone fill 56.2% of
 # the 185 x 216 um spine, the placed layout 66.6%, and the clock tree, hold
