@@ -329,8 +329,15 @@ loaded row set waits, that is from the cycle after the last beat of a row set
 that computes until the last slot of its computation has left the lanes. At
 the ports this shows as ``s_axis_tready`` staying low from that last beat
 until the first beat of the last group of the row set's filled-row block has
-been taken, because the computation cannot end before then. The testbench
-holds every run of both revisions to this rule.
+been taken, because the computation cannot end before then.
+
+The testbench's port checker holds every run of both revisions to the part
+that the ports show. At the end of each filled-row block of at least one
+group, it checks that ``s_axis_tready`` stayed low from the last beat of the
+row set before it until the first beat of the block's last group was taken.
+It does not see the cycles from that beat until the last slot leaves the
+lanes, in which ``s_axis_tready`` must still be low, nor a row set whose
+filled-row block a ``clk`` reset cuts or that is discarded without output.
 
 A header held by a computation is taken at the earliest ``2 * LANES + 6``
 cycles (18 at six lanes) before the last beat of that computation's
