@@ -196,22 +196,36 @@ handoff-read: handoff
 	exit $$failed
 
 # The read must fail on a copy of the functional SDC at SS with one constraint on a port that the
-# level does not have.
+# level does not have, and on a copy of the SS SPEF without its last 50 nets.
 .PHONY: handoff-read-bad
 HANDOFF_BAD = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read_bad
+handoff_read_bad = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
+	sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(1)/read.log 2>&1
 handoff-read-bad: handoff
 	@rm -rf $(HANDOFF_BAD)
-	@mkdir -p $(HANDOFF_BAD)
-	@for file in $(LEVEL).v $(LEVEL)_SS.spef; do ln -s $(abspath $(HANDOFF_ROOT)/$(LEVEL)/handoff)/$$file $(HANDOFF_BAD)/$$file; done
+	@mkdir -p $(HANDOFF_BAD)/port $(HANDOFF_BAD)/spef
+	@for file in $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_func_SS.sdc; do \
+	  ln -s $(abspath $(HANDOFF_ROOT)/$(LEVEL)/handoff)/$$file $(HANDOFF_BAD)/spef/$$file; \
+	  ln -s $(abspath $(HANDOFF_ROOT)/$(LEVEL)/handoff)/$$file $(HANDOFF_BAD)/port/$$file; \
+	done
+	@rm $(HANDOFF_BAD)/port/$(LEVEL)_func_SS.sdc $(HANDOFF_BAD)/spef/$(LEVEL)_SS.spef
 	@{ cat $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_func_SS.sdc; \
-	  echo 'set_input_delay 100 -clock [get_clocks {clk}] [get_ports {no_such_port}]'; } > $(HANDOFF_BAD)/$(LEVEL)_func_SS.sdc
-	@HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
-	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(HANDOFF_BAD)/read.log 2>&1 || true
+	  echo 'set_input_delay 100 -clock [get_clocks {clk}] [get_ports {no_such_port}]'; } > $(HANDOFF_BAD)/port/$(LEVEL)_func_SS.sdc
+	@nets=$$(grep -c '^\*D_NET' $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_SS.spef); \
+	awk -v keep=$$((nets - 50)) '/^\*D_NET/ && ++count > keep { exit } { print }' \
+	  $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_SS.spef > $(HANDOFF_BAD)/spef/$(LEVEL)_SS.spef
+	@echo "handoff-read-bad: reading a constraint on a missing port, then a SPEF short of 50 nets"
+	@$(call handoff_read_bad,$(HANDOFF_BAD)/port) || true
 	@if ! awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' \
-	    $(HANDOFF_BAD)/read.log; then \
+	    $(HANDOFF_BAD)/port/read.log; then \
 	  echo "handoff-read-bad: the read passed a constraint on a missing port"; exit 1; \
 	fi
-	@echo "handoff-read-bad: the read failed the constraint on a missing port, as it must"
+	@if $(call handoff_read_bad,$(HANDOFF_BAD)/spef); then \
+	  echo "handoff-read-bad: the read passed a SPEF without 50 of its nets"; exit 1; \
+	fi
+	@grep '^FAIL' $(HANDOFF_BAD)/spef/read.log
+	@grep -q '^FAIL SS SPEF leaves [0-9]* drivers with loads unannotated' $(HANDOFF_BAD)/spef/read.log
+	@echo "handoff-read-bad: the read failed the missing port and the short SPEF, as it must"
 
 # Both levels' read-back against the sign-off runs of the same layouts, whose --out folders lie in
 # HANDOFF_SIGNOFF: the worst setup and hold of each mode and corner must agree within 1 ps, each
@@ -220,29 +234,40 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_RUN = $(1)$(if $(filter respin,$(REVISION)),_respin)
 HANDOFF_COMPARE = $(HANDOFF_ROOT)/handoff_compare
 .PHONY: handoff-compare handoff-compare-bad
-handoff-compare: coil_group-handoff-read kspace_engine-handoff-read
+handoff-compare: $(addsuffix -handoff-read,$(LEVELS))
 	python3 scripts/compare_handoff.py $(HANDOFF_ROOT) $(HANDOFF_SIGNOFF) $(HANDOFF_COMPARE)/tables.rst \
 	  $(foreach level,$(LEVELS),$(level):$(call HANDOFF_RUN,$(level)))
 
-# The comparison must fail on a sign-off report without the partition's functional hold at FF.
-handoff-compare-bad: coil_group-handoff-read kspace_engine-handoff-read
-	@rm -rf $(HANDOFF_COMPARE)/bad
-	@mkdir -p $(HANDOFF_COMPARE)/bad/coil_group
+# The comparison must fail where the functional SDC resolved at SS is installed as the FF file of
+# one level (HANDOFF_BAD_LEVEL, the top by default), which is the case that the per-corner files
+# are for: read back at FF, its budgets count from the register that SS chose, not from sign-off's.
+# The other files and read-backs of every level are the good ones, linked.
+HANDOFF_BAD_LEVEL ?= $(lastword $(LEVELS))
+HANDOFF_SWAP = $(HANDOFF_COMPARE)/ss_as_ff
+handoff-compare-bad: $(addsuffix -handoff-read,$(LEVELS))
+	@rm -rf $(HANDOFF_SWAP)
 	@for level in $(LEVELS); do \
-	  run=$(abspath $(HANDOFF_SIGNOFF))/$${level}$(if $(filter respin,$(REVISION)),_respin); \
-	  if [ $$level = coil_group ]; then \
-	    ln -s $$run/parasitics $$run/timing $(HANDOFF_COMPARE)/bad/coil_group; \
-	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_func_FF_ns"]; \
-	      json.dump(report, open(sys.argv[2], "w"))' $$run/report.json $(HANDOFF_COMPARE)/bad/coil_group/report.json; \
-	  else ln -s $$run $(HANDOFF_COMPARE)/bad/$$level; fi; \
+	  mkdir -p $(HANDOFF_SWAP)/$$level/handoff/read; \
+	  ln -s $(abspath $(HANDOFF_ROOT))/$$level/handoff/{*.v,*.spef,*.sdc} $(HANDOFF_SWAP)/$$level/handoff; \
+	  ln -s $(abspath $(HANDOFF_ROOT))/$$level/handoff/read/*.log $(HANDOFF_SWAP)/$$level/handoff/read; \
 	done
-	@if python3 scripts/compare_handoff.py $(HANDOFF_ROOT) $(HANDOFF_COMPARE)/bad $(HANDOFF_COMPARE)/bad/tables.rst \
-	    $(LEVELS) > $(HANDOFF_COMPARE)/bad/compare.log; then \
-	  echo "handoff-compare-bad: the comparison passed a report without a figure"; exit 1; \
+	@bad=$(HANDOFF_SWAP)/$(HANDOFF_BAD_LEVEL)/handoff; \
+	rm $$bad/$(HANDOFF_BAD_LEVEL)_func_FF.sdc $$bad/read/func_FF.log; \
+	cp $(HANDOFF_ROOT)/$(HANDOFF_BAD_LEVEL)/handoff/$(HANDOFF_BAD_LEVEL)_func_SS.sdc $$bad/$(HANDOFF_BAD_LEVEL)_func_FF.sdc; \
+	echo "handoff-compare-bad: $(HANDOFF_BAD_LEVEL)_func_SS.sdc installed as $(HANDOFF_BAD_LEVEL)_func_FF.sdc, reading it at FF"; \
+	HANDOFF_LEVEL=$(HANDOFF_BAD_LEVEL) HANDOFF_DIR=$$bad HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
+	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$bad/read/func_FF.log 2>&1; \
+	grep '^read_handoff: func .* worst setup' $$bad/read/func_FF.log
+	@if python3 scripts/compare_handoff.py $(HANDOFF_SWAP) $(HANDOFF_SIGNOFF) $(HANDOFF_SWAP)/tables.rst \
+	    $(foreach level,$(LEVELS),$(level):$(call HANDOFF_RUN,$(level))) > $(HANDOFF_SWAP)/compare.log; then \
+	  echo "handoff-compare-bad: the comparison passed the SS file read at FF"; exit 1; \
 	fi
-	@grep '^FAIL' $(HANDOFF_COMPARE)/bad/compare.log
-	@grep -q '^FAIL coil_group func FF: sign-off gives no hold_slack_func_FF_ns' $(HANDOFF_COMPARE)/bad/compare.log
-	@echo "handoff-compare-bad: the comparison failed the missing figure, as it must"
+	@grep '^FAIL' $(HANDOFF_SWAP)/compare.log
+	@grep -q '^FAIL $(HANDOFF_BAD_LEVEL) func FF: reference pins ' $(HANDOFF_SWAP)/compare.log
+	@if grep '^FAIL' $(HANDOFF_SWAP)/compare.log | grep -v -E '^FAIL (compare-handoff|$(HANDOFF_BAD_LEVEL) func FF: )'; then \
+	  echo "handoff-compare-bad: the comparison failed on more than the swapped file"; exit 1; \
+	fi
+	@echo "handoff-compare-bad: the comparison failed the SS file installed at FF, as it must"
 
 # picture of the final layout
 final-picture: final

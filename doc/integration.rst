@@ -300,8 +300,9 @@ respin's in ``build/respin/<level>/``, after the base.
      - Verilog timing netlist, without supplies, taps and fill
      - ``handoff/<level>.v``
    * - SPEF
-     - extracted parasitics, the same extraction as sign-off's, under the
-       name of each corner; read the partition's once a copy with
+     - extracted parasitics of each corner, a second extraction of the
+       final layout made by the hand-off stage with the kit's rules, as
+       sign-off makes its own; read the partition's once a copy with
        ``read_spef -path u_group0`` and so on
      - ``handoff/<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
@@ -378,20 +379,43 @@ on the respin.
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make LEVEL-handoff-read`` reads the SDC of each mode and corner in OpenSTA
-with the hand-off netlist, that corner's SPEF and Liberty, one corner a
-session, and prints the worst setup and hold slack. It fails on any warning
-after the SDC starts, such as a constraint that matches nothing, and on a
-session that gives no slack. ``handoff-read-bad`` shows it failing on a
-constraint that names a missing port.
+The hand-off SPEF is a second extraction. Sign-off extracts the final
+layout again in each run and times its own SPEF, but the hand-off is built
+by ``make`` without a sign-off run (CI builds it, and sign-off runs outside
+CI), so it cannot take sign-off's file. The hand-off stage therefore
+extracts the final DEF with the same rules, and ``make handoff-compare``
+checks that the result equals, line for line below the header, the SPEF
+that sign-off wrote in its run of the same layout.
+
+``make LEVEL-handoff-read`` is a check of these views alone. It reads the
+SDC of each mode and corner in OpenSTA with the hand-off netlist, that
+corner's SPEF and Liberty, one corner a session, and prints the worst setup
+and hold slack. It fails on any warning after the SDC starts, such as a
+constraint that matches nothing, on a driver with loads that the SPEF leaves
+unannotated, and on a session that gives no slack. ``handoff-read-bad``
+shows it failing on a constraint that names a missing port and on a SPEF
+short of its last 50 nets.
 
 ``make handoff-compare`` then holds both levels to the sign-off runs of the
 same layouts (``HANDOFF_SIGNOFF``, by default ``build/signoff``). Each
 worst setup and hold slack must agree with sign-off's within 1 ps, each
 budget must count from the register that sign-off took, and each SPEF must
-equal sign-off's extraction. It fails on a missing or unparsed figure, and
-``handoff-compare-bad`` shows that on a sign-off report without the
-partition's hold at FF. ``scripts/compare_handoff.py`` generates the tables
+equal sign-off's extraction. It fails on a missing or unparsed figure.
+``handoff-compare-bad`` installs the top's functional SDC resolved at SS as
+its FF file, reads it back at FF and compares. On the base of run 17 the
+budgets then counted from the registers that SS chose, and the comparison
+failed on them and on both slacks:
+
+::
+
+    FAIL kspace_engine func FF: setup 182.38 ps read back, 180.32 ps at sign-off
+    FAIL kspace_engine func FF: hold 3.65 ps read back, 4.84 ps at sign-off
+    FAIL kspace_engine func FF: reference pins {'clk': {'u_ingress.u_skid.g_entry[1].stored[193]$_DFF_P_/CLK'}, ...}
+        where sign-off took {'clk': 'u_egress.u_fifo.g_entry[2].stored[11]$_DFF_P_/CLK', ...}
+
+Note that the slacks differ by only 1.2 and 2.1 ps, little more than the
+tolerance. The reference registers are what tells the files apart.
+``scripts/compare_handoff.py`` generates the tables
 of this section into ``build/handoff_compare/tables.rst``. The table below
 is its output for the base of run 14, in which every pair agrees to within
 0.01 ps. On the respin of run 14 every pair agrees to within 0.01 ps as

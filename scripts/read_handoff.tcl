@@ -40,7 +40,26 @@ if {[catch {read_sdc $sdc} message]} {
   exit 1
 }
 
-# Time as sign-off does: on-chip variation, with recovery, removal and clock gating checks.
+# Count the drivers with loads that the SPEF leaves unannotated. Unloaded outputs and unused
+# spare cells have no wire to annotate.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] == 1 ? [$pin net] : "NULL"}]
+  if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  puts "FAIL $corner SPEF leaves [llength $unannotated] drivers with loads unannotated, first [lindex $unannotated 0]"
+  exit 1
+}
+puts "read_handoff: ${level}_$corner.spef annotates every driver with loads"
+
+# Time with the set-up that the integration notes give for the views: on-chip variation, with
+# recovery, removal and clock gating checks, which OpenSTA leaves off by default.
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

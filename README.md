@@ -41,14 +41,14 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Release bars (`--release`) | nothing open | **PASS** 29 checks / **PASS** 30, `lock` and record included [17] | **PASS** 30 checks / **PASS** 31, `lock` and record included [17] |
 | Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +38.0 / +25.5 ps [17] |
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +4.8 / +5.0 ps [17] |
-| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +5.4 / +5.4 ps at FF, 49,131 endpoints, on the hand-off SPEF of sign-off's extraction (`make flat-timing`) [17] |
+| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +5.4 / +5.4 ps at FF, 49,131 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`) [17] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
 | Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` |
 | Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
 | Die area (goal) | <= 10,100 / 95,000 um2 | 10,092 um2 [14] | 94,887 um2 [14] |
-| Channels | <= 10 um (plain) | | 9.5 um between partitions, 5.0 um to the spine (`make channels`); the eight 12.8 um channels between facing coil-memory pairs are pin channels holding spine rows, not held to the limit; 10 um trials routed and met timing but missed the top's 1.0% IR share [16] |
+| Channels | <= 10 um (plain) | | wires only: 9.5 um between partitions and 5.0 um to the spine, against 10 um; rows: the eight 12.8 um channels between facing coil-memory pairs hold rows (7% to 66% filled) and are placement regions, against 13.9 um from the spine's cells at 66%, and their 534 pin nets need 10.1 to 10.3 um; the 37.2 um centre band and the 5.4 um edge strips hold rows too, against 42.2 and 10.4 um (`make channels` on the top of run 17); 10 um pair channels routed and met timing but missed the top's 1.0% IR share [16] |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
 | Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.67% VDD, 0.71% VSS [14] |
@@ -118,10 +118,12 @@ empty. What remains open:
   sign-off's extraction, and output ports from the other clock edge. For the
   next base layout.
 - The eight channels between facing coil memories are 12.8 um, what the
-  memory columns leave of the planned spine. Trials at 10 um routed and met
-  timing but missed the top's 1.0% share of IR drop at the channel rows'
-  clock buffers (run 16); the grid there needs work before the next base
-  layout narrows them. The four empty strips of 20.6 um above and below the
+  memory columns leave of the planned spine. They hold rows, so the channel
+  check holds them as placement regions to 13.9 um, the spine's cells at
+  the utilization floor, while their pins need only about 10.3 um. Trials
+  at 10 um routed and met timing but missed the top's 1.0% share of IR drop
+  at the channel rows' clock buffers (run 16); the grid there needs work
+  before the next base layout narrows them. The four empty strips of 20.6 um above and below the
   partition columns (10.6% of the die) likewise merit a trial at about
   175 um die height.
 - The partition's netlist fills 99.96% of what the fixed outline allows at
@@ -194,13 +196,13 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make LEVEL=coil_group synth` (or `coil_group-synth`) | synthesis of a level |
 | `make coil_group-place`, `make kspace_engine-place` | a level through detailed placement, with a timing report and a picture |
 | `make coil_group-layout`, `make kspace_engine-layout` | a level through GDS and its abstract and timing views; the top needs the partition's views |
-| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner (sign-off's extraction) and a resolved SDC of each mode and corner |
-| `make handoff-compare` | both levels' hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF |
+| `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner (a second extraction with sign-off's rules) and a resolved SDC of each mode and corner |
+| `make handoff-compare` | both levels' hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF equal to sign-off's; `handoff-compare-bad` installs the top's SS file at FF |
 | `make check-base LEVEL=...` | a level's base in `build/` against the released base's digests in `flow/eco/base.sha256` |
 | `make check-respin` | every level's respin in `build/respin/` against the signed-off respin's digests in `flow/eco/respin.sha256` |
 | `make base-digests DIGEST_BUILD=... DIGEST_RUN=... DIGEST_COMMIT=...` | writes `flow/eco/base.sha256` from a build (`respin-digests` the respin's); an entry that changes needs `DIGEST_REPLACE=yes` |
 | `make kspace_engine-partition-gds` | each partition instance in the top's GDS against the partition's own GDS, by cell tree and XOR |
-| `make channels` | every channel of the routed top, with what it holds; fails a plain channel over 10 um |
+| `make channels` (`CHANNELS_LEVEL=` another top) | every gap of the routed top, with what it holds and its class: plain channels against 10 um, pin channels against their pins' nets, gaps with rows as placement regions against the spine's cells |
 | `make worst-paths` | the worst setup and hold path of each level, mode and corner of the sign-off runs in `build/signoff` |
 | `make respin-rtl` | the respin's RTL: `rtl/` with the patches in `eco/`, in `build/respin/rtl/` |
 | `make coil_group-layout REVISION=respin` | the respin of a level: its change on the base's final database, then final database, GDS, views and picture |
