@@ -15,7 +15,7 @@ sign-off runs of each level. Findings 7 and 8 are covered by the respin's
 equivalence proof and timing sign-off, which are planned with the respin, and
 by testbench runs on the patched design with ``+revision=respin``. Findings 19
 and 20 come from a review of the respin's plan, made by reading alone,
-findings 21 to 25 from a review of release 1.0, and findings 26 and 27 from a
+findings 21 to 25 from a review of release 1.0, and findings 26 to 32 from a
 review of release 1.0.1, both also made by reading alone.
 
 .. list-table::
@@ -351,3 +351,62 @@ review of release 1.0.1, both also made by reading alone.
        list did not), ``partition-gds-bad`` (the same wire must fail the
        comparison), and ``partition-gds`` of both revisions, in CI and
        ``make signoff``
+   * - 28
+     - The hand-off comparison's bad input deleted a figure from sign-off's
+       report, which tests the reading of a report, while the case that the
+       per-corner SDC files were made for, the SS file read at FF, had no
+       bad input. The hand-off SPEF was called sign-off's extraction,
+       though the hand-off stage extracts the layout a second time.
+     - moderate
+     - ``handoff-compare-bad`` installs the top's functional SDC resolved
+       at SS as its FF file, reads it back at FF and must fail on the
+       reference registers. The read-back also fails on a driver with loads
+       that the SPEF leaves unannotated. The integration notes state that
+       the SPEF is a second extraction, because the hand-off is built
+       without a sign-off run, and that the comparison holds it equal to
+       the SPEF that sign-off timed.
+     - ``make handoff-compare-bad`` (on run 17's base, the SS reference
+       registers, and hold 3.65 against 4.84 ps) in ``make signoff``;
+       ``make kspace_engine-handoff-read-bad`` (missing port, SPEF short of
+       50 nets) in CI
+   * - 29
+     - The channel check exempted every gap between facing memory pin edges
+       as a pin channel, so a pair channel of 30 um would have passed. The
+       12.8 um of the pair channels are set by neither their pins (run 16)
+       nor any bound.
+     - moderate
+     - Each class has a bound from its demand, in the top's settings with
+       its derivation: plain channels 10 um, with their wires shown against
+       usable tracks; pin channels the tracks their pins' nets need; a gap
+       whose rows hold logic is a placement region with its fill, bound by
+       the spine's cells at the utilization floor (13.9 um for a pair
+       channel, which must also carry its pins' nets, about 10.3 um). The
+       README's channel row gives each gap's width against its bound.
+     - ``make channels`` on the top of run 17 (12.8 um against 13.9 um),
+       ``make channels-bad`` (the first pair of coil memories 20 um apart,
+       and a partition channel of 11.5 um), in CI
+   * - 30
+     - The role check's bad input swapped the labels of the two
+       synchronizer stages in the used list and left the wiring alone, so
+       a second stage wired straight to the sticky flop had no case.
+     - minor
+     - A copy of the respin's final DEF moves the second stage's D onto the
+       net that feeds the first stage, and the spare check must fail on the
+       roles.
+     - ``make kspace_engine-check-spares-bypass-bad REVISION=respin``, in CI
+   * - 31
+     - The interface specification said that the testbench holds every run
+       to the ready invariant, while the port checker's rule stops at the
+       first beat of the last group of each filled-row block.
+     - minor
+     - The interface specification says what the checker holds and which
+       cycles and row sets it does not see.
+     - the port checker as it stands, in every bench run of both revisions
+   * - 32
+     - The comment on the partition's step-port budget still gave 488 ps
+       from an earlier top, where run 17 reaches the last partition pin
+       about 385 ps after the capturing clock.
+     - minor
+     - The comment gives both figures with their runs. The 500 ps budget
+       stays until the next base layout.
+     - flat timing of run 17 (``make flat-timing``)
