@@ -184,8 +184,9 @@ GDS against their own GDS, the respin's base held to the released base's
 digests, and each own check's bad input (among them a die 10% narrower, a
 base database with one cell moved, a partition GDS with one more wire, which
 must also make the top's GDS stage run again, swapped synchronizer stages in
-the respin's used spares, and an ingress that stops holding
-`s_axis_tready` low during a computation). A clean run takes about 70
+the respin's used spares, a second stage wired past the first, a pair of
+coil memories 20 um apart, a hand-off SPEF short of 50 nets, and an ingress
+that stops holding `s_axis_tready` low during a computation). A clean run takes about 70
 minutes on this machine.
 
 Other targets (`REVISION=respin` builds and checks the respin in
