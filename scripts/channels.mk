@@ -16,7 +16,10 @@ channels:
 # The check must fail on a copy of the final layout whose upper left partition
 # sits 2 um further north, which widens its channel to the lower one to 11.5 um,
 # and on a copy whose first coil memory pair stands 20 um apart, everything east
-# of the pair moved east with the die's east edge.
+# of the pair moved east with the die's east edge. The move widens the pair
+# above it too and leaves the spine below its utilization floor, so the centre
+# band and edge strips fail as well, and the wires stay behind, so the memory
+# nets of the moved pairs fail; the case must name the 20 um pair.
 CHANNELS_BAD := $(CHANNELS_DIR)/bad
 CHANNELS_WIDE := $(CHANNELS_DIR)/wide_pair
 CHANNELS_PAIR ?= g_coil[0].u_coil_memory.u_ram
@@ -35,6 +38,6 @@ channels-bad:
 	  echo "channels-bad: the check passed a memory pair 20 um apart"; exit 1; \
 	fi
 	@grep -E '^FAIL ' $(CHANNELS_WIDE)/channels.log
-	@grep -q '^FAIL channel .* coil memory pair 20.000 um, placement region, .* bound [0-9.]* um by the spine' \
+	@grep -q -E '^FAIL channel .* coil memory pair 20.000 um, (placement region, .* bound [0-9.]* um by the spine|pin channel, bound [0-9.]* um by the)' \
 	  $(CHANNELS_WIDE)/channels.log
 	@echo "channels-bad: the check failed the wide partition channel and the wide memory pair, as it must"
