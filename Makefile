@@ -133,7 +133,7 @@ GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS = $(foreach tag,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 gds: final
 	$(call stage,gds,$(FINAL_DEF) flow/common/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(LEVEL) $(GDS_LEFS) $(GDS_CELLS),\
-	  $(call GDS_RUN,$(LEVEL),$(FINAL_DEF),$(GDS_DIR)/$(LEVEL).gds,$(GDS_LEFS),$(GDS_CELLS),fakeram) \
+	  $(call GDS_RUN,$(DESIGN),$(FINAL_DEF),$(GDS_DIR)/$(LEVEL).gds,$(GDS_LEFS),$(GDS_CELLS),fakeram) \
 	  2>&1 | tee $(GDS_DIR)/gds.log)
 
 # Abstract and timing views of a level for the level above, each corner in a session of its own

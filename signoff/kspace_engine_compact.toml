@@ -140,4 +140,4 @@ reason = "the block state holds only its five named codes after reset, so no inp
 [files]
 synth = "build/kspace_engine_compact/synth/synth.v"
 def = "build/kspace_engine_compact/final/final.def"
-gds = "build/kspace_engine_compact/gds/kspace_engine.gds"
+gds = "build/kspace_engine_compact/gds/kspace_engine_compact.gds"
