@@ -31,11 +31,14 @@ equiv_comma := ,
 equiv_yaml_list = [$(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(1)))]
 EQUIV_DIR = $(CHECKS)/equiv/$*
 
-.PHONY: equiv-coil_group equiv-kspace_engine
+# the design of a level, whose settings the compact top shares
+EQUIV_DESIGN = $(call design_of,$*)
+
+.PHONY: equiv-coil_group equiv-kspace_engine equiv-kspace_engine_compact
 
 # The proof runs in the folder's real path, since the tool refuses a path through a link, and
 # reads its inputs from the folder below. Any exit but 0, also a proof out of time, fails.
-equiv-coil_group equiv-kspace_engine: equiv-%:
+equiv-coil_group equiv-kspace_engine equiv-kspace_engine_compact: equiv-%:
 	@$(call checks_flow,$*)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
@@ -44,24 +47,25 @@ equiv-coil_group equiv-kspace_engine: equiv-%:
 	@$(call checks_netlist,$*,$(EQUIV_DIR)/placed.v)
 	@python3 tools/equivalence/drop_outputs.py $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/netlist.v scan_out
 
-	@echo "equiv-$*: reference from the RTL$(if $(EQUIV_BOXES_$*), with $(EQUIV_BOXES_$*) as a box)"
-	@$(SYNTH) ref --top $* $(addprefix --lib ,$(call equiv_libs,$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
+	@echo "equiv-$*: reference from the RTL$(if $(EQUIV_BOXES_$(EQUIV_DESIGN)), with $(EQUIV_BOXES_$(EQUIV_DESIGN)) as a box)"
+	@$(SYNTH) ref --top $(EQUIV_DESIGN) $(addprefix --lib ,$(call equiv_libs,$(EQUIV_DESIGN))) \
+	  $(addprefix --blackbox ,$(EQUIV_BOXES_$(EQUIV_DESIGN))) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt \
 	  $(RTL_$*) > $(EQUIV_DIR)/ref.log 2>&1
 	@awk '$$1 !~ /^(wire|file|module|memory|box)$$/ { print "equiv-$*: reference finding: " $$0 }' \
 	  $(EQUIV_DIR)/findings.txt
 
 	@echo "equiv-$*: synthesis again, keeping its stages as hints"
-	@SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLOCK_LIBS='$(EQUIV_BLOCK_LIBS_$*)' $(SYNTH) tools/equivalence/hints.tcl \
-	  $* $(EQUIV_DIR)/synth $(EQUIV_DIR)/in/stages $(THREADS) > $(EQUIV_DIR)/hints.log 2>&1
+	@SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLOCK_LIBS='$(EQUIV_BLOCK_LIBS_$(EQUIV_DESIGN))' $(SYNTH) tools/equivalence/hints.tcl \
+	  $(EQUIV_DESIGN) $(EQUIV_DIR)/synth $(EQUIV_DIR)/in/stages $(THREADS) > $(EQUIV_DIR)/hints.log 2>&1
 	@if cmp -s $(EQUIV_DIR)/synth/synth.v $(CHECKS_FLOW)/$*/synth/synth.v; then \
 	  echo "equiv-$*: the hints come from the same netlist as the flow's synthesis"; \
 	else \
 	  echo "equiv-$*: note: the flow's synthesized netlist differs from a synthesis of the RTL now"; \
 	fi
 
-	@cp tools/equivalence/$*.yaml $(EQUIV_DIR)/job.yaml
-	@echo "liberty_files: $(call equiv_yaml_list,$(call equiv_libs,$*))" >> $(EQUIV_DIR)/job.yaml
+	@cp tools/equivalence/$(EQUIV_DESIGN).yaml $(EQUIV_DIR)/job.yaml
+	@echo "liberty_files: $(call equiv_yaml_list,$(call equiv_libs,$(EQUIV_DESIGN)))" >> $(EQUIV_DIR)/job.yaml
 	@echo "threads: $(THREADS)" >> $(EQUIV_DIR)/job.yaml
 	@echo "equiv-$*: proving in $$(readlink -f $(EQUIV_DIR))"
 	@cd $$(readlink -f $(EQUIV_DIR)) && status=0 && { $(call EQUIV_RUN,job.yaml) > eqcheck.out 2>&1 || status=$$?; } && \

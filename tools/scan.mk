@@ -30,16 +30,23 @@ SCAN_MODELS = $(CHECKS)/scan/models/cells.v $(SCAN_DIR)/clock_gates.v tb/models/
 # report come in too.
 SCAN_LEVELS_coil_group := coil_group
 SCAN_LEVELS_kspace_engine := coil_group kspace_engine
+SCAN_LEVELS_kspace_engine_compact := coil_group kspace_engine_compact
 SCAN_REPORT ?= $(CHECKS_FLOW)/$(1)/clock/chains.txt
-SCAN_BLOCKS_kspace_engine = --block coil_group $(CHECKS)/scan/kspace_engine/coil_group.v $(call SCAN_REPORT,coil_group)
+SCAN_BLOCKS_kspace_engine = --block coil_group $(SCAN_DIR)/coil_group.v $(call SCAN_REPORT,coil_group)
+SCAN_BLOCKS_kspace_engine_compact = $(SCAN_BLOCKS_kspace_engine)
 
 # the chain that the bad input breaks, at each level
 SCAN_BAD_CHAIN_coil_group := 5
 SCAN_BAD_CHAIN_kspace_engine := 3
+SCAN_BAD_CHAIN_kspace_engine_compact := 3
 
 SCAN_DIR = $(CHECKS)/scan/$*
 
-.PHONY: scan-coil_group scan-kspace_engine scan-coil_group-bad scan-kspace_engine-bad scan-models
+# the design of a level, whose testbench the compact top shares
+SCAN_DESIGN = $(call design_of,$*)
+
+.PHONY: scan-coil_group scan-kspace_engine scan-kspace_engine_compact scan-models
+.PHONY: scan-coil_group-bad scan-kspace_engine-bad scan-kspace_engine_compact-bad
 
 # cell models without delays, from the flow's Liberty
 scan-models:
@@ -49,7 +56,7 @@ scan-models:
 
 # Learn each chain's length and inversion from the netlist, held to the flow's chain report, then
 # shift a pattern through every chain with scan_en high and both clocks at 10 ns.
-scan-coil_group scan-kspace_engine: scan-%: scan-models
+scan-coil_group scan-kspace_engine scan-kspace_engine_compact: scan-%: scan-models
 	@$(foreach level,$(SCAN_LEVELS_$*),$(call checks_flow,$(level)) &&) true
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)
@@ -59,15 +66,15 @@ scan-coil_group scan-kspace_engine: scan-%: scan-models
 	@for cell in $$(grep -ohE '^ *ICG\w+' $(foreach level,$(SCAN_LEVELS_$*),$(SCAN_DIR)/$(level).v) | sort -u); do \
 	  sed "s/CLOCK_GATE_CELL/$$cell/" tb/scan/clock_gate_cell.sv; \
 	done > $(SCAN_DIR)/clock_gates.v
-	@python3 tb/scan/scan_chains.py $(SCAN_DIR)/$*.v --top $* --models $(SCAN_MODELS) \
+	@python3 tb/scan/scan_chains.py $(SCAN_DIR)/$*.v --top $(SCAN_DESIGN) --models $(SCAN_MODELS) \
 	  --report $(call SCAN_REPORT,$*) $(SCAN_BLOCKS_$*) --chains $(SCAN_DIR)/chains.txt \
 	  | sed 's/^/scan-$*: /' > $(SCAN_DIR)/chains.log
 	@awk '{ n[$$2 " " ($$3 ? "inverting" : "not inverting")]++ } \
 	  END { for (k in n) print "scan-$*: " n[k] " chains of " k }' $(SCAN_DIR)/chains.txt | sort
 	@printf '%s\n' --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) $(SCAN_MODELS) \
-	  $(foreach level,$(SCAN_LEVELS_$*),$(SCAN_DIR)/$(level).v) tb/scan/scan_shifter.sv tb/scan/$*_scan_tb.sv \
+	  $(foreach level,$(SCAN_LEVELS_$*),$(SCAN_DIR)/$(level).v) tb/scan/scan_shifter.sv tb/scan/$(SCAN_DESIGN)_scan_tb.sv \
 	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/files.f
-	@status=0 && { $(call SIM_RUN,$*_scan_tb,1,$(SCAN_DIR)/files.f) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; } && \
+	@status=0 && { $(call SIM_RUN,$(SCAN_DESIGN)_scan_tb,1,$(SCAN_DIR)/files.f) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; } && \
 	{ grep -h -E '^(scan: [0-9]+ chains|SCAN|ERROR)' $(SCAN_DIR)/sim.log || tail -n 5 $(SCAN_DIR)/sim.log; } | \
 	  sed 's/^/scan-$*: /' && \
 	echo "scan-$*: exit $$status after $$(( $$(date +%s) - $$(cat $(SCAN_DIR)/start) )) s" | tee $(SCAN_DIR)/result.txt && \
@@ -75,14 +82,14 @@ scan-coil_group scan-kspace_engine: scan-%: scan-models
 
 # The same shift on a copy of the netlist in which one chain skips a flop must fail, with the
 # chains still as the flow's netlist has them.
-scan-coil_group-bad scan-kspace_engine-bad: scan-%-bad: scan-%
+scan-coil_group-bad scan-kspace_engine-bad scan-kspace_engine_compact-bad: scan-%-bad: scan-%
 	@mkdir -p $(SCAN_DIR)/bad
-	@python3 tb/scan/scan_chains.py $(SCAN_DIR)/$*.v --top $* --models $(SCAN_MODELS) \
+	@python3 tb/scan/scan_chains.py $(SCAN_DIR)/$*.v --top $(SCAN_DESIGN) --models $(SCAN_MODELS) \
 	  --report $(call SCAN_REPORT,$*) $(SCAN_BLOCKS_$*) --break-chain $(SCAN_BAD_CHAIN_$*) \
 	  --copy $(SCAN_DIR)/bad/$*.v | tail -n 1 | sed 's/^/scan-$*-bad: /'
 	@sed 's#^$(SCAN_DIR)/$*\.v$$#$(SCAN_DIR)/bad/$*.v#' $(SCAN_DIR)/files.f > $(SCAN_DIR)/bad/files.f
 	@grep -q '^$(SCAN_DIR)/bad/$*\.v$$' $(SCAN_DIR)/bad/files.f
-	@if $(call SIM_RUN,$*_scan_tb,1,$(SCAN_DIR)/bad/files.f) > $(SCAN_DIR)/bad/sim.log 2>&1; then \
+	@if $(call SIM_RUN,$(SCAN_DESIGN)_scan_tb,1,$(SCAN_DIR)/bad/files.f) > $(SCAN_DIR)/bad/sim.log 2>&1; then \
 	  echo "scan-$*-bad: the shift passed a broken chain"; exit 1; \
 	fi
 	@grep -h -E '^(scan: chain $(SCAN_BAD_CHAIN_$*),|SCAN|ERROR)' $(SCAN_DIR)/bad/sim.log | sed 's/^/scan-$*-bad: /'
