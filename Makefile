@@ -17,7 +17,8 @@ PARTITION_LEVELS := coil_group
 TOP_LEVELS := kspace_engine kspace_engine_compact
 LEVELS := $(PARTITION_LEVELS) $(TOP_LEVELS)
 DESIGN_kspace_engine_compact := kspace_engine
-DESIGN = $(or $(DESIGN_$(LEVEL)),$(LEVEL))
+design_of = $(or $(DESIGN_$(1)),$(1))
+DESIGN = $(call design_of,$(LEVEL))
 
 # thresholds that synthesis and layout may use
 VT_FLAVOURS ?= LVT RVT
@@ -281,11 +282,12 @@ layout: gds views final-picture
 # mode and corner, with setup checked first at SS and hold first at FF
 .PHONY: handoff flat-timing flat-timing-bad
 FLAT_RUNS := func/SS shift/SS func/FF shift/FF
-FLAT_DIR ?= build/kspace_engine/flat_timing
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_HANDOFF=$(4) \
+FLAT_TOP ?= kspace_engine
+FLAT_DIR ?= build/$(FLAT_TOP)/flat_timing
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_HANDOFF=$(4) FLAT_TOP=$(FLAT_TOP) \
 	$(call PNR_RUN,$(3),scripts/flat_timing.tcl) > /dev/null 2>&1
 
-flat-timing: coil_group-handoff kspace_engine-handoff
+flat-timing: coil_group-handoff $(FLAT_TOP)-handoff
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%/*}; corner=$${run#*/}; dir=$(FLAT_DIR)/$${mode}_$$corner; \
@@ -300,7 +302,7 @@ flat-timing: coil_group-handoff kspace_engine-handoff
 # The flat check must fail on a partition SPEF that lacks its last 50 nets, which only the
 # annotation count can see.
 FLAT_BAD := $(FLAT_DIR)/bad
-flat-timing-bad: coil_group-handoff kspace_engine-handoff
+flat-timing-bad: coil_group-handoff $(FLAT_TOP)-handoff
 	@rm -rf $(FLAT_BAD)
 	@mkdir -p $(FLAT_BAD)/coil_group/handoff $(FLAT_BAD)/kspace_engine/handoff $(FLAT_BAD)/func_SS
 	ln -s $(abspath $(HANDOFF_ROOT))/kspace_engine/handoff/* $(FLAT_BAD)/kspace_engine/handoff

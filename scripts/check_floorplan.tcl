@@ -40,10 +40,6 @@ foreach name {CHECK_LEVEL CHECK_DEF} {
 }
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
-if {![dict exists $targets $level]} {
-  unreadable "no targets for level $level"
-}
-set target [dict get $targets $level]
 puts "check_floorplan: $level, $def"
 
 # read the flow's settings in an interpreter of their own
@@ -61,6 +57,13 @@ proc setting {name} {
   return [$settings eval [list set $name]]
 }
 
+# targets of the level's design, which a second outline of the same design shares
+set design [setting design]
+if {![dict exists $targets $design]} {
+  unreadable "no targets for level $level"
+}
+set target [dict get $targets $design]
+
 # read the kit, the macros and the layout
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -71,7 +74,7 @@ foreach memory [setting memories] {
   lappend lefs $platform/lef/$memory.lef
 }
 set blocks {}
-if {$level eq "kspace_engine"} {
+if {$design eq "kspace_engine"} {
   set blocks [setting blocks]
   foreach view $blocks {
     set views build/$view/views
@@ -269,7 +272,7 @@ proc pin_edge {inst} {
   return $best
 }
 
-if {$level eq "coil_group"} {
+if {$design eq "coil_group"} {
   # every port on the edge that faces the spine (east in the partition's own
   # frame), in the half nearest the die's centre line (the upper half)
   set wrong {}
@@ -568,7 +571,7 @@ for {set index 0} {$index < [dict get $target chains]} {incr index} {
   }
   puts "check_floorplan: chain $index, [llength $flops] flops on $roots"
 }
-if {$level eq "kspace_engine"} {
+if {$design eq "kspace_engine"} {
   # chain 8 + 12p + k of the top runs through chain k of u_group<p>
   for {set index 8} {$index < 56} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]

@@ -139,10 +139,6 @@ if {[info exists ::env(CHECK_CROSSINGS)] && $::env(CHECK_CROSSINGS) ne ""} {
   }
   puts "check_spares: crossings of $::env(CHECK_CROSSINGS): [join [lmap {role name} $crossing_roles {list $role $name}] {, }]"
 }
-if {![dict exists $targets $level]} {
-  unreadable "no targets for level $level"
-}
-set target [dict get $targets $level]
 puts "check_spares: $level, $def"
 
 # read the flow's settings in an interpreter of their own
@@ -160,6 +156,13 @@ proc setting {name} {
   return [$settings eval [list set $name]]
 }
 
+# targets of the level's design, which a second outline of the same design shares
+set design [setting design]
+if {![dict exists $targets $design]} {
+  unreadable "no targets for level $level"
+}
+set target [dict get $targets $design]
+
 # read the kit, the macros and the layout
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -170,7 +173,7 @@ set memories [setting memories]
 foreach memory $memories {
   lappend lefs $platform/lef/$memory.lef
 }
-if {$level eq "kspace_engine"} {
+if {$design eq "kspace_engine"} {
   foreach view [setting blocks] {
     set views build/$view/views
     if {[info exists ::env(BLOCK_VIEWS)]} {

@@ -2,6 +2,10 @@
 
 set partition coil_group
 set top kspace_engine
+set top_level $top
+if {[info exists ::env(FLAT_TOP)] && $::env(FLAT_TOP) ne ""} {
+  set top_level $::env(FLAT_TOP)
+}
 
 set failures 0
 set checks 0
@@ -80,8 +84,8 @@ puts "flat timing: $mode at $corner, $side_name first, constraints $sdc"
 # find the inputs
 set partition_netlist $::env(FLAT_HANDOFF)/$partition/handoff/$partition.v
 set partition_spef $::env(FLAT_HANDOFF)/$partition/handoff/${partition}_$corner.spef
-set top_netlist $::env(FLAT_HANDOFF)/$top/handoff/$top.v
-set top_spef $::env(FLAT_HANDOFF)/$top/handoff/${top}_$corner.spef
+set top_netlist $::env(FLAT_HANDOFF)/$top_level/handoff/$top_level.v
+set top_spef $::env(FLAT_HANDOFF)/$top_level/handoff/${top_level}_$corner.spef
 foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc] {
   if {![file readable $file]} {
     unreadable "missing $file"
@@ -427,7 +431,7 @@ proc signoff_figure {level pattern} {
 set figure ${side_name}_slack_${mode}_${corner}_ns
 set flat_top [lindex [slack_figures [concat [dict get $paths top] $crossing]] 0]
 set flat_partition [lindex [slack_figures [concat $inside $crossing]] 0]
-foreach level [list $top $partition] flat [list $flat_top $flat_partition] what {"top and crossing paths" "partition and crossing paths"} {
+foreach level [list $top_level $partition] flat [list $flat_top $flat_partition] what {"top and crossing paths" "partition and crossing paths"} {
   set signed [signoff_figure $level "\"$figure\": (\[-+0-9.eE\]+)"]
   if {$signed eq "" || $flat eq ""} {
     note "compare $level" "no sign-off figure $figure in $signoff_dir/$level/report.json"
@@ -436,7 +440,7 @@ foreach level [list $top $partition] flat [list $flat_top $flat_partition] what 
       $flat $what $signed [expr {$flat - $signed}]]
   }
 }
-set signed [signoff_figure $top "\"port_skew/$mode/$corner/clk\",\[^\}\]*mean (\[0-9.\]+)"]
+set signed [signoff_figure $top_level "\"port_skew/$mode/$corner/clk\",\[^\}\]*mean (\[0-9.\]+)"]
 if {$signed ne ""} {
   note "compare arrival" [format "mean at the top's registers: flat %.1f ps, sign-off %.1f ps" [dict get $means $top] $signed]
 }

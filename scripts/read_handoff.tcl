@@ -26,7 +26,7 @@ foreach file [list $dir/$level.v $dir/${level}_$corner.spef] {
   }
 }
 read_verilog $dir/$level.v
-link_design $level
+link_design $design
 read_spef $dir/${level}_$corner.spef
 
 set sdc $dir/${level}_${mode}_$corner.sdc

@@ -23,8 +23,8 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $stage_dir/$design.v
-puts "handoff: wrote $stage_dir/$design.v without supplies and [llength $physical] kinds of cell without signal pins"
+write_verilog -remove_cells $physical $stage_dir/$level.v
+puts "handoff: wrote $stage_dir/$level.v without supplies and [llength $physical] kinds of cell without signal pins"
 
 # copy the project's own constraints beside the resolved ones
 foreach sdc [lsort [glob constraints/$design/*.sdc]] {

@@ -39,10 +39,10 @@ if {![info exists ::env(HANDOFF_MODE)] || $::env(HANDOFF_MODE) eq ""} {
 
   # The kit has one set of extraction rules, so every corner gets the same file.
   set corners $::env(HANDOFF_CORNERS)
-  set spef $stage_dir/${design}_[lindex $corners 0].spef
+  set spef $stage_dir/${level}_[lindex $corners 0].spef
   write_spef $spef
   foreach corner [lrange $corners 1 end] {
-    file copy -force $spef $stage_dir/${design}_$corner.spef
+    file copy -force $spef $stage_dir/${level}_$corner.spef
   }
   puts "handoff: wrote the SPEF of $corners from one extraction"
   exit 0
@@ -60,11 +60,11 @@ if {[info exists blocks]} {
 }
 suppress_message STA 1212
 source flow/common/timing_libraries.tcl
-read_spef $stage_dir/${design}_$corner.spef
+read_spef $stage_dir/${level}_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design/$mode.sdc
 
-set sdc $stage_dir/${design}_${mode}_$corner.sdc
+set sdc $stage_dir/${level}_${mode}_$corner.sdc
 write_sdc -no_timestamp -digits 4 $sdc
 set file [open $sdc]
 set text [read $file]

@@ -17,11 +17,11 @@ set_propagated_clock [all_clocks]
 
 # time the extracted wires and write the Liberty view
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
-puts "views: wrote $stage_dir/${design}_$corner.lib"
+write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${level}_$corner.lib
+puts "views: wrote $stage_dir/${level}_$corner.lib"
 
 # the abstract, once
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-  puts "views: wrote $stage_dir/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+  puts "views: wrote $stage_dir/$level.lef"
 }

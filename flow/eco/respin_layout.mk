@@ -43,7 +43,7 @@ synth xcheck: respin-rtl
 
 # The top's spare check compares the roles in the change's used list with the spare flops that
 # the sign-off configuration's crossings name.
-export CHECK_CROSSINGS := $(if $(filter kspace_engine,$(LEVEL)),signoff/kspace_engine_respin.toml)
+export CHECK_CROSSINGS := $(if $(filter $(TOP_LEVELS),$(LEVEL)),signoff/$(LEVEL)_respin.toml)
 
 # The role check must fail on a copy of the used list with the synchronizer's two stages swapped.
 ROLES_BAD := $(CHECKS)/spares_roles_bad
