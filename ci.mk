@@ -1,6 +1,9 @@
 # Continuous integration
 
 CI_OUT := build/ci
+
+# The compact top shares the top's RTL, testbench and design description, so
+# its function checks are the top's.
 CI_LEVELS := coil_group kspace_engine
 
 .PHONY: ci ci-model ci-lock ci-function ci-layout ci-routed ci-checks
@@ -33,27 +36,31 @@ ci-function:
 	    --out $(CI_OUT)/$$level-respin-function || exit 1; \
 	done
 
-# both levels at full size through detailed routing and GDS, with the
+# every level at full size through detailed routing and GDS, with the
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
 # outline's bad input, the spare-cell check of each final layout, the
-# channels of the top, the partitions inside each top's GDS in both
-# revisions, and the respin with its XOR against a base that must
-# be the released one; in the respin the top's spare check also compares the
-# used flops' roles and wiring with the crossings of its configuration. The
-# digest checks see their bad inputs here; the respin itself is held to the
+# channels of each top, the partitions inside each top's GDS in both
+# revisions, and the respin with its XOR against a base that must be the
+# released one; in the respin each top's spare check also compares the used
+# flops' roles and wiring with the crossings of its configuration. The digest
+# checks see their bad inputs here; the respin itself is held to the
 # signed-off one by make signoff, since every build cuts it again.
 ci-layout:
 	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
-	$(MAKE) kspace_engine-layout kspace_engine-early kspace_engine-check-floorplan kspace_engine-check-floorplan-bad
-	$(MAKE) coil_group-floorplan-bad kspace_engine-floorplan-bad
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares coil_group-check-spares-bad kspace_engine-check-spares-bad
-	$(MAKE) kspace_engine-check-spares-gated-bad
-	$(MAKE) channels channels-bad
-	$(MAKE) coil_group-handoff-read kspace_engine-handoff-read kspace_engine-handoff-read-bad
+	$(MAKE) coil_group-floorplan-bad coil_group-check-spares coil_group-check-spares-bad
+	@for top in $(TOP_LEVELS); do \
+	  $(MAKE) LEVEL=$$top layout early check-floorplan check-floorplan-bad floorplan-bad \
+	    check-spares check-spares-bad check-spares-gated-bad || exit 1; \
+	  $(MAKE) channels channels-bad CHANNELS_LEVEL=$$top || exit 1; \
+	  $(MAKE) LEVEL=$$top handoff-read handoff-read-bad || exit 1; \
+	done
+	$(MAKE) coil_group-handoff-read
 	$(partition_checks)
-	$(MAKE) coil_group-layout kspace_engine-layout REVISION=respin
-	$(MAKE) coil_group-check-spares kspace_engine-check-spares REVISION=respin
-	$(MAKE) kspace_engine-check-spares-roles-bad kspace_engine-check-spares-bypass-bad REVISION=respin
+	$(MAKE) coil_group-layout REVISION=respin
+	@for top in $(TOP_LEVELS); do \
+	  $(MAKE) LEVEL=$$top layout check-spares check-spares-roles-bad check-spares-bypass-bad REVISION=respin || exit 1; \
+	done
+	$(MAKE) coil_group-check-spares REVISION=respin
 	$(call partition_checks,REVISION=respin)
 	$(MAKE) xor xor-bad check-base-bad check-respin-bad
 
@@ -91,7 +98,7 @@ floorplan-bad: synth
 # router violations and slack of each routed level and its respin, against
 # signoff/pending, and the respin's frozen layers and cells
 ci-routed:
-	@for level in $(CI_LEVELS); do \
+	@for level in $(LEVELS); do \
 	  echo "ci: routed checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only routing,slack -j $(THREADS) \
 	    --out $(CI_OUT)/$$level-routed || exit 1; \
@@ -104,10 +111,10 @@ ci-routed:
 # known control outputs after reset; each shift and unknown-value check is
 # also seen to fail on a broken input
 ci-checks:
-	$(MAKE) equiv-coil_group equiv-kspace_engine
-	$(MAKE) scan-coil_group scan-kspace_engine scan-coil_group-bad scan-kspace_engine-bad
+	$(MAKE) $(addprefix equiv-,$(LEVELS))
+	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-coil_group-bad scan-kspace_engine-bad
 	$(MAKE) xcheck xcheck-bad
-	$(MAKE) equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
+	$(MAKE) $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck REVISION=respin
 
 # Both revisions rebuilt to GDS and signed off in full at every level, the
 # base and then the respin made from it, with the XOR of each respin level
@@ -122,57 +129,64 @@ ci-checks:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+SIGNOFF_TOPS := $(addprefix signoff-,$(TOP_LEVELS))
+SIGNOFF_TOPS_RESPIN := $(addsuffix _respin,$(SIGNOFF_TOPS))
 .PHONY: signoff signoff-layout signoff-respin-layout signoff-checks signoff-respin-checks
-.PHONY: signoff-coil_group signoff-kspace_engine signoff-coil_group_respin signoff-kspace_engine_respin
-signoff: signoff-kspace_engine signoff-kspace_engine_respin signoff-checks signoff-respin-checks
+.PHONY: signoff-coil_group signoff-coil_group_respin $(SIGNOFF_TOPS) $(SIGNOFF_TOPS_RESPIN)
+signoff: $(SIGNOFF_TOPS) $(SIGNOFF_TOPS_RESPIN) signoff-checks signoff-respin-checks signoff-flat
 	$(MAKE) -j1 xor check-respin
 	$(MAKE) -j1 handoff-compare handoff-compare-bad
 	$(MAKE) -j1 handoff-compare handoff-compare-bad REVISION=respin
 	$(MAKE) -j1 worst-paths
-	@echo "signoff: both revisions signed off and checked"
+	@echo "signoff: both revisions of every level signed off and checked"
 
 # worst setup and hold path of each level, mode and corner, for the run record
 .PHONY: worst-paths
 worst-paths:
 	@rm -f build/signoff/worst_paths.txt
-	@for level in coil_group kspace_engine coil_group_respin kspace_engine_respin; do \
+	@for level in $(LEVELS) $(addsuffix _respin,$(LEVELS)); do \
 	  python3 scripts/worst_paths.py build/signoff/$$level --level $$level >> build/signoff/worst_paths.txt || failed=1; \
 	done; cat build/signoff/worst_paths.txt; exit $${failed:-0}
 
 # one stage chain at a time: two goals of a level share its stages
 signoff-layout:
 	$(MAKE) -j1 coil_group-layout coil_group-handoff
-	$(MAKE) -j1 kspace_engine-layout kspace_engine-handoff
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top layout handoff || exit 1; done
 
 signoff-respin-layout: signoff-layout
 	$(MAKE) -j1 coil_group-layout coil_group-handoff REVISION=respin
-	$(MAKE) -j1 kspace_engine-layout kspace_engine-handoff REVISION=respin
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top layout handoff REVISION=respin || exit 1; done
 
 signoff-coil_group: signoff-layout
 	$(call signoff_run,coil_group)
 
-signoff-kspace_engine: signoff-coil_group
-	$(call signoff_run,kspace_engine)
+$(SIGNOFF_TOPS): signoff-%: signoff-coil_group
+	$(call signoff_run,$*)
 
 signoff-coil_group_respin: signoff-respin-layout
 	$(call signoff_run,coil_group_respin)
 
-signoff-kspace_engine_respin: signoff-coil_group_respin signoff-coil_group
-	$(call signoff_run,kspace_engine_respin)
+$(SIGNOFF_TOPS_RESPIN): signoff-%: signoff-coil_group_respin signoff-coil_group
+	$(call signoff_run,$*)
 
+# The own checks of each level; flat timing compares with the sign-off runs of
+# the same layouts, so it follows them.
 signoff-checks: signoff-layout
-	$(MAKE) -j1 coil_group-check-floorplan kspace_engine-check-floorplan
-	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final
-	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares
-	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read
+	$(MAKE) -j1 $(addsuffix -check-floorplan,$(LEVELS)) $(addsuffix -check-floorplan-final,$(LEVELS))
+	$(MAKE) -j1 $(addsuffix -check-spares,$(LEVELS)) $(addsuffix -handoff-read,$(LEVELS))
 	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds || exit 1; done
-	$(MAKE) -j1 flat-timing
-	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck
+	$(MAKE) -j1 $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck
 
 signoff-respin-checks: signoff-respin-layout signoff-checks
-	$(MAKE) -j1 coil_group-check-floorplan-final kspace_engine-check-floorplan-final REVISION=respin
-	$(MAKE) -j1 coil_group-check-spares kspace_engine-check-spares REVISION=respin
-	$(MAKE) -j1 coil_group-handoff-read kspace_engine-handoff-read REVISION=respin
+	$(MAKE) -j1 $(addsuffix -check-floorplan-final,$(LEVELS)) $(addsuffix -check-spares,$(LEVELS)) REVISION=respin
+	$(MAKE) -j1 $(addsuffix -handoff-read,$(LEVELS)) REVISION=respin
 	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds REVISION=respin || exit 1; done
-	$(MAKE) -j1 flat-timing REVISION=respin FLAT_DIR=build/respin/kspace_engine/flat_timing
-	$(MAKE) -j1 equiv-coil_group equiv-kspace_engine scan-coil_group scan-kspace_engine xcheck REVISION=respin
+	$(MAKE) -j1 $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck REVISION=respin
+
+# flat timing of each top with the partition, after the sign-off runs that it compares with
+.PHONY: signoff-flat
+signoff-flat: $(SIGNOFF_TOPS) $(SIGNOFF_TOPS_RESPIN) signoff-checks signoff-respin-checks
+	@for top in $(TOP_LEVELS); do \
+	  $(MAKE) -j1 flat-timing FLAT_TOP=$$top || exit 1; \
+	  $(MAKE) -j1 flat-timing FLAT_TOP=$$top REVISION=respin FLAT_DIR=build/respin/$$top/flat_timing || exit 1; \
+	done
