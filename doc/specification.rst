@@ -545,6 +545,100 @@ on its north edge. The top routes on M1 to M7. Its supply pins are M7 straps
 over the whole die, which join the partitions' M6 straps and feed the spine's
 M5 and M6 grid.
 
+Compact top level
+~~~~~~~~~~~~~~~~~
+
+The released top is 439.290 x 216.000 um (94,887 um2). Its height is the
+spine's, while the two partitions and their channel stack to 174.74 um, so
+four strips of 20.6 um beside the partition columns hold nothing. The compact
+top (``kspace_engine_compact``) places the same RTL, the same partition
+layout and the same constraints on a die of at most 85,000 um2. The least
+height is the partition stack's, 174.96 um in whole rows, and two rows of coil
+memories (2 x 84 um) fit it with 6.96 um to spare, which leaves no room for a
+horizontal centre band of the released kind.
+
+Two arrangements, and a mix of them, were estimated before layout. The
+horizontal traffic of the spine is the read data of the coil memories to the
+reflection unit (128 bits from each memory), the window broadcast to the four
+partitions (321 nets), the two write ports from the ingress to every memory
+(about 290 nets) and the partitions' weight, step and result ports. The
+memories block M1 to M4, so over a memory only M6 runs horizontally; the
+grid's M6 straps take about 12% of its tracks.
+
+.. list-table:: Compact arrangements, estimates
+   :header-rows: 1
+
+   * - Arrangement
+     - Die
+     - Busiest vertical cut: nets against tracks
+     - Window path, placed length of the two stages
+   * - horizontal centre band of 11.2 um between the memory rows, read data
+       and broadcast over the memories
+     - 439.290 x 190.080 um, 83,500 um2
+     - at the middle of the spine, about 1,700 against 2,930 (M2, M4 and M6
+       in the band, M6 over the memories), 58%; the band's rows take
+       1,330 um2 against about 2,900 um2 of its cells
+     - about 140 um (read pin to reflection register), 97 um (register to
+       partition pin)
+   * - vertical centre band of 37 um between the west and east memory pairs,
+       memory rows at the south and north edges
+     - 476.280 x 174.960 um, 83,330 um2
+     - at the band's edge, about 1,730 against 2,740 (M6 over the memories,
+       M2, M4 and M6 in the 6.96 um gap), 63%
+     - about 130 um, 116 um
+   * - vertical band of 20 um and a 12 um row band between the memory rows
+     - 469.260 x 180.090 um, 84,510 um2
+     - as the vertical band, with about 330 more tracks in the row band
+     - about 125 um, 112 um
+
+All three were laid out to global route with the released flow (run 18).
+The horizontal band overflowed global routing by 4,897 gcell edges and missed
+setup by 165 ps, because its cells spread into the pair channels. The mixed
+arrangement overflowed by 76 to 82 edges in the row band, where every
+horizontal net wanted to run. The vertical band came within 32 ps of setup at
+global route, with 74 gcell edges over their share, routed without a
+violation and met timing, and it is the compact top's floorplan:
+
+.. list-table:: Floorplan of the compact top
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die and core
+     - 476.280 x 174.960 um, 83,330 um2, rows in the spine alone
+   * - partitions
+     - 2 x 2 about the spine, 9.5 um apart, orientations as in the released
+       top, ports beside the spine at mid-height
+   * - channels between a partition and the spine
+     - 5.0 um, plain
+   * - spine
+     - 221.94 um: two memory pairs, the centre band and two memory pairs
+   * - memory rows
+     - at the die's south and north edges, orientations as in the released
+       top, read data toward the 6.96 um gap between the rows
+   * - pair channels
+     - 12.8 um, placement regions with rows for the memories' buffers and
+       the spine's cells
+   * - centre band
+     - 37 um wide over the die's full height: reflection unit, sequencer,
+       broadcast registers, merge, ingress and egress registers and ring node
+   * - port strips
+     - ingress, clocks, reset and the top's scan inputs on the south edge,
+       egress, ring and scan outputs on the north edge, over the band and the
+       inner memory pairs; ``clk`` at the middle of the band's south end
+   * - supply grid
+     - as released: M1 and M2 rails, M5 and M6 straps at 5.4 um in the spine,
+       M7 straps over the whole die, which are the supply pins
+
+The window path's second stage is about 19 um longer than in the released
+top, and its launch registers are behind the reflection unit's clock gates.
+The partitions are therefore clocked seven buffers late (three in the
+released top), about 100 ps at SS, which the partitions' outputs can give
+(their worst functional setup at global route was 97 ps before the change).
+10 um pair channels would make the die 465.102 um wide (81,374 um2) and
+placed as well, but on the released grid such channels missed the top's IR
+share (run 16), so the pair channels keep 12.8 um.
+
 Clocks
 ------
 

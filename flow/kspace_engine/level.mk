@@ -14,7 +14,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/coil_group.lef $(foreach corner,SS TT FF,$(TOP_VI
 STAGE_ENV_kspace_engine := BLOCK_VIEWS=$(TOP_VIEWS)
 STAGE_INPUTS_kspace_engine := $(TOP_VIEW_FILES) flow/kspace_engine/power_grid.tcl
 STAGE_ENV_kspace_engine_compact := $(STAGE_ENV_kspace_engine)
-STAGE_INPUTS_kspace_engine_compact := $(STAGE_INPUTS_kspace_engine)
+STAGE_INPUTS_kspace_engine_compact := $(STAGE_INPUTS_kspace_engine) flow/kspace_engine/config.tcl
 
 # the top is synthesized with the partition as a black box timed by its view
 ifeq ($(DESIGN),kspace_engine)

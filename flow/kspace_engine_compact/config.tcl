@@ -1,8 +1,8 @@
 # Compact top level settings
 
-set design kspace_engine
-set memories {fakeram_256x128}
-set blocks {coil_group}
+# The compact top takes the top's settings and changes its outline, its
+# spine, the partitions' clock delay and the routed hold margin.
+source flow/kspace_engine/config.tcl
 
 # Fixed die of the compact top, in um. The floorplan derives the least die
 # from the partitions and the spine below and stops when that no longer fits.
@@ -10,110 +10,34 @@ set die_width 476.280
 set die_height 174.960
 
 # Spine and channels, in um. The die is as high as two partitions and their
-# channel, rounded up to whole rows. The coil memories stand in two rows at the
-# die's south and north edges, and the gap between the rows carries the read
-# data and the window broadcast across the spine. The centre band runs the
+# channel, rounded up to whole rows, and the 16 coil memories fill that
+# height in two rows at the die's south and north edges. The 6.96 um gap
+# between the rows faces the memories' read data. The centre band runs the
 # die's full height between the west and east memory pairs and holds the
 # reflection unit, sequencer, broadcast registers, merge and the port
 # registers, with the ingress pins at its south end and the egress and ring
-# pins at its north end.
+# pins at its north end. The pair channels keep the released width, which
+# met the top's share of IR drop; 10 um channels placed and routed well in a
+# trial but missed that share on the released grid (run 16).
 set partition_row_channel 9.5
 set partition_spine_channel 5.0
 set memory_pair_channel 12.8
 set centre_band 37.0
+unset spine_edge_strip
 
 # Utilization of the core, which the rows give and which is the spine at
-# the top: cells, taps and coil memories. The memories alone fill 56.2% of
-# the 185 x 216 um spine, the placed layout 66.6%, and the clock tree, hold
-# buffers and repair bring the final layout to 67.9%.
+# the top: cells, taps and coil memories. The memories alone fill 57.9% of
+# the 221.9 x 175.0 um spine, the placed layout 68.8% and the final layout
+# 69.9% (run 18).
 set placed_utilization 0.67
 set utilization 0.68
-set utilization_tolerance 0.02
 
-# layers
-set signal_layers M2-M7
-set clock_layers M4-M7
-set pin_layer M5
-set supply_pin_layer M7
-
-# memories and taps
-set macro_halo 2.0
-set tap_distance 25
-
-# scan: chains by clock, numbered in this order
-set scan_clocks {clk 7 ring_clk 1}
-
-# Spare clusters: at least 2% of the cell area of the final layout. The cell
-# area grew from 2,486 um2 when the spares are made to 3,865 um2 placed, and
-# the clock tree and hold repair add more, so the share counts against 1.8
-# times the area at hand.
-set spare_pitch 30.0
-set spare_share 0.02
-set spare_growth 1.8
-
-# Clusters within this distance of a ring register move one spare flop of
-# each set to ring_clk, when the chains are stitched. One pitch keeps those
-# flops among the ring node's leaves; half a pitch reached one cluster alone.
-set ring_spare_reach 30.0
-
-# Spare flops that take free-running leaves alone: in each cluster one flop
-# of each clock where a free-running leaf has a sink within this reach, and
-# the flops that the late change plans to use, nearest to the registers that
-# it joins (purpose, clock, register, flops). The STATUS bit 4 change takes
-# one clk flop at the ingress pin registers, one clk flop beside the STATUS
-# register's clk side and two ring_clk flops beside the ring node.
-set spare_free_reach 30.0
-set spare_reserved {
-  {host_gap clk u_ingress.u_skid.s_axis_tready* 1}
-  {lanes_starved clk u_ring.u_status.acknowledge* 1}
-  {status_sync ring_clk u_ring.request* 2}
-}
-
-# Slew and load repair keeps 10% under the limits: sign-off's extraction read
-# a long scan enable net's slew at 0.347 ns where the flow read under 0.32.
-set limit_margin 10
-
-# placement
-set place_density 0.60
-
-# Clock tree: LVT buffers, wires priced on M5, skew and slew bounded (the
-# slew at SS, so that the typical corner stays under 60 ps at clock pins).
-# The coil memories hang on the register tree; the partitions stay on it as
-# sinks whose insertion delay their timing views give.
-set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_skew_limit 25
-set clock_slew_limit 50
-
-# Clock each partition three buffers, about 50 ps at SS, later than the
-# tree does. The window broadcast from the centre band into the partitions
-# is the longest path of the top, and the paths out of the partitions keep
-# over 50 ps with the delay.
+# Clock each partition seven buffers, about 100 ps at SS, later than the
+# tree does. The window broadcast crosses two memory pairs to reach the
+# partitions, about 19 um more than in the released top, and with three
+# buffers it missed setup by 64 ps at global route; the paths out of the
+# partitions keep over 50 ps with the delay.
 set partition_clock_buffers 7
-set partition_clock_buffer BUFx6f_ASAP7_75t_L
 
-# Repair margins, in ps, before and after detailed routing. Each routed
-# margin is the most by which the final stage read one of the 50 worst
-# endpoints better than sign-off, on the five layouts of release 1.0.1's top
-# and partition measured, plus 1 ps and rounded up (make timing-scatter):
-# 8.18 ps for setup, on long broadcast and spine nets whose capacitance the
-# flow's extraction reads about 15% below sign-off's, and 3.20 ps for hold,
-# from scan_in[5] into the ingress, which give 9.2 and 4.2 ps. The margins
-# before routing are the top's, since routing and the routed hold repair
-# move the same endpoints by up to 40 ps. A global route hold margin just
-# under 0 stops the padding of ends that meet hold.
-set setup_margin 10
-set hold_margin 8
-set groute_hold_margin -0.1
-set routed_setup_margin 9.2
+# The routed hold margin follows the rule in the top's settings, 4.2 ps.
 set routed_hold_margin 4.2
-
-# Global routing: share of each layer's tracks held back for detailed
-# routing. The upper layers reach no cell pins and need less. With a quarter
-# held on every layer the router still finished clean from 196 gcell edges
-# over that share, so a fifth is held on M2 to M4.
-set routing_adjustment {M2-M4 0.20 M5-M7 0.10}
-
-# fill, in each threshold flavour of the rows
-set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

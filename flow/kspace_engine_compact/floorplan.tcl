@@ -65,7 +65,7 @@ puts [format "floorplan: partition %.3f x %.3f, spine %.3f wide, derived die %.3
   $partition_width $partition_height $spine_width $derived_width $derived_height]
 
 # Take the fixed die from the settings. The partitions and the spine must
-# still fit it, and the channel between the partitions must stay plain.
+# still fit it.
 puts [format "floorplan: fixed die %.3f x %.3f" $die_width $die_height]
 if {$derived_width > $die_width + 1e-6 || $derived_height > $die_height + 1e-6} {
   error [format "floorplan: the partitions and the spine no longer fit the fixed die of %.3f x %.3f um, they need %.3f x %.3f um" \
@@ -85,7 +85,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions 2 x 2 about the spine, about the die's centre line,
-# so that each one's ports sit beside the spine next to the middle band.
+# so that each one's ports sit beside the spine next to the gap between the
+# memory rows.
 set spine_left [expr {$partition_width + $partition_spine_channel}]
 set spine_right [expr {$die_width - $partition_width - $partition_spine_channel}]
 set lower [expr {$die_height / 2 - $partition_row_channel / 2 - $partition_height}]
@@ -129,7 +130,7 @@ foreach inst $coils {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
 }
-puts [format "floorplan: centre band %.3f to %.3f, middle band between the memory rows %.3f um" \
+puts [format "floorplan: centre band %.3f to %.3f, gap between the memory rows %.3f um" \
   $band_left $band_right [expr {$north_row - $memory_height}]]
 
 # cut the rows around the macros
