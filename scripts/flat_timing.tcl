@@ -74,6 +74,10 @@ set signoff_dir build/signoff
 if {[info exists ::env(FLAT_SIGNOFF)] && $::env(FLAT_SIGNOFF) ne ""} {
   set signoff_dir $::env(FLAT_SIGNOFF)
 }
+set signoff_suffix ""
+if {[info exists ::env(FLAT_SIGNOFF_SUFFIX)]} {
+  set signoff_suffix $::env(FLAT_SIGNOFF_SUFFIX)
+}
 
 # The slow corner is checked for setup and the fast one for hold, each with the other side too.
 set sides [dict get {SS {max min} TT {max min} FF {min max}} $corner]
@@ -142,33 +146,37 @@ proc latency {pin} {
   expr {($early + $late) / 2}
 }
 
-# The top's sign-off times the partitions as macros, so its port budgets count from the mean clock
-# arrival at the top's own registers. Keep that reference here, where the partitions' registers
-# are flat: each time the constraints source a file, at_mean_arrival is replaced by this one.
-proc top_mean_arrival {clock} {
-  global copies
+# The top's sign-off times the partitions as macros and counts its port budgets from the register
+# nearest the mean clock arrival at the top's own registers. Its pick is named in the top's hand-off
+# SDC of this mode and corner, which the hand-off comparison holds to sign-off's, so take the same
+# register here: another register near the mean shares another part of the tree with the port
+# registers and gives the port paths another pessimism removal (4.4 ps at FF on m_axis_tdata).
+# Each time the constraints source a file, at_mean_arrival is replaced by this one.
+set top_sdc $::env(FLAT_HANDOFF)/$top/handoff/${top}_${mode}_$corner.sdc
+if {![file readable $top_sdc]} {
+  unreadable "missing $top_sdc"
+}
+set stream [open $top_sdc]
+set references {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {\-clock \[get_clocks \{([^\}]*)\}\].*-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin
+  }
+}
+close $stream
+
+proc top_reference {clock} {
+  global references top_sdc
   set_propagated_clock [all_clocks]
-  set found {}
-  foreach cell [all_registers -cells -rise_clock $clock -edge_triggered] {
-    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
-    if {[lindex [split [get_full_name $cell] /] 0] in $copies} continue
-    set pin [lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0]
-    set at [latency $pin]
-    if {$at ne ""} {
-      lappend found [list [get_full_name $pin] $at]
-    }
+  if {![dict exists $references $clock]} {
+    unreadable "no reference register of $clock in $top_sdc"
   }
-  if {![llength $found]} {
-    return [list -clock $clock]
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap item $found { lindex $item 1 }]] / [llength $found]}]
-  set ranked [lsort -real -index 0 [lmap item $found { list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0] }]]
-  list -clock $clock -reference_pin [get_pins [lindex $ranked 0 1]]
+  list -clock $clock -reference_pin [get_pins [dict get $references $clock]]
 }
 
 proc keep_top_reference {args} {
   proc ::at_mean_arrival {clock} {
-    top_mean_arrival $clock
+    top_reference $clock
   }
 }
 trace add execution source leave keep_top_reference
@@ -301,7 +309,9 @@ proc slack_line {figures} {
 # time every endpoint, then the paths by where they start and end
 set start [clock milliseconds]
 foreach check $sides {
-  set figures [slack_figures [endpoint_paths $check]]
+  set ends [endpoint_paths $check]
+  set end_slacks($check) [lmap end $ends { list [get_full_name [get_property $end endpoint]] [get_property $end slack] }]
+  set figures [slack_figures $ends]
   report [expr {[lindex $figures 0] ne "" && [lindex $figures 0] >= 0 ? "PASS" : "FAIL"}] \
     [dict get {max setup min hold} $check] [slack_line $figures]
 }
@@ -388,6 +398,40 @@ foreach level [lsort [dict keys $port_registers]] {
   note "arrival $level" "at crossing paths, [spread [dict values [dict get $port_registers $level]]]"
 }
 
+# Write the slack of every top endpoint and of every partition pin of each copy, for the
+# comparison with the top timed on the partition's views. A partition pin's slack is that of its
+# single leaf pin inside the copy: the port buffer's input, or the output buffer's output.
+set file [open $report_dir/pins.tsv w]
+puts $file "# kind\tname\tcheck\tslack_ps"
+foreach check $sides {
+  foreach end $end_slacks($check) {
+    lassign $end name slack
+    if {[lindex [split $name /] 0] in $copies} continue
+    puts $file [format "end\t%s\t%s\t%.2f" $name $check $slack]
+  }
+}
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    set direction [get_property $pin direction]
+    set leaves [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]]
+    set leaves [lmap leaf $leaves {
+      if {($direction eq "output") != ([get_property $leaf direction] eq "output")} continue
+      if {[llength [get_property $leaf clocks]]} continue
+      set leaf
+    }]
+    foreach check $sides {
+      set slacks [lmap leaf $leaves {
+        set slack [get_property $leaf slack_$check]
+        if {![finite $slack]} continue
+        set slack
+      }]
+      if {![llength $slacks]} continue
+      puts $file [format "pin\t%s\t%s\t%.2f" [get_full_name $pin] $check [tcl::mathfunc::min {*}$slacks]]
+    }
+  }
+}
+close $file
+
 # mean arrival at each level's registers, and the top register that the port budgets count from
 set all_latencies {}
 foreach level [lsort [dict keys $registers]] {
@@ -413,7 +457,7 @@ report [expr {$reference ne "" && [lindex [split $reference /] 0] ni $copies ? "
 
 # compare with sign-off of the top on the partition's views, and of the partition alone
 proc signoff_figure {level pattern} {
-  set file $::signoff_dir/$level/report.json
+  set file $::signoff_dir/$level$::signoff_suffix/report.json
   if {![file readable $file]} {
     return ""
   }
@@ -434,7 +478,7 @@ set flat_partition [lindex [slack_figures [concat $inside $crossing]] 0]
 foreach level [list $top_level $partition] flat [list $flat_top $flat_partition] what {"top and crossing paths" "partition and crossing paths"} {
   set signed [signoff_figure $level "\"$figure\": (\[-+0-9.eE\]+)"]
   if {$signed eq "" || $flat eq ""} {
-    note "compare $level" "no sign-off figure $figure in $signoff_dir/$level/report.json"
+    note "compare $level" "no sign-off figure $figure in $signoff_dir/$level$signoff_suffix/report.json"
   } else {
     note "compare $level" [format "flat %.1f ps (%s), sign-off %.1f ps, flat less sign-off %.1f ps" \
       $flat $what $signed [expr {$flat - $signed}]]
