@@ -148,6 +148,23 @@ views: final
 	      $(STAGE_ENV_$(LEVEL)) $(call PNR_RUN,$(BUILD)/views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 
+# Sign-off's views of a level: the same abstract, and a Liberty view of each corner timed on the
+# hand-off SPEF, which is sign-off's extraction, with the level's own on-chip variation. The
+# level above is signed off on these; the layout's views above stay as the released top read them.
+.PHONY: signoff-views
+SIGNOFF_VIEW_SPEF = $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_$(1).spef
+signoff-views: handoff
+	$(call stage,signoff_views,$(BUILD)/final/final.odb $(call script,views) flow/common/libraries.tcl $(CONFIG) \
+	  constraints/$(LEVEL)/views.sdc constraints/$(LEVEL)/derates.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(call SIGNOFF_VIEW_SPEF,$(corner))) $(STAGE_INPUTS_$(LEVEL)),\
+	  $(layout_settings) $(VIEW_CORNERS),\
+	  for corner in $(VIEW_CORNERS); do \
+	    mkdir -p $(BUILD)/signoff_views/$$corner; \
+	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/signoff_views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
+	      VIEW_SPEF=$(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_$$corner.spef $(STAGE_ENV_$(LEVEL)) \
+	      $(call PNR_RUN,$(BUILD)/signoff_views/$$corner,$(call script,views)) || exit 1; \
+	  done)
+
 # Hand-off netlist, SPEF of each corner and a resolved SDC of each mode and corner, from the final
 # database and its DEF. The extraction and each mode and corner run in OpenROAD, a session each,
 # as sign-off does. HANDOFF_ROOT moves them out of the level's build folder.
@@ -162,18 +179,20 @@ HANDOFF_TIMING_VERSION = $(shell $(HANDOFF_TIMING) -version)
 handoff: private BUILD = $(HANDOFF_ROOT)/$(LEVEL)
 handoff: final
 	$(call stage,handoff,$(FINAL_DB) $(FINAL_DB:.odb=.def) flow/common/handoff.tcl flow/common/handoff_timing.tcl \
-	  flow/common/timing_libraries.tcl flow/common/libraries.tcl $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)),\
+	  flow/common/timing_libraries.tcl flow/common/libraries.tcl $(CONFIG) $(CONSTRAINTS) $(STAGE_INPUTS_$(LEVEL)) \
+	  $(HANDOFF_INPUTS_$(LEVEL)),\
 	  $(layout_settings) $(HANDOFF_TIMING_VERSION) $(HANDOFF_CORNERS) $(HANDOFF_MODES),\
 	  rm -f $(BUILD)/handoff/$(LEVEL)_*.sdc $(BUILD)/handoff/$(LEVEL)_*.spef; \
 	  mkdir -p $(BUILD)/handoff/netlist $(BUILD)/handoff/extraction; \
-	  LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) $(STAGE_ENV_$(LEVEL)) \
+	  LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB) $(STAGE_ENV_$(LEVEL)) $(HANDOFF_ENV_$(LEVEL)) \
 	    $(call PNR_RUN,$(BUILD)/handoff/netlist,flow/common/handoff.tcl) || exit 1; \
 	  LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB:.odb=.def) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	    $(STAGE_ENV_$(LEVEL)) $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/extraction) || exit 1; \
+	    $(STAGE_ENV_$(LEVEL)) $(HANDOFF_ENV_$(LEVEL)) $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/extraction) || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	    mkdir -p $(BUILD)/handoff/$${mode}_$$corner; \
 	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/handoff STAGE_IN=$(FINAL_DB:.odb=.def) HANDOFF_CORNER=$$corner \
-	      HANDOFF_MODE=$$mode $(STAGE_ENV_$(LEVEL)) $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/$${mode}_$$corner) || exit 1; \
+	      HANDOFF_MODE=$$mode $(STAGE_ENV_$(LEVEL)) $(HANDOFF_ENV_$(LEVEL)) \
+	      $(call HANDOFF_TIMING_RUN,$(BUILD)/handoff/$${mode}_$$corner) || exit 1; \
 	  done; done)
 
 # The hand-off SDC must stand alone: OpenSTA reads the file of each mode and corner with the
@@ -187,7 +206,7 @@ handoff-read: handoff
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_READ)/$${mode}_$$corner.log; \
 	  HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_ROOT)/$(LEVEL)/handoff HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    HANDOFF_VIEWS=$(TOP_VIEWS) sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$log 2>&1 || failed=1; \
+	    HANDOFF_VIEWS=$(SIGNOFF_VIEWS) sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$log 2>&1 || failed=1; \
 	  if awk '/^read_handoff: reading/ { sdc = 1 } sdc && /Warning|Error/ { found = 1; print } END { exit !found }' $$log | head -3 | grep .; \
 	  then failed=1; fi; \
 	  grep -m 3 -E '^FAIL|^Error' $$log && failed=1; \
@@ -200,7 +219,7 @@ handoff-read: handoff
 # level does not have, and on a copy of the SS SPEF without its last 50 nets.
 .PHONY: handoff-read-bad
 HANDOFF_BAD = $(HANDOFF_ROOT)/$(LEVEL)/handoff/read_bad
-handoff_read_bad = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
+handoff_read_bad = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_VIEWS=$(SIGNOFF_VIEWS) \
 	sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(1)/read.log 2>&1
 handoff-read-bad: handoff
 	@rm -rf $(HANDOFF_BAD)
@@ -256,7 +275,7 @@ handoff-compare-bad: $(addsuffix -handoff-read,$(LEVELS))
 	rm $$bad/$(HANDOFF_BAD_LEVEL)_func_FF.sdc $$bad/read/func_FF.log; \
 	cp $(HANDOFF_ROOT)/$(HANDOFF_BAD_LEVEL)/handoff/$(HANDOFF_BAD_LEVEL)_func_SS.sdc $$bad/$(HANDOFF_BAD_LEVEL)_func_FF.sdc; \
 	echo "handoff-compare-bad: $(HANDOFF_BAD_LEVEL)_func_SS.sdc installed as $(HANDOFF_BAD_LEVEL)_func_FF.sdc, reading it at FF"; \
-	HANDOFF_LEVEL=$(HANDOFF_BAD_LEVEL) HANDOFF_DIR=$$bad HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_VIEWS=$(TOP_VIEWS) \
+	HANDOFF_LEVEL=$(HANDOFF_BAD_LEVEL) HANDOFF_DIR=$$bad HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_VIEWS=$(SIGNOFF_VIEWS) \
 	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $$bad/read/func_FF.log 2>&1; \
 	grep '^read_handoff: func .* worst setup' $$bad/read/func_FF.log
 	@if python3 scripts/compare_handoff.py $(HANDOFF_SWAP) $(HANDOFF_SIGNOFF) $(HANDOFF_SWAP)/tables.rst \
@@ -285,6 +304,7 @@ FLAT_RUNS := func/SS shift/SS func/FF shift/FF
 FLAT_TOP ?= kspace_engine
 FLAT_DIR ?= build/$(FLAT_TOP)/flat_timing
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_HANDOFF=$(4) FLAT_TOP=$(FLAT_TOP) \
+	FLAT_SIGNOFF_SUFFIX=$(if $(filter respin,$(REVISION)),_respin) \
 	$(call PNR_RUN,$(3),scripts/flat_timing.tcl) > /dev/null 2>&1
 
 flat-timing: coil_group-handoff $(FLAT_TOP)-handoff

@@ -23,6 +23,7 @@ input = $(if $(filter eco,$(1)),build/$(LEVEL)/final/final.odb,$(call result,$(c
 
 # the respin's partition under the respin's top
 TOP_VIEWS := build/respin/coil_group/views
+SIGNOFF_VIEWS := build/respin/coil_group/signoff_views
 PARTITION_GDS := build/respin/coil_group/gds/coil_group.gds
 
 # hand-off files, checks and the spare cells that the change used
