@@ -429,6 +429,7 @@ clean:
 -include tools/equivalence.mk tools/scan.mk tools/xcheck.mk
 -include eco/respin.mk
 -include scripts/cell_classes.mk scripts/xor.mk scripts/channels.mk scripts/partition_gds.mk
+-include scripts/views.mk
 
 # equivalence proofs of the testbench's surviving mutants
 -include tests/proofs/proofs.mk

@@ -24,6 +24,11 @@ HANDOFF_INPUTS_kspace_engine := $(SIGNOFF_VIEW_FILES)
 HANDOFF_ENV_kspace_engine_compact := $(HANDOFF_ENV_kspace_engine)
 HANDOFF_INPUTS_kspace_engine_compact := $(HANDOFF_INPUTS_kspace_engine)
 
+# Hold the views to their digests before the top's first stage and its hand-off.
+ifeq ($(LEVEL),kspace_engine)
+synth eco handoff: check-views
+endif
+
 # the top is synthesized with the partition as a black box timed by its view
 ifeq ($(DESIGN),kspace_engine)
 export SYNTH_BLOCK_LIBS := $(TOP_VIEWS)/coil_group_SS.lib
