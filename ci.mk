@@ -46,7 +46,8 @@ ci-function:
 # checks see their bad inputs here; the respin itself is held to the
 # signed-off one by make signoff, since every build cuts it again.
 ci-layout:
-	$(MAKE) coil_group-layout coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
+	$(MAKE) coil_group-layout coil_group-signoff-views coil_group-early coil_group-check-floorplan coil_group-check-floorplan-bad
+	$(MAKE) check-views check-views-bad
 	$(MAKE) coil_group-floorplan-bad coil_group-check-spares coil_group-check-spares-bad
 	@for top in $(TOP_LEVELS); do \
 	  $(MAKE) LEVEL=$$top layout early check-floorplan check-floorplan-bad floorplan-bad \
@@ -56,7 +57,7 @@ ci-layout:
 	done
 	$(MAKE) coil_group-handoff-read
 	$(partition_checks)
-	$(MAKE) coil_group-layout REVISION=respin
+	$(MAKE) coil_group-layout coil_group-signoff-views REVISION=respin
 	@for top in $(TOP_LEVELS); do \
 	  $(MAKE) LEVEL=$$top layout check-spares check-spares-roles-bad check-spares-bypass-bad REVISION=respin || exit 1; \
 	done
@@ -150,23 +151,25 @@ worst-paths:
 
 # one stage chain at a time: two goals of a level share its stages
 signoff-layout:
-	$(MAKE) -j1 coil_group-layout coil_group-handoff
+	$(MAKE) -j1 coil_group-layout coil_group-handoff coil_group-signoff-views
 	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top layout handoff || exit 1; done
 
 signoff-respin-layout: signoff-layout
-	$(MAKE) -j1 coil_group-layout coil_group-handoff REVISION=respin
+	$(MAKE) -j1 coil_group-layout coil_group-handoff coil_group-signoff-views REVISION=respin
 	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top layout handoff REVISION=respin || exit 1; done
 
 signoff-coil_group: signoff-layout
 	$(call signoff_run,coil_group)
 
 $(SIGNOFF_TOPS): signoff-%: signoff-coil_group
+	$(MAKE) -j1 check-views
 	$(call signoff_run,$*)
 
 signoff-coil_group_respin: signoff-respin-layout
 	$(call signoff_run,coil_group_respin)
 
 $(SIGNOFF_TOPS_RESPIN): signoff-%: signoff-coil_group_respin signoff-coil_group
+	$(MAKE) -j1 check-views REVISION=respin
 	$(call signoff_run,$*)
 
 # The own checks of each level; flat timing compares with the sign-off runs of
@@ -183,10 +186,12 @@ signoff-respin-checks: signoff-respin-layout signoff-checks
 	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds REVISION=respin || exit 1; done
 	$(MAKE) -j1 $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck REVISION=respin
 
-# flat timing of each top with the partition, after the sign-off runs that it compares with
+# Flat timing compares with the tops' and the partition's sign-off reports, so it follows the
+# sign-off runs of its revision; each top is then timed on sign-off's views against it.
 .PHONY: signoff-flat
 signoff-flat: $(SIGNOFF_TOPS) $(SIGNOFF_TOPS_RESPIN) signoff-checks signoff-respin-checks
+	$(MAKE) -j1 flat-timing-bad view-timing-bad
 	@for top in $(TOP_LEVELS); do \
-	  $(MAKE) -j1 flat-timing FLAT_TOP=$$top || exit 1; \
-	  $(MAKE) -j1 flat-timing FLAT_TOP=$$top REVISION=respin FLAT_DIR=build/respin/$$top/flat_timing || exit 1; \
+	  $(MAKE) -j1 flat-timing view-timing FLAT_TOP=$$top || exit 1; \
+	  $(MAKE) -j1 flat-timing view-timing FLAT_TOP=$$top REVISION=respin FLAT_DIR=build/respin/$$top/flat_timing || exit 1; \
 	done

@@ -152,7 +152,7 @@ proc latency {pin} {
 # register here: another register near the mean shares another part of the tree with the port
 # registers and gives the port paths another pessimism removal (4.4 ps at FF on m_axis_tdata).
 # Each time the constraints source a file, at_mean_arrival is replaced by this one.
-set top_sdc $::env(FLAT_HANDOFF)/$top/handoff/${top}_${mode}_$corner.sdc
+set top_sdc $::env(FLAT_HANDOFF)/$top_level/handoff/${top_level}_${mode}_$corner.sdc
 if {![file readable $top_sdc]} {
   unreadable "missing $top_sdc"
 }

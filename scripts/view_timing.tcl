@@ -2,6 +2,10 @@
 
 set partition coil_group
 set top kspace_engine
+set top_level $top
+if {[info exists ::env(VIEW_TOP)] && $::env(VIEW_TOP) ne ""} {
+  set top_level $::env(VIEW_TOP)
+}
 
 set failures 0
 set checks 0
@@ -60,10 +64,10 @@ set side_name [dict get {max setup min hold} $side]
 set view $::env(VIEW_LIBS)/${partition}_$corner.lib
 
 # find the inputs
-set netlist $::env(VIEW_HANDOFF)/$top/handoff/$top.v
-set spef $::env(VIEW_HANDOFF)/$top/handoff/${top}_$corner.spef
+set netlist $::env(VIEW_HANDOFF)/$top_level/handoff/$top_level.v
+set spef $::env(VIEW_HANDOFF)/$top_level/handoff/${top_level}_$corner.spef
 set flat $::env(VIEW_FLAT)/pins.tsv
-set sdc $::env(VIEW_HANDOFF)/$top/handoff/${top}_${mode}_$corner.sdc
+set sdc $::env(VIEW_HANDOFF)/$top_level/handoff/${top_level}_${mode}_$corner.sdc
 puts "view timing: $mode at $corner, $side_name first, views $view, constraints $sdc"
 foreach file [list $netlist $spef $view $flat $sdc] {
   if {![file readable $file]} {

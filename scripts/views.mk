@@ -47,7 +47,7 @@ check-views-bad:
 VIEW_TOLERANCE := 1.5
 VIEW_CHECK_DIR ?= $(FLAT_DIR)/views
 CHECKED_VIEWS ?= $(SIGNOFF_VIEWS)
-view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(3) VIEW_LIBS=$(4) VIEW_HANDOFF=$(HANDOFF_ROOT) \
+view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(3) VIEW_LIBS=$(4) VIEW_HANDOFF=$(HANDOFF_ROOT) VIEW_TOP=$(FLAT_TOP) \
 	VIEW_FLAT=$(FLAT_DIR)/$(1)_$(2) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
 	$(call PNR_RUN,$(3),scripts/view_timing.tcl) > /dev/null 2>&1
 
