@@ -16,7 +16,10 @@ equivalence proof and timing sign-off, which are planned with the respin, and
 by testbench runs on the patched design with ``+revision=respin``. Findings 19
 and 20 come from a review of the respin's plan, made by reading alone,
 findings 21 to 25 from a review of release 1.0, and findings 26 to 32 from a
-review of release 1.0.1, both also made by reading alone.
+review of release 1.0.1, both also made by reading alone. Findings 33 to 37
+follow the same review of release 1.0.1, which found flat timing reading the
+top's and crossing paths 10.4 ps worse than the top's sign-off; they were
+worked out path by path on run 17's build (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +413,65 @@ review of release 1.0.1, both also made by reading alone.
      - The comment gives both figures with their runs. The 500 ps budget
        stays until the next base layout.
      - flat timing of run 17 (``make flat-timing``)
+   * - 33
+     - The partition's views carried no on-chip variation inside their
+       timing checks. A view keeps the derates of the session that writes
+       it, and the top derates only the view's delay arcs, so each setup
+       and hold check at a partition input lacked the 5% on the clock and
+       data paths inside the partition. The top read
+       ``u_reflection.stage_b_virtual`` into ``u_group3/window_data[155]``
+       at +42.9 ps where flat timing reads +27.6 ps (8.4 ps from the
+       capture clock, 6.5 ps from the data path), and the partition's scan
+       inputs up to 7.9 ps better than flat at FF hold.
+     - moderate
+     - Sign-off's views (``make signoff-views``) take the partition's
+       derates and the hand-off SPEF. Both tops are signed off and their
+       hand-off resolved on them. The layout's views stay as released, so
+       the release 1.0.1 top builds to its digests.
+     - ``make view-timing`` (every partition pin and top endpoint within
+       1.5 ps of flat timing, both modes, SS and FF, both revisions) and
+       ``view-timing-bad`` (the layout's views, up to 18.7 ps over), in
+       ``make signoff``; the top's slack check on sign-off's views in run 18
+   * - 34
+     - The views were timed on the layout tool's extraction while the
+       hand-off SPEF and sign-off use sign-off's. On the crossing paths
+       that term is small (-1.0 to +0.5 ps on the worst window inputs), but
+       it is a second extraction behind one delivered set of files.
+     - minor
+     - Sign-off's views read the hand-off SPEF, which equals sign-off's
+       extraction. The integration notes give the extraction of each view
+       and hand-off file.
+     - ``make handoff-compare`` (SPEF equal to sign-off's), the integration
+       notes' table of views
+   * - 35
+     - Flat timing counted the top's port budgets from its own pick of the
+       register nearest the mean clock arrival, while sign-off's pick,
+       named in the hand-off SDC, shares more of the tree with the egress
+       registers. The output ports read 4.4 ps apart at FF, and the top's
+       hold 5.4 ps in flat timing against 4.8 ps at sign-off.
+     - minor
+     - Flat timing takes the reference register of each clock from the
+       top's hand-off SDC of the same mode and corner. The top's hold at FF
+       now reads 4.9 ps flat against 4.8 ps at sign-off.
+     - ``make flat-timing`` (port-budgets line), ``view-timing`` (top
+       endpoints within 1.5 ps)
+   * - 36
+     - The Liberty views that the tops read had no digest, so a changed
+       view would pass unseen into the top's synthesis, layout, hand-off and
+       sign-off.
+     - moderate
+     - ``flow/coil_group/views.sha256`` holds the abstract and the three
+       Liberty views of both sets of both revisions. The top's synthesis,
+       change stage and hand-off, and ``make signoff`` before each top's
+       run, stop on a difference.
+     - ``make check-views-bad`` (one setup time changed in the slow
+       sign-off view), in CI
+   * - 37
+     - Under ``make -j2 signoff`` flat timing ran beside the sign-off runs
+       that it compares with and printed no comparison, and the respin's
+       flat timing compared with the base's reports.
+     - minor
+     - Flat timing and the view check of each revision follow that
+       revision's top sign-off run, and the respin compares with the
+       respin's reports.
+     - ``make signoff`` (``signoff-flat``, ``signoff-respin-flat``)

@@ -294,8 +294,10 @@ respin's in ``build/respin/<level>/``, after the base.
      - ``views/<level>.lef``
    * - Liberty
      - timing view of the level's ports at SS, TT and FF, each corner
-       written in a session of its own
-     - ``views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+       written in a session of its own; the partition's sign-off views
+       beside them, as below
+     - ``views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``; partition
+       also ``signoff_views/``
    * - netlist
      - Verilog timing netlist, without supplies, taps and fill
      - ``handoff/<level>.v``
@@ -374,7 +376,78 @@ hand-off stage above, it read 20.8 ps of setup slack at SS and 5.4 ps of
 hold slack at FF over 49,131 endpoints, and on the respin 20.8 ps and
 5.4 ps. With the layout tool's own extraction, which the hand-off stage used
 before, it had read 17.6 ps and 4.6 ps on the base, and 17.7 ps and 4.6 ps
-on the respin.
+on the respin. Since run 18 it counts the top's port budgets from the
+register that the top's hand-off SDC of the same mode and corner names, as
+sign-off does, and the top's hold at FF reads 4.9 ps (base) and 5.0 ps
+(respin).
+
+Extraction of each view
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has two sets of views, written from the same final database.
+The layout's views are those that release 1.0.1's top was placed, routed and
+synthesized with, and they stay byte for byte as released, so that the top
+rebuilds to the digests of ``flow/eco/base.sha256``. Sign-off's views are
+timed on sign-off's extraction with the partition's own on-chip variation.
+Both tops are signed off on them, their hand-off SDC is resolved on them,
+and a new top uses them for its layout as well as its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Extraction
+     - Derates inside
+     - Read by
+   * - partition ``views/coil_group.lef`` and
+       ``signoff_views/coil_group.lef`` (equal)
+     - none, the abstract of the final database
+     - none
+     - every top
+   * - partition ``views/coil_group_<corner>.lib``
+     - the layout tool's, on the final database in the view session
+     - the weight memories' extra 5% alone
+     - layout and synthesis of release 1.0.1's top
+   * - partition ``signoff_views/coil_group_<corner>.lib``
+     - sign-off's, read from the hand-off SPEF
+     - the partition's own: 5% on cells and nets, 10% on the weight
+       memories
+     - sign-off and hand-off of both tops, layout of a new top
+   * - top ``views/kspace_engine_<corner>.lib``
+     - the layout tool's, as the partition's layout views
+     - the coil memories' extra 5% alone
+     - the chip
+   * - ``handoff/<level>_<corner>.spef``
+     - sign-off's (the kit's rules and the platform's via resistances),
+       equal to sign-off's own SPEF
+     - none
+     - flat timing, the read-back, sign-off's views
+   * - ``handoff/<level>_<mode>_<corner>.sdc``
+     - resolved on the hand-off SPEF, at the top with sign-off's views
+     - as the project's SDC
+     - the read-back, flat timing's reference registers
+   * - ``handoff/<level>.v``, ``gds/<level>.gds``
+     - none, written from the final database
+     - none
+     - flat timing, the chip
+
+A view's setup and hold checks keep the derates of the session that wrote
+it, while the level above derates only the view's delay arcs, as it does any
+cell's. The layout's views therefore give each check at a partition input the
+partition's inner clock and data paths without on-chip variation. On run
+17's build the top read its worst window input 15.3 ps better on them than
+flat timing does (run 18). The clock-to-output arcs carry no derate in
+either set and take the top's 5%, as the flat paths do. The top's own
+Liberty views, which the chip reads, are still written the layout's way.
+
+``make view-timing`` times the top on sign-off's views and compares the
+slack of every partition pin and top endpoint with flat timing of the same
+mode and corner. A view may read at most 1.5 ps above flat timing: a view
+holds one delay table per arc, taken on the late slews inside the partition,
+which puts the clock-to-output arcs up to 1.3 ps above the early paths of
+flat timing at hold. ``flow/coil_group/views.sha256`` holds the digests of
+both sets of both revisions, and the top's synthesis, change stage, hand-off
+and sign-off stop when a view differs (``make check-views``).
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -184,6 +184,15 @@ the router's violations after detailed routing.
      - not read
      - 0; 0
      - 66.3%; die 439.3 x 216.0 um
+   * - 18
+     - kspace_engine on the partition's sign-off views, both revisions
+     - sign-off slack check (``--only slack``); no layout rebuilt
+     - +28.5; +25.5 (respin)
+     - 0
+     - +4.8; +5.0 (respin)
+     - not read
+     - not read
+     - unchanged
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

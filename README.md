@@ -39,9 +39,9 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29, `lock` judged [17] | **PASS** 29 checks / **PASS** 30 [17] |
 | Release bars (`--release`) | nothing open | **PASS** 29 checks / **PASS** 30, `lock` and record included [17] | **PASS** 30 checks / **PASS** 31, `lock` and record included [17] |
-| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +38.0 / +25.5 ps [17] |
+| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +38.0 / +25.5 ps [17] on the layout's views; +28.5 / +25.5 ps on the partition's sign-off views, slack check only [18] |
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +4.8 / +5.0 ps [17] |
-| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +5.4 / +5.4 ps at FF, 49,131 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`) [17] |
+| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`) [18]; the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [18] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
 | Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
@@ -91,6 +91,13 @@ at all four levels, with the lock of the specification's limits judged [17].
 The base of that build equals release 1.0's by SHA-256. `signoff/pending` is
 empty. What remains open:
 
+- Neither top has had the whole sign-off on the partition's sign-off views,
+  which it now reads. The slack check alone passed at both (+28.5 and
+  +25.5 ps at SS, +4.8 and +5.0 ps at FF), and `make handoff-compare`
+  against run 17's reports fails on the top's setup at SS (28.48 ps read
+  back, 37.98 ps in run 17) until both tops are signed off again (run 18).
+  The top's own Liberty views for the chip are still written like the
+  partition's layout views, without the derates in their checks.
 - Eight mutants of the draw survive at the two levels, the same in both
   revisions, and none has a directed test that kills it. Six are proved to
   change no output under the interface specification's input rules, by
@@ -211,6 +218,9 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make check-floorplan LEVEL=...`, `check-floorplan-final`, `check-spares` | floorplan, scan and Vt targets of a placed or final level, and its spare cells |
 | `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | equivalence, scan shift and unknown values |
 | `make flat-timing` | flat timing of both levels from their hand-off views, both modes, SS and FF |
+| `make coil_group-signoff-views` | the partition's sign-off views, on the hand-off SPEF with its own derates, which both tops are signed off on |
+| `make view-timing` | the top on the partition's sign-off views against flat timing, pin by pin, after `make flat-timing` |
+| `make check-views`, `view-digests` | the partition's views of both sets against `flow/coil_group/views.sha256`, or the digests written |
 | `make cell-classes` | count and area of every class of cell on each final layout |
 | `make timing-scatter` | the flow's slack against sign-off's on the worst endpoints |
 | `make mutant-proofs` | the proofs that the surviving mutants change no port |
