@@ -11,12 +11,12 @@ sdc = ["constraints/kspace_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/kspace_engine/shift.sdc"]
 
-# the hardened partition, from its routed layout's views and GDS
+# the hardened partition, from sign-off's views of its routed layout and its GDS
 [[macro]]
 name = "coil_group"
-lef = "build/coil_group/views/coil_group.lef"
+lef = "build/coil_group/signoff_views/coil_group.lef"
 gds = "build/coil_group/gds/coil_group.gds"
-lib = { slow = "build/coil_group/views/coil_group_SS.lib", typical = "build/coil_group/views/coil_group_TT.lib", fast = "build/coil_group/views/coil_group_FF.lib" }
+lib = { slow = "build/coil_group/signoff_views/coil_group_SS.lib", typical = "build/coil_group/signoff_views/coil_group_TT.lib", fast = "build/coil_group/signoff_views/coil_group_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

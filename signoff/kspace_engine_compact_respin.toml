@@ -11,12 +11,12 @@ sdc = ["constraints/kspace_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/kspace_engine/shift.sdc"]
 
-# the respin's partition, from its routed layout's views and GDS
+# the respin's partition, from sign-off's views of its routed layout and its GDS
 [[macro]]
 name = "coil_group"
-lef = "build/respin/coil_group/views/coil_group.lef"
+lef = "build/respin/coil_group/signoff_views/coil_group.lef"
 gds = "build/respin/coil_group/gds/coil_group.gds"
-lib = { slow = "build/respin/coil_group/views/coil_group_SS.lib", typical = "build/respin/coil_group/views/coil_group_TT.lib", fast = "build/respin/coil_group/views/coil_group_FF.lib" }
+lib = { slow = "build/respin/coil_group/signoff_views/coil_group_SS.lib", typical = "build/respin/coil_group/signoff_views/coil_group_TT.lib", fast = "build/respin/coil_group/signoff_views/coil_group_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
