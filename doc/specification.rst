@@ -591,7 +591,7 @@ grid's M6 straps take about 12% of its tracks.
      - as the vertical band, with about 330 more tracks in the row band
      - about 125 um, 112 um
 
-All three were laid out to global route with the released flow (run 18).
+All three were laid out to global route with the released flow (run 19).
 The horizontal band overflowed global routing by 4,897 gcell edges and missed
 setup by 165 ps, because its cells spread into the pair channels. The mixed
 arrangement overflowed by 76 to 82 edges in the row band, where every

@@ -28,7 +28,7 @@ unset spine_edge_strip
 # Utilization of the core, which the rows give and which is the spine at
 # the top: cells, taps and coil memories. The memories alone fill 57.9% of
 # the 221.9 x 175.0 um spine, the placed layout 68.8% and the final layout
-# 69.9% (run 18).
+# 69.9% (run 19).
 set placed_utilization 0.67
 set utilization 0.68
 
