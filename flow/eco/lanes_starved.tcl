@@ -42,6 +42,23 @@ eco_connect $gate B $valid
 eco_connect $gap_flop D [eco_output $gate Y eco_host_gap_next]
 set gap_n [eco_net $gap_flop QN]
 
+# Pad the host gap flop's input with spare buffers of the nearest clusters while its hold slack
+# lies under the routed hold margin. The flop's leaf can be later on the tree than the ingress
+# ports' reference register, and a metal-only change adds no cell.
+proc gap_hold {pin} {
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin] slack_min]
+}
+set gap_pin [$gap_flop getName]/D
+set pads 0
+while {[set gap_slack [gap_hold $gap_pin]] < $routed_hold_margin && $pads < 3} {
+  set pad [eco_spare BUF* $gap_flop]
+  eco_connect $pad A [eco_net $gap_flop D]
+  eco_connect $gap_flop D [eco_output $pad Y eco_host_gap_pad$pads]
+  incr pads
+}
+puts [format "eco: host gap flop hold slack %.1f ps before routing, %d spare buffers in its input" $gap_slack $pads]
+
 # Sticky bit: set by a gap, held unless cleared, a set winning over a clear, and cleared by the clk
 # reset. No term for idle lanes is needed, because s_axis_tready is low whenever the lanes compute
 # or a loaded row set waits. With the flops' inverted outputs the next state is
