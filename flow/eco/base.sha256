@@ -1,5 +1,5 @@
-# Released base of coil_group and kspace_engine: run 17, commit 9a035a9, read from that run's build.
-# The same content as run 14 (release 1.0, commit 3a9c2cd).
+# Released base of coil_group and kspace_engine and kspace_engine_compact: run 19, commit 24304c9, read from that run's build.
+# coil_group and kspace_engine keep the entries of release 1.0.1 (run 17, commit 9a035a9, the same content as run 14); kspace_engine_compact is new in release 1.1.
 # Written by make base-digests (scripts/digests.py).
 # The respin's change stage and make xor stop when the base that they read
 # differs from these.
@@ -15,3 +15,9 @@ f3b19c0ccaee0fd04899172ea550cbf2329d0a1b677c4c74443d0b363402ded5  kspace_engine/
 6752f94e7b7743d39edbb74e7598dc21497a25b522fd193d286ebe8cabb98de2  kspace_engine/gds/kspace_engine.gds
 72a9ae606e728f568a234b448765bc0f40f5422028af883c84895fbdb592070d  kspace_engine/views/kspace_engine.lef
 138a6518d88a40002174e468ee37d47c2fbdb87de4faed36ccb24c018cac72a4  kspace_engine/final/final.v
+cd90bf543938f98f48bb39a3117dae61af0077c36c22387a91ae90241d93206a  kspace_engine_compact/final/final.def
+fc116de6f8c705c1b33e37b85756abf6c8a11e6e058f1dd257dff06c8fb1f20c  kspace_engine_compact/final/final.odb
+c3c43c90bc1abdc74ba8190db45aa506260580051ad5a5bdd5ec3ad57712b3f0  kspace_engine_compact/clock/chains.txt
+a10cc7d23586b7d88b03ca1894f7e663d2f247d2c2208078e8e3fdd1d8cac8d2  kspace_engine_compact/gds/kspace_engine_compact.gds
+9767d1d7763661ad770964b4c92eeee7e419ad183fdce6da0207f246dc4ecdd6  kspace_engine_compact/views/kspace_engine_compact.lef
+415484943d2a0b04b4e276bbbff4bd5f6b8659bf79a491df047aaf0b3252d558  kspace_engine_compact/final/final.v
