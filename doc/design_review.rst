@@ -19,7 +19,9 @@ findings 21 to 25 from a review of release 1.0, and findings 26 to 32 from a
 review of release 1.0.1, both also made by reading alone. Findings 33 to 37
 follow the same review of release 1.0.1, which found flat timing reading the
 top's and crossing paths 10.4 ps worse than the top's sign-off; they were
-worked out path by path on run 17's build (run 18).
+worked out path by path on run 17's build (run 18). Findings 38 to 42 come
+from a review of the compact top's plan, made by reading alone, and from its
+trial layouts (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -474,4 +476,58 @@ worked out path by path on run 17's build (run 18).
      - Flat timing and the view check of each revision follow that
        revision's top sign-off run, and the respin compares with the
        respin's reports.
-     - ``make signoff`` (``signoff-flat``, ``signoff-respin-flat``)
+     - ``make signoff`` (``signoff-flat``)
+   * - 38
+     - A compact spine of the partition stack's height leaves 6.96 um
+       between the memory rows, so the released centre band cannot stay
+       horizontal. Kept at 11.2 um with the edge strips, the band holds
+       1,330 um2 of rows against about 2,900 um2 of its cells, which move
+       into the pair channels and their wires with them.
+     - serious
+     - The centre band turns vertical between the west and east memory
+       pairs, over the die's full height, with the port registers at its
+       ends.
+     - trial h of run 19 (the horizontal band overflowed global routing by
+       4,897 gcell edges), the compact top's layout and sign-off
+   * - 39
+     - The window broadcast must now cross two memory pairs to reach the
+       partitions, about 19 um more than in the released top, with
+       repeaters only in the pair channels and the gap between the memory
+       rows. With the partitions clocked three buffers late it missed
+       setup by 64 ps at global route.
+     - serious
+     - The partitions are clocked seven buffers late (about 100 ps at SS),
+       which the paths out of the partitions can give, and ``clk`` enters
+       at the middle of the band's south end.
+     - trials a, d and f of run 19; sign-off slack of the compact top and
+       its respin, and flat timing with the partition
+   * - 40
+     - The coil memories' clock pins lie at the die's edges, where the
+       compact spine has no registers, so each memory's clock buffer hangs
+       on one distant leaf's net with about 100 ps of slew, and the memory
+       reads then start up to 140 ps after their capturing registers.
+     - moderate
+     - The memories keep the released hanging, with the tree built from a
+       ``clk`` pin at the band's middle. Moving each memory's buffer beside
+       the leaf nearest its read data did not hold, because the clock stage
+       centres a buffer among its spare-flop loads (trial b).
+     - trials a and b of run 19; sign-off slack of the compact top
+   * - 41
+     - On the compact top the host gap flop of the respin hangs on a leaf
+       about 56 ps later than the ingress ports' reference register, and
+       its input path from ``s_axis_tvalid`` is one spare gate long: the
+       change read -18.5 ps of hold at SS.
+     - serious
+     - The change script pads the flop's input with the nearest free spare
+       buffers while its hold slack lies under the level's routed hold
+       margin. On release 1.0.1's top the slack is 21.4 ps before routing,
+       so no buffer is added and its respin stays equal to its digests.
+     - the compact respin's change stage (three spare buffers), its
+       sign-off slack, ``make check-respin`` of release 1.0.1's respin
+   * - 42
+     - Pair channels of 10 um would make the compact die 2.4% smaller, but
+       on the released grid such channels missed the top's 1.0% share of IR
+       drop (run 16).
+     - minor
+     - The compact top keeps 12.8 um pair channels and the released grid.
+     - trial g of run 19; sign-off IR drop of the compact top

@@ -221,6 +221,52 @@ clock buffers, went over the top's 1.0% share with the present supply grid
 of die width once the grid feeds those rows better. The released layout
 keeps 12.8 um.
 
+Compact top
+~~~~~~~~~~~
+
+Release 1.1 adds a second layout of the same engine, ``kspace_engine_compact``,
+for the next tapeout. It has the same RTL, ports, partitions, constraints and
+respin as ``kspace_engine``, and its LEF view and Liberty views name the
+cell ``kspace_engine``, so either layout fills the same place in the chip's
+netlist. Its die is 476.280 x 174.960 um (83,330 um2, 12.2% less than the
+released 439.290 x 216.000 um), fixed in ``flow/kspace_engine_compact/config.tcl``.
+
+.. list-table:: Floorplan of the compact top
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - ``u_group0``, ``u_group1`` (R0, MX)
+     - x 0 to 122.148 um; y 0.144 to 82.764 um and 92.268 to 174.888 um
+   * - ``u_group2``, ``u_group3`` (MY, R180)
+     - x 354.132 to 476.280 um, at the same heights
+   * - spine, rows of the top's cells
+     - x 127.148 to 349.108 um, the die's full height
+   * - coil memories
+     - south row y 0.024 to 84.024 um, north row y 90.960 to 174.960 um,
+       two facing pairs each side of the centre band, orientations as in
+       ``kspace_engine``
+   * - centre band
+     - x 219.628 to 256.628 um
+   * - south pins: ingress, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       scan inputs of the top and scan ports of ``u_group0`` and ``u_group2``
+     - 320 pins on M5, x 173.388 to 302.796 um; ``clk`` at 238.140 um
+   * - north pins: egress, ring and the top's scan outputs, scan ports of
+       ``u_group1`` and ``u_group3``
+     - 384 pins on M5, x 190.188 to 286.092 um
+   * - supply pins
+     - M7 straps over the whole die, as in ``kspace_engine``
+
+The channels between the partitions are 9.504 um and those between a
+partition and the spine 5.000 um (west) and 5.024 um (east), with wires
+only. The eight pair channels are 12.8 um and the gap between the memory rows
+6.936 um, and all of them hold rows of the spine's cells.
+
+The compact top clocks each partition seven buffers after its tree leaf, four
+more than ``kspace_engine``, so the partitions' registers sit later against
+the top's than in the released layout. Flat timing of the compact top with
+the partition's hand-off files covers the crossing paths.
+
 Power
 -----
 

@@ -193,6 +193,18 @@ the router's violations after detailed routing.
      - not read
      - not read
      - unchanged
+   * - 19
+     - kspace_engine_compact, trials a to h of the compact spine, the base
+       and its respin
+     - trials to global route; base routed and signed off (29 groups PASS,
+       ``record`` open), respin's own checks
+     - trials -165.4 to -26.0 at global route; base +14.5, respin +21.5
+       (flow)
+     - trials -69,475 to -246; 0
+     - base +6.1 (+3.2 on the sign-off views); respin +5.6 (flow)
+     - trials 3 to 4,897 edges; base 74 edges
+     - 0
+     - die 476.3 x 175.0 um (83,330 um2); trials 81,374 to 84,510 um2
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
