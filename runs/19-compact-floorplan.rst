@@ -10,7 +10,8 @@ synthesized netlist and the partition's layout views of release 1.0.1, with
 the settings named in the table and nothing else changed. The figures are
 the global route stage's own, after its repair: setup at SS and hold at FF,
 with scan, clock gates, 5% on-chip variation and the clock uncertainty of the
-constraints.
+constraints. The placed setup is the placement report's, before the clock
+tree; trials b and c left no placement report.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ constraints.
    * - Trial
      - Arrangement and settings
      - Die
+     - Placed setup at SS
      - Overflow (gcell edges)
      - Setup WNS / TNS at SS
      - Hold at FF
@@ -25,6 +27,7 @@ constraints.
      - vertical band 37 um, pair channels 12.8 um, partitions clocked 3
        buffers late
      - 476.280 x 174.960 um, 83,330 um2
+     - +23.0 ps
      - 36
      - -63.9 / -21,364 ps
      - +2.9 ps
@@ -32,6 +35,7 @@ constraints.
      - as a, ``clk`` fixed at the band's south end, 5 buffers, each coil
        memory's clock buffer beside the leaf nearest its read data
      - same
+     - not kept
      - 55
      - -61.5 / -12,182 ps
      - -2.2 ps
@@ -39,30 +43,35 @@ constraints.
      - vertical band 20 um and a 12.1 um row band between the memory rows,
        5 buffers, memory clocks as b
      - 469.260 x 180.090 um, 84,510 um2
+     - not kept
      - 82
      - -53.8 / -12,918 ps
      - -0.3 ps
    * - d
      - as a, ``clk`` fixed at the band's south end, 7 buffers
      - 476.280 x 174.960 um, 83,330 um2
+     - +26.5 ps
      - 74
      - -31.5 / -246 ps
      - -0.6 ps
    * - e
      - as c, 7 buffers, memory clocks as released
      - 469.260 x 180.090 um, 84,510 um2
+     - +29.9 ps
      - 76
      - -66.3 / -18,740 ps
      - -5.1 ps
    * - f
      - as d, 9 buffers
      - 476.280 x 174.960 um, 83,330 um2
+     - +26.5 ps
      - 5
      - -122.3 / -41,956 ps
      - +1.4 ps
    * - g
      - as d, pair channels 10 um
      - 465.102 x 174.960 um, 81,374 um2
+     - -25.4 ps
      - 3
      - -26.0 / -345 ps
      - +2.4 ps
@@ -70,6 +79,7 @@ constraints.
      - horizontal band 11.2 um between the memory rows, edge strips 5.4 um,
        the released top's floorplan script, 7 buffers
      - 439.290 x 190.080 um, 83,500 um2
+     - +21.9 ps
      - 4,897
      - -165.4 / -69,475 ps
      - +4.6 ps
