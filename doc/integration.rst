@@ -683,6 +683,16 @@ to 224.3 ps in ``u_group2``). The respin's figures differ by less than
      - 110.2
      - 80.4
      - 63.5
+   * - kspace_engine_compact
+     - ``clk``
+     - 391.6
+     - 292.7
+     - 237.5
+   * - kspace_engine_compact
+     - ``ring_clk``
+     - 108.5
+     - 79.5
+     - 63.1
 
 Every minimum input and output delay of the engine is 0 ps, counted from the
 register nearest the mean arrival of its clock, that is from the clock edge
@@ -825,6 +835,149 @@ partition's budgets, which the top keeps, are in the generated file.
      - 88.4
      - 59.5
      - 42.9
+   * - ``test_mode``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+
+The compact top's figures come from its sign-off (insertion delay) and the
+read-back of its hand-off (hold slack) on the layout of run 19, which run 20
+built again bit for bit. Its ``clk`` tree is about 39 ps longer at SS than
+``kspace_engine``'s, and its inputs must hold that much longer after the
+edge at the pin (238 ps at FF, 392 ps at SS).
+
+.. list-table:: Minimum delays and port hold slack of kspace_engine_compact in ps, func
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Minimum delay
+     - Hold slack, SS
+     - Hold slack, TT
+     - Hold slack, FF
+   * - ``m_axis_tdata``
+     - output
+     - ``clk``
+     - 0
+     - 97.2
+     - 65.4
+     - 45.1
+   * - ``m_axis_tlast``
+     - output
+     - ``clk``
+     - 0
+     - 107.2
+     - 70.9
+     - 48.7
+   * - ``m_axis_tready``
+     - input
+     - ``clk``
+     - 0
+     - 88.1
+     - 51.4
+     - 30.7
+   * - ``m_axis_tuser``
+     - output
+     - ``clk``
+     - 0
+     - 108.7
+     - 71.4
+     - 48.9
+   * - ``m_axis_tvalid``
+     - output
+     - ``clk``
+     - 0
+     - 160.1
+     - 110.0
+     - 80.5
+   * - ``ring_in_data``
+     - input
+     - ``ring_clk``
+     - 0
+     - 36.4
+     - 20.4
+     - 10.5
+   * - ``ring_in_valid``
+     - input
+     - ``ring_clk``
+     - 0
+     - 44.5
+     - 27.1
+     - 14.1
+   * - ``ring_out_data``
+     - output
+     - ``ring_clk``
+     - 0
+     - 97.3
+     - 62.9
+     - 43.3
+   * - ``ring_out_valid``
+     - output
+     - ``ring_clk``
+     - 0
+     - 122.4
+     - 79.9
+     - 55.4
+   * - ``s_axis_tdata``
+     - input
+     - ``clk``
+     - 0
+     - 47.4
+     - 22.1
+     - 9.2
+   * - ``s_axis_tlast``
+     - input
+     - ``clk``
+     - 0
+     - 51.8
+     - 25.4
+     - 12.9
+   * - ``s_axis_tready``
+     - output
+     - ``clk``
+     - 0
+     - 142.9
+     - 95.0
+     - 66.5
+   * - ``s_axis_tuser``
+     - input
+     - ``clk``
+     - 0
+     - 50.0
+     - 24.2
+     - 12.2
+   * - ``s_axis_tvalid``
+     - input
+     - ``clk``
+     - 0
+     - 49.2
+     - 25.3
+     - 14.1
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - input
+     - ``clk``, ``ring_clk``
+     - 0
+     - 31.7
+     - 14.6
+     - 3.2
+   * - ``scan_out``
+     - output
+     - ``clk``, ``ring_clk``
+     - 0
+     - 105.2
+     - 69.6
+     - 48.4
    * - ``test_mode``
      - input
      - ``clk``
