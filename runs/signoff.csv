@@ -43,11 +43,45 @@ kspace_engine,exceptions,8
 kspace_engine,hold_slack_ns,0.004837
 kspace_engine,max_delays_ns,10.709
 kspace_engine,period_ns,0.709
-kspace_engine,power_mw,379.075
-kspace_engine,setup_slack_ns,0.037979
+kspace_engine,power_mw,379.074
+kspace_engine,setup_slack_ns,0.028476
 kspace_engine,synth_cells,13037
 kspace_engine,timed_endpoints,26430
 kspace_engine,wire_length_um,560161
+kspace_engine_compact,bench_compute_from_ns,5269
+kspace_engine_compact,bench_compute_to_ns,84799
+kspace_engine_compact,bench_group_cycles,1280
+kspace_engine_compact,bench_rowset_cycles,57105
+kspace_engine_compact,cell_area_um2,4458.86
+kspace_engine_compact,core_area_um2,38830.6
+kspace_engine_compact,die_area_um2,83329.9
+kspace_engine_compact,excepted_endpoints,44
+kspace_engine_compact,exceptions,8
+kspace_engine_compact,hold_slack_ns,0.003185
+kspace_engine_compact,max_delays_ns,10.709
+kspace_engine_compact,period_ns,0.709
+kspace_engine_compact,power_mw,379.921
+kspace_engine_compact,setup_slack_ns,0.014477
+kspace_engine_compact,synth_cells,13037
+kspace_engine_compact,timed_endpoints,26366
+kspace_engine_compact,wire_length_um,655389
+kspace_engine_compact_respin,bench_compute_from_ns,5269
+kspace_engine_compact_respin,bench_compute_to_ns,84799
+kspace_engine_compact_respin,bench_group_cycles,1280
+kspace_engine_compact_respin,bench_rowset_cycles,57105
+kspace_engine_compact_respin,cell_area_um2,4458.86
+kspace_engine_compact_respin,core_area_um2,38830.6
+kspace_engine_compact_respin,die_area_um2,83329.9
+kspace_engine_compact_respin,excepted_endpoints,52
+kspace_engine_compact_respin,exceptions,8
+kspace_engine_compact_respin,hold_slack_ns,0.002674
+kspace_engine_compact_respin,max_delays_ns,10.709
+kspace_engine_compact_respin,period_ns,0.709
+kspace_engine_compact_respin,power_mw,379.923
+kspace_engine_compact_respin,setup_slack_ns,0.014476
+kspace_engine_compact_respin,synth_cells,13126
+kspace_engine_compact_respin,timed_endpoints,26372
+kspace_engine_compact_respin,wire_length_um,655666
 kspace_engine_respin,bench_compute_from_ns,5269
 kspace_engine_respin,bench_compute_to_ns,84799
 kspace_engine_respin,bench_group_cycles,1280
@@ -60,7 +94,7 @@ kspace_engine_respin,exceptions,8
 kspace_engine_respin,hold_slack_ns,0.004956
 kspace_engine_respin,max_delays_ns,10.709
 kspace_engine_respin,period_ns,0.709
-kspace_engine_respin,power_mw,379.077
+kspace_engine_respin,power_mw,379.076
 kspace_engine_respin,setup_slack_ns,0.025537
 kspace_engine_respin,synth_cells,13126
 kspace_engine_respin,timed_endpoints,26436
