@@ -190,8 +190,13 @@ signoff-respin-checks: signoff-respin-layout signoff-checks
 # sign-off runs of its revision; each top is then timed on sign-off's views against it.
 .PHONY: signoff-flat
 signoff-flat: $(SIGNOFF_TOPS) $(SIGNOFF_TOPS_RESPIN) signoff-checks signoff-respin-checks
-	$(MAKE) -j1 flat-timing-bad view-timing-bad
+	$(MAKE) -j1 signoff-flat-checks
+
+# the view check's bad input reads the flat timing of the top that it runs after
+.PHONY: signoff-flat-checks
+signoff-flat-checks:
 	@for top in $(TOP_LEVELS); do \
 	  $(MAKE) -j1 flat-timing view-timing FLAT_TOP=$$top || exit 1; \
 	  $(MAKE) -j1 flat-timing view-timing FLAT_TOP=$$top REVISION=respin FLAT_DIR=build/respin/$$top/flat_timing || exit 1; \
 	done
+	$(MAKE) -j1 flat-timing flat-timing-bad view-timing-bad
