@@ -205,6 +205,16 @@ the router's violations after detailed routing.
      - trials 3 to 4,897 edges; base 74 edges
      - 0
      - die 476.3 x 175.0 um (83,330 um2); trials 81,374 to 84,510 um2
+   * - 20
+     - all six levels from a clean checkout, release 1.1
+     - sign-off, PASS at all six levels with ``lock`` judged and the record;
+       bases equal to their digests; CI passed on the same commit
+     - +2.8; +28.5; +14.5 (compact); respins +2.8, +25.5, +14.5
+     - 0
+     - +8.6; +4.8; +3.2 (compact); respins +8.6, +5.0, +2.7
+     - not read
+     - 0
+     - die 476.3 x 175.0 um (compact), 439.3 x 216.0 um
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

@@ -10,160 +10,168 @@ sets on a 256-bit AXI4-Stream ingress, sends acquired and filled rows on a
 ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 `coil_group`, placed four times, with 36 SRAMs in all.
 
-Two revisions are kept. The base is the design as first signed off. The
-respin is made from the base's final databases by two metal-only changes on
-spare cells: round half to even in each partition, and a sticky `STATUS`
-bit 4 (`lanes_starved`) that a host gap sets. Release 1.0.1
-(`doc/release-1.0.1.rst`) holds both; it keeps release 1.0's base layout bit
-for bit and cuts the respin again with a simpler bit 4.
+The top has two layouts of the same netlist. `kspace_engine_compact`, new in
+release 1.1 (`doc/release-1.1.rst`), is 476.280 x 174.960 um (83,330 um2) and
+is the layout for the next tapeout. `kspace_engine`, release 1.0.1's layout
+of 439.290 x 216.000 um (94,887 um2), stays in the repository and builds as
+released, so either top can be integrated. Each level has two revisions.
+The base is the design as first signed off. The respin is made from the
+base's final databases by two metal-only changes on spare cells: round half
+to even in each partition, and a sticky `STATUS` bit 4 (`lanes_starved`) that
+a host gap sets.
 
-![Routed top level: four partition abstracts about the spine of 16 coil memories](doc/images/kspace_engine.png)
+![Routed compact top: four partition abstracts about the spine of 16 coil memories and the vertical centre band](doc/images/kspace_engine_compact.png)
 
-The picture is the routed top of the base in run 14 (see `runs/`), with the
-partitions drawn as their abstracts; run 17 rebuilt the same layout, equal
-by SHA-256. `doc/images/coil_group.png` shows the
-routed partition.
+The picture is the routed compact top of run 19, with the partitions drawn
+as their abstracts; run 20 rebuilt the same layout, equal by SHA-256.
+`doc/images/kspace_engine.png` shows release 1.0.1's top and
+`doc/images/coil_group.png` the routed partition.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` (run numbers in brackets). Run 17
-is release 1.0.1: `make -j2 signoff` on a clean clone of commit `9a035a9`,
-which rebuilt both revisions, signed off all four levels and ran every check
-of the project, then `signoff run --release` at all four levels. Its base
-equals that of run 14 (release 1.0, commit `3a9c2cd`) by SHA-256, so the
-base's figures marked [14] are those of both runs; run 17 gave each of them
-again. Later commits change documents and the record of figures only.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Figures are from the runs named in `runs/` (run numbers in brackets). Run 20
+is release 1.1: `make -j2 signoff` on a clean clone of commit `ede087d`,
+which rebuilt both revisions of all three levels, signed them off and ran
+every check of the project. Its layouts of `coil_group` and `kspace_engine`
+equal release 1.0.1's (run 17, commit `9a035a9`) and release 1.0's (run 14)
+by SHA-256, and the compact top's equal run 19's, so figures marked with those
+runs hold for run 20's layouts too. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| Target | Required | Partition `coil_group`, base / respin | Top `kspace_engine`, base / respin |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29, `lock` judged [17] | **PASS** 29 checks / **PASS** 30 [17] |
-| Release bars (`--release`) | nothing open | **PASS** 29 checks / **PASS** 30, `lock` and record included [17] | **PASS** 30 checks / **PASS** 31, `lock` and record included [17] |
-| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +38.0 / +25.5 ps [17] on the layout's views; +28.5 / +25.5 ps on the partition's sign-off views, slack check only [18] |
-| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +4.8 / +5.0 ps [17] |
-| Flat timing, both levels | >= 0 | | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`) [18]; the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [18] |
-| Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 |
-| Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same |
-| Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
-| SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` |
-| Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
-| Die area (goal) | <= 10,100 / 95,000 um2 | 10,092 um2 [14] | 94,887 um2 [14] |
-| Channels | <= 10 um (plain) | | wires only: 9.5 um between partitions and 5.0 um to the spine, against 10 um; rows: the eight 12.8 um channels between facing coil-memory pairs hold rows (7% to 66% filled) and are placement regions, against 13.9 um from the spine's cells at 66%, and their 534 pin nets need 10.1 to 10.3 um; the 37.2 um centre band and the 5.4 um edge strips hold rows too, against 42.2 and 10.4 um (`make channels` on the top of run 17); 10 um pair channels routed and met timing but missed the top's 1.0% IR share [16] |
-| Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge |
-| Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps |
-| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.67% VDD, 0.71% VSS [14] |
-| Clock slew at clock pins, TT | <= 60 ps | 32.9 ps [14] | 42.9 ps [14] |
-| Skew at port registers, SS | <= 35.45 ps | 5.8 ps [14] | 21.8 ps `clk`, 5.4 ps `ring_clk` [14] |
-| SLVT share | <= 35% of cells | 0% | 0% |
-| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
-| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.85%, farthest site 23.4 um, 80 of 218 `clk` and 4 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
-| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again [17] | 0 (`frozen`), 7 spare gates and 4 spare flops used, 20 nets routed again [17] |
-| Respin: XOR below M1 | no difference | 0 on 21 layers, none above M7 (`make xor`) | 0 on 21 layers, none above M7 |
-| Respin: change size | < 30 gates each | 1 | 11 cells |
-| Power on the workload | reported | 57.5 mW [14] | 379.1 mW, partitions included [14] |
-| Coverage, lines and branches | 90% | 100%, 100% (both) | 100%, 100% (both; one unreachable arm excluded) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) [17] | 27 of 30, 19 of 20 (both) [17] |
+| Target | Required | Partition `coil_group`, base / respin | Compact top `kspace_engine_compact`, base / respin | Top `kspace_engine`, base / respin |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29 checks, `lock` judged [20] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20] |
+| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +14.5 / +14.5 ps [20] | +28.5 / +25.5 ps on the partition's sign-off views [20] (+38.0 / +25.5 ps on the layout views [17]) |
+| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +3.2 / +2.7 ps [20] | +4.8 / +5.0 ps [20] |
+| Flat timing with the partition | >= 0 | | setup +14.4 / +14.4 ps at SS, hold +3.7 / +3.2 ps at FF, 49,099 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [20] | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints; views within 1.5 ps of it [20] |
+| Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 | 1,280 |
+| Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same | same |
+| Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 31,061 placed; engine 144,501 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
+| SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` | 16 `fakeram_256x128` |
+| Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 476.280 x 174.960 um (2.72:1), fixed in the settings | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
+| Die area (goal) | <= 10,100 / 85,000 (compact) / 95,000 um2 | 10,092 um2 [14] | 83,330 um2 [19] | 94,887 um2 [14] |
+| Channels | <= 10 um (plain) | | wires only: 9.5 um between partitions, 5.0 um to the spine; rows: eight 12.8 um pair channels (12% to 32% filled, against 16.0 um from the spine's cells at 66%; their pins need 10.1 to 10.3 um), the 6.94 um gap between the memory rows (67% filled, against 17.2 um) and the 37 um centre band (49% to 55%, against 50.0 um) (`make channels` [19]) | wires only: 9.5 um and 5.0 um; rows: eight 12.8 um pair channels (7% to 66% filled, against 13.9 um), the 37.2 um centre band and the 5.4 um edge strips (against 42.2 and 10.4 um) [17]; 10 um pair channels missed the top's IR share [16] |
+| Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge | 704 of 704 on their edge |
+| Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps | M7 top layer, M7 supply straps |
+| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.65% VDD, 0.66% VSS [19] | 0.67% VDD, 0.71% VSS [14] |
+| Clock slew at clock pins, TT | <= 60 ps | 32.9 ps [14] | 42.2 ps [19] | 42.9 ps [14] |
+| Skew at port registers, SS | <= 35.45 ps | 5.8 ps [14] | 18.0 ps `clk`, 1.5 ps `ring_clk` [19] | 21.8 ps `clk`, 5.4 ps `ring_clk` [14] |
+| SLVT share | <= 35% of cells | 0% | 0% | 0% |
+| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (648), 1 on `ring_clk` | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
+| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.20%, farthest site 24.0 um, 48 clusters, every cluster clock with a free-running leaf within 30 um has a flop on one, the 4 reserved ones among them | 3.85%, farthest site 23.4 um, 80 of 218 `clk` and 4 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
+| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again [17] | 0 (`frozen`), 10 spare gates and 4 spare flops used, 24 nets routed again [19, 20] | 0 (`frozen`), 7 spare gates and 4 spare flops used, 20 nets routed again [17] |
+| Respin: XOR below M1 | no difference | 0 on 21 layers, none above M7 (`make xor`) | 0 on 21 layers, none above M7 | 0 on 21 layers, none above M7 |
+| Respin: change size | < 30 gates each | 1 | 14 cells | 11 cells |
+| Power on the workload | reported | 57.5 mW [14] | 379.9 mW, partitions included [19] | 379.1 mW, partitions included [14] |
+| Wire length | reported | | 655,390 um [19] | 560,452 um [17] |
+| Coverage, lines and branches | 90% | 100%, 100% (both) | 100%, 100% (both; one unreachable arm excluded) | 100%, 100% (both; one unreachable arm excluded) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) [17] | 27 of 30, 19 of 20 [19] | 27 of 30, 19 of 20 (both) [17] |
 
-The top's die holds its partitions (40,368 um2, 42.5%), its coil memories
-(22,472 um2, 23.7%) and its own cells (4,502 um2, 4.7%); its rows lie in the
-185 x 216 um spine alone. The spine's height is set by two rows of 84 um coil
-memories, the 37 um centre band and two 5.4 um strips, while the stack of two
-partitions and their channel needs 174.7 um, so four strips of 20.6 um above
-and below the two partition columns (10,080 um2, 10.6% of the die) hold
-nothing.
-A die of 175 um height (about 76,900 um2, 19% less) would take coil memories
-of half the height, that is twice as many SRAMs (52 in all, against the
-required 36), or partitions of about 1.2:1 against the required 1.5:1.
+The compact top's die holds its partitions (40,368 um2, 48.4%), its coil
+memories (22,472 um2, 27.0%) and its own cells (4,656 um2 with taps and end
+caps); its rows lie in the 221.9 x 175.0 um spine alone. The die is as high
+as the partition stack, the coil memories stand in two rows at its south and
+north edges, and the top's logic sits in a centre band of 37 um between the
+west and east memory pairs. The run 19 record compares three arrangements
+and its cells by class with the released top's: the compact spine costs 17%
+more wire and 1,846 more repeaters and saves 1,678 hold buffers.
 
 The spare, chain, channel, pin-side, utilization and threshold figures come
 from `make check-spares`, `check-floorplan` and `check-floorplan-final` on
-the layouts of run 14, the cell counts from `make cell-classes` (fill, taps
-and end caps left out). The SDC sets no slew limit on clock paths, so the
+the layouts of runs 14 and 19, the cell counts from `make cell-classes` (fill,
+taps and end caps left out). The SDC sets no slew limit on clock paths, so the
 project has no clock-pin slew check of its own; the row above is the sign-off
 command's clock check.
 
 ## What is open
 
-Both revisions are signed off: `SIGNOFF PASS` at all four levels in one
-build from a clean checkout, with every own check of the project, the XOR
-and the hand-off comparison, and again with the release bars and the record
-at all four levels, with the lock of the specification's limits judged [17].
-The base of that build equals release 1.0's by SHA-256. `signoff/pending` is
-empty. What remains open:
+All six levels are signed off: `SIGNOFF PASS` for both revisions of the
+partition, the compact top and release 1.0.1's top, in one build from a
+clean checkout with the lock of the specification's limits judged and the
+record written, with the project's own checks, the XOR of each respin and
+the hand-off comparison (run 20). The compact top is the layout for the
+next tapeout. `signoff/pending` is empty. What remains open:
 
-- Neither top has had the whole sign-off on the partition's sign-off views,
-  which it now reads. The slack check alone passed at both (+28.5 and
-  +25.5 ps at SS, +4.8 and +5.0 ps at FF), and `make handoff-compare`
-  against run 17's reports fails on the top's setup at SS (28.48 ps read
-  back, 37.98 ps in run 17) until both tops are signed off again (run 18).
-  The top's own Liberty views for the chip are still written like the
+- `signoff run --release` was not run on release 1.1's six levels; release
+  1.0.1's four levels passed it in run 17 on the same layouts, and run 20
+  ran the whole sign-off of all six with the record.
+- The compact top keeps 12.8 um pair channels. At 10 um the die would be
+  465.102 um wide (81,374 um2), which placed and routed globally as well
+  (run 19, trial g), but such channels missed the top's 1.0% IR share on the
+  released grid (run 16), and the grid in the channel rows was not changed.
+- The compact top's layout reads the partition's layout views, as release
+  1.0.1's top did; its sign-off and hand-off read the sign-off views, whose
+  checks carry the partition's own derates. The layout therefore saw the
+  partition's input checks up to about 19 ps more optimistic than sign-off.
+  On the compact top the worst setup path is a coil memory read, the same
+  on both view sets (+14.5 ps), and hold at FF falls from +6.1 to +3.2 ps,
+  on a partition's scan input.
+- The top's own Liberty views for the chip are still written like the
   partition's layout views, without the derates in their checks.
 - Eight mutants of the draw survive at the two levels, the same in both
-  revisions, and none has a directed test that kills it. Six are proved to
-  change no output under the interface specification's input rules, by
-  sequential equivalence from reset with those rules as assumptions
-  (`make mutant-proofs`, seen to fail on mutants that a test kills with
-  `make mutant-proofs-bad`): the sequencer's window position held constant,
-  the rounding stage's output gate held open, its select gate's reset term
-  inverted, the slot_last pipeline's lost reset, the drain clock gate's
-  inverted clock and the accumulate gate held shut in reset. The proofs of a
-  coil memory's write enable held on and of the bank select's reset value
-  end undecided (`make mutant-proofs-open`, which fails), so both stay open.
-  `doc/verification.rst` gives the table, the input rules and what the proofs
-  leave out.
+  revisions and on both tops, and none has a directed test that kills it.
+  Six are proved to change no output under the interface specification's
+  input rules, by sequential equivalence from reset with those rules as
+  assumptions (`make mutant-proofs`, seen to fail on mutants that a test
+  kills with `make mutant-proofs-bad`): the sequencer's window position held
+  constant, the rounding stage's output gate held open, its select gate's
+  reset term inverted, the slot_last pipeline's lost reset, the drain clock
+  gate's inverted clock and the accumulate gate held shut in reset. The
+  proofs of a coil memory's write enable held on and of the bank select's
+  reset value end undecided (`make mutant-proofs-open`, which fails), so both
+  stay open. `doc/verification.rst` gives the table, the input rules and what
+  the proofs leave out.
 - The partition's setup slack at sign-off is +2.8 ps, the least of all
   levels, on the budgeted input `step_bank[2]` into
-  `u_control.slot_bank[2]`. The same path has +148.2 ps (`u_group2`) to
-  +183.8 ps in flat timing: the sequencer's `bank` register reaches the pin
-  about 385 ps after the partition's clock, against the step ports' input
-  budget of 500 ps, and two hold buffers (73 ps at SS) that the ports' hold budget of
-  0 ps asks for sit on the path. Step budgets drawn from the routed top
-  would widen it, at the next base layout (run 17).
-- The top's routed hold margin stays at 3.1 ps, the value of the released
-  layout, where the scatter rule of run 11 gives 4.2 ps; the flow still reads
-  long nets about 15% lighter and short nets about 10% heavier than
-  sign-off's extraction, and output ports from the other clock edge. For the
-  next base layout.
-- The eight channels between facing coil memories are 12.8 um, what the
-  memory columns leave of the planned spine. They hold rows, so the channel
-  check holds them as placement regions to 13.9 um, the spine's cells at
-  the utilization floor, while their pins need only about 10.3 um. Trials
-  at 10 um routed and met timing but missed the top's 1.0% share of IR drop
-  at the channel rows' clock buffers (run 16); the grid there needs work
-  before the next base layout narrows them. The four empty strips of 20.6 um above and below the
-  partition columns (10.6% of the die) likewise merit a trial at about
-  175 um die height.
+  `u_control.slot_bank[2]`. The same path has +148.2 ps to +183.8 ps in flat
+  timing with `kspace_engine`: the sequencer's `bank` register reaches the
+  pin about 385 ps after the partition's clock, against the step ports'
+  input budget of 500 ps, and two hold buffers (73 ps at SS) that the ports'
+  hold budget of 0 ps asks for sit on the path. Narrower step budgets need a
+  new partition layout, which release 1.1 does not make.
+- `kspace_engine` keeps its released routed hold margin of 3.1 ps, where the
+  scatter rule gives 4.2 ps; the compact top uses 4.2 ps.
+- The top's GDS holds every standard cell's shapes twice, once from the
+  kit's cell GDS and once from the partition's GDS, 15,178 shapes more than
+  needed; the XOR and the partition comparison see no difference, and
+  changing the merge would change the released GDS.
+- The channel check names gaps by where they lie: on the compact top the gap
+  between the memory rows is reported as the centre band and the centre band
+  as two gaps between coil memories. Its wide-pair bad input also fails the
+  channels that the move disturbs.
 - The partition's netlist fills 99.96% of what the fixed outline allows at
   the 66% target, so any RTL change that adds cells will stop the floorplan
   and needs the outline sized again.
 - The status synchronizer's second stage is not named in the respin's
   crossing, which names first stages alone; the spare check names it from
-  the change's list of used spares and checks that it takes its input from
-  the first stage.
-- The testbench checks the `s_axis_tready` invariant at the pins: from a
-  row set's last beat until the first beat of its last filled group, which
-  leaves out the last few result beats of a computation.
+  the change's list of used spares, checks that it takes its input from the
+  first stage, and fails a second stage wired past the first.
+- The testbench checks the `s_axis_tready` invariant at the pins from a row
+  set's last beat until the first beat of its last filled group, which
+  leaves out the last few result beats of a computation (the interface
+  specification says so).
 - RTL assertions are judged only after the first reset; from a random start
   state they would fire before the reset synchronizer has cleared.
-- Global routing of the top leaves one gcell edge above what detailed
-  routing can fill; the router finishes with no violation.
 - The project's own SDC files in the hand-off folder (`func.sdc` and the
   files it sources) use the sign-off command's SDC procedures; the resolved
   `<level>_<mode>_<corner>.sdc` files beside them stand alone.
 
 RTL freeze: the base RTL is frozen at commit `ca67b84`; the respin's RTL is
-that RTL with the two patches in `eco/`. The outlines of release 1.0 are
-fixed in `flow/coil_group/config.tcl` (die 122.148 x 82.620 um, core
-119.988 x 80.460 um) and `flow/kspace_engine/config.tcl` (die 439.290 x
-216.000 um); the floorplan still derives them, prints the derived size
-beside the fixed one, and stops when the netlist no longer fits
-(`make coil_group-floorplan-bad`). The SHA-256 of each level's released
-final DEF, final database, scan chains, GDS, LEF view and final netlist
-(run 17, commit `9a035a9`, equal to run 14's) are in `flow/eco/base.sha256`,
-and the respin's change stage and `make xor` stop on a base that differs.
-The signed-off respin's final DEF and GDS of each level, and the partition's
-timing views that the top's change reads, are in `flow/eco/respin.sha256`.
-A later RTL change needs a reason from a report, a review or a failing test.
+that RTL with the two patches in `eco/`. The outlines are fixed in
+`flow/coil_group/config.tcl` (die 122.148 x 82.620 um, core 119.988 x
+80.460 um), `flow/kspace_engine/config.tcl` (die 439.290 x 216.000 um) and
+`flow/kspace_engine_compact/config.tcl` (die 476.280 x 174.960 um); the
+floorplan still derives them, prints the derived size beside the fixed one,
+and stops when the netlist no longer fits (`make <level>-floorplan-bad`).
+The SHA-256 of each level's released final DEF, final database, scan chains,
+GDS, LEF view and final netlist are in `flow/eco/base.sha256` (release
+1.0.1's entries from run 17, commit `9a035a9`, equal to run 14's; the
+compact top's from run 19), and the respin's change stage and `make xor` stop
+on a base that differs. The signed-off respin's final DEF and GDS of each
+level, and the partition's timing views that the top's change reads, are in
+`flow/eco/respin.sha256`, and the partition's views of both sets in
+`flow/coil_group/views.sha256`. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Using the repository
 
@@ -180,21 +188,23 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's self-test, the lock of the specification's
 limits, the testbench, coverage and mutants at both levels and the testbench
-and coverage of the respin, both levels of both revisions at full size through
-detailed routing, GDS and views, with the early sign-off, the floorplan check
+and coverage of the respin (the compact top shares the top's RTL and
+testbench), all three levels of both revisions at full size through detailed
+routing, GDS and views, with the early sign-off, the floorplan check
 of each placed level, the spare-cell check of each final layout, the hand-off
 SDC read back, the XOR of each respin level against its base, the router,
 slack and frozen checks of each routed level, the equivalence proofs, the
 scan shift simulation of every chain and the unknown-value simulation of each
-revision, the channel check of the top, the partitions inside each top's
+revision, the channel check of each top, the partitions inside each top's
 GDS against their own GDS, the respin's base held to the released base's
 digests, and each own check's bad input (among them a die 10% narrower, a
 base database with one cell moved, a partition GDS with one more wire, which
 must also make the top's GDS stage run again, swapped synchronizer stages in
 the respin's used spares, a second stage wired past the first, a pair of
 coil memories 20 um apart, a hand-off SPEF short of 50 nets, and an ingress
-that stops holding `s_axis_tready` low during a computation). A clean run takes about 70
-minutes on this machine.
+that stops holding `s_axis_tready` low during a computation). A clean run of
+commit `ede087d` with an empty HOME took 113 minutes on this machine, which a
+release build shared.
 
 Other targets (`REVISION=respin` builds and checks the respin in
 `build/respin/` from the base's final databases):
@@ -202,10 +212,10 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | Target | What it does |
 |---|---|
 | `make LEVEL=coil_group synth` (or `coil_group-synth`) | synthesis of a level |
-| `make coil_group-place`, `make kspace_engine-place` | a level through detailed placement, with a timing report and a picture |
-| `make coil_group-layout`, `make kspace_engine-layout` | a level through GDS and its abstract and timing views; the top needs the partition's views |
+| `make coil_group-place`, `make kspace_engine_compact-place` | a level through detailed placement, with a timing report and a picture |
+| `make coil_group-layout`, `make kspace_engine_compact-layout`, `make kspace_engine-layout` | a level through GDS and its abstract and timing views; a top needs the partition's views |
 | `make coil_group-handoff`, `make kspace_engine-handoff` | timing netlist, SPEF of each corner (a second extraction with sign-off's rules) and a resolved SDC of each mode and corner |
-| `make handoff-compare` | both levels' hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF equal to sign-off's; `handoff-compare-bad` installs the top's SS file at FF |
+| `make handoff-compare` | every level's hand-off read-back against the sign-off runs in `build/signoff`: worst setup and hold within 1 ps, reference registers and SPEF equal to sign-off's; `handoff-compare-bad` installs the top's SS file at FF |
 | `make check-base LEVEL=...` | a level's base in `build/` against the released base's digests in `flow/eco/base.sha256` |
 | `make check-respin` | every level's respin in `build/respin/` against the signed-off respin's digests in `flow/eco/respin.sha256` |
 | `make base-digests DIGEST_BUILD=... DIGEST_RUN=... DIGEST_COMMIT=...` | writes `flow/eco/base.sha256` from a build (`respin-digests` the respin's); an entry that changes needs `DIGEST_REPLACE=yes` |
@@ -217,7 +227,7 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make xor` | each respin level's GDS against its base, layer by layer |
 | `make check-floorplan LEVEL=...`, `check-floorplan-final`, `check-spares` | floorplan, scan and Vt targets of a placed or final level, and its spare cells |
 | `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | equivalence, scan shift and unknown values |
-| `make flat-timing` | flat timing of both levels from their hand-off views, both modes, SS and FF |
+| `make flat-timing FLAT_TOP=...` | flat timing of a top with the partition from their hand-off views, both modes, SS and FF |
 | `make coil_group-signoff-views` | the partition's sign-off views, on the hand-off SPEF with its own derates, which both tops are signed off on |
 | `make view-timing` | the top on the partition's sign-off views against flat timing, pin by pin, after `make flat-timing` |
 | `make check-views`, `view-digests` | the partition's views of both sets against `flow/coil_group/views.sha256`, or the digests written |
@@ -225,7 +235,7 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make timing-scatter` | the flow's slack against sign-off's on the worst endpoints |
 | `make mutant-proofs` | the proofs that the surviving mutants change no port |
 | `signoff run signoff/coil_group.toml` | the whole sign-off of a level; with `--release --out build/release/<level>` the release bars, which the project runs after `make signoff` |
-| `make -j2 signoff SIGNOFF_JOBS=7` | both revisions rebuilt, signed off and checked by the project's own scripts, with the XOR, the hand-off comparison and the worst paths; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make -j2 signoff SIGNOFF_JOBS=6` | both revisions of every level rebuilt, signed off and checked by the project's own scripts, with the XOR, the hand-off comparison, flat timing and the worst paths; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
 Every stage is redone when the SHA-256 of its inputs or its settings changes.
@@ -244,5 +254,5 @@ Every stage is redone when the SHA-256 of its inputs or its settings changes.
 | `flow/` | layout stages of each level in OpenROAD's Tcl; `eco/` the respin's changes |
 | `scripts/` | the project's own checks and the files of their bad inputs |
 | `tools/` | tool commands, the synthesis script and hooks; see `tools/README.rst` |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions of every level, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
