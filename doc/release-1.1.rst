@@ -49,6 +49,35 @@ Hand-off
   channel check bounds every class of gap by its demand, and the spare check
   fails a second synchronizer stage wired past the first.
 
+Sign-off
+--------
+
+Run 20 built all six levels from a clean checkout of commit ``ede087d`` and
+signed them off with the lock of the specification's limits judged and the
+record written: ``SIGNOFF PASS`` for ``coil_group`` (28 checks) and its
+respin (29), ``kspace_engine`` (29) and its respin (30), and
+``kspace_engine_compact`` (29) and its respin (30). Every base equals its
+digests. The project's own checks, flat timing of both tops with the
+partition, the view check, the XOR of each respin and the hand-off
+comparison passed. ``signoff run --release`` was not run on release 1.1's
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, base / respin
+     - Setup at SS
+     - Hold at FF
+   * - ``coil_group``
+     - +2.8 / +2.8 ps
+     - +8.6 / +8.6 ps
+   * - ``kspace_engine``, on the partition's sign-off views
+     - +28.5 / +25.5 ps
+     - +4.8 / +5.0 ps
+   * - ``kspace_engine_compact``
+     - +14.5 / +14.5 ps
+     - +3.2 / +2.7 ps
+
 What did not change
 -------------------
 

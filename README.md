@@ -32,7 +32,9 @@ as their abstracts; run 20 rebuilt the same layout, equal by SHA-256.
 Figures are from the runs named in `runs/` (run numbers in brackets). Run 20
 is release 1.1: `make -j2 signoff` on a clean clone of commit `ede087d`,
 which rebuilt both revisions of all three levels, signed them off and ran
-every check of the project. Its layouts of `coil_group` and `kspace_engine`
+every check of the project; its last steps (flat timing, the XOR, the
+hand-off comparison) ran from commit `63f7890`, which only reorders the flat
+checks. Later commits change documents and the record of figures. Its layouts of `coil_group` and `kspace_engine`
 equal release 1.0.1's (run 17, commit `9a035a9`) and release 1.0's (run 14)
 by SHA-256, and the compact top's equal run 19's, so figures marked with those
 runs hold for run 20's layouts too. Figures that rest on the SRAMs'
