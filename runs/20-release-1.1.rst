@@ -92,6 +92,9 @@ From the same ``make signoff``::
     PASS xor: each respin level against its base, no difference below M1 or above M7 (three levels)
     PASS respin: every entry of flow/eco/respin.sha256
     flat-timing-bad, view-timing-bad: failed the short SPEF and the layout's views, as they must
+    PASS compare-handoff: 18 mode and corner pairs, 0 failures (base); 18, 0 failures (respin)
+    handoff-compare-bad: the comparison failed the SS file installed at FF, as it must (both revisions)
+    worst-paths: the worst setup and hold path of 6 levels x 2 modes x 3 corners, build/signoff/worst_paths.txt
 
 The flat and view checks, the XOR, the respin digests, the hand-off
 comparison and the worst paths ran after the sign-off runs from the same
