@@ -150,18 +150,22 @@ views: final
 
 # Sign-off's views of a level: the same abstract, and a Liberty view of each corner timed on the
 # hand-off SPEF, which is sign-off's extraction, with the level's own on-chip variation. The
-# level above is signed off on these; the layout's views above stay as the released top read them.
+# level above is signed off on the partition's; the layout's views above stay as the released top
+# read them. A top's are the views for the chip: they read the partition's sign-off views, as the
+# top's hand-off does.
 .PHONY: signoff-views
 SIGNOFF_VIEW_SPEF = $(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_$(1).spef
 signoff-views: handoff
 	$(call stage,signoff_views,$(BUILD)/final/final.odb $(call script,views) flow/common/libraries.tcl $(CONFIG) \
-	  constraints/$(LEVEL)/views.sdc constraints/$(LEVEL)/derates.sdc \
-	  $(foreach corner,$(VIEW_CORNERS),$(call SIGNOFF_VIEW_SPEF,$(corner))) $(STAGE_INPUTS_$(LEVEL)),\
+	  constraints/$(DESIGN)/views.sdc constraints/$(DESIGN)/derates.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(call SIGNOFF_VIEW_SPEF,$(corner))) $(STAGE_INPUTS_$(LEVEL)) \
+	  $(HANDOFF_INPUTS_$(LEVEL)),\
 	  $(layout_settings) $(VIEW_CORNERS),\
 	  for corner in $(VIEW_CORNERS); do \
 	    mkdir -p $(BUILD)/signoff_views/$$corner; \
-	    LEVEL=$(LEVEL) STAGE_DIR=$(BUILD)/signoff_views STAGE_IN=$(BUILD)/final/final.odb VIEW_CORNER=$$corner \
-	      VIEW_SPEF=$(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_$$corner.spef $(STAGE_ENV_$(LEVEL)) \
+	    LEVEL=$(LEVEL) DESIGN=$(DESIGN) STAGE_DIR=$(BUILD)/signoff_views STAGE_IN=$(BUILD)/final/final.odb \
+	      VIEW_CORNER=$$corner VIEW_SPEF=$(HANDOFF_ROOT)/$(LEVEL)/handoff/$(LEVEL)_$$corner.spef \
+	      $(STAGE_ENV_$(LEVEL)) $(HANDOFF_ENV_$(LEVEL)) \
 	      $(call PNR_RUN,$(BUILD)/signoff_views/$$corner,$(call script,views)) || exit 1; \
 	  done)
 

@@ -39,7 +39,8 @@ ci-function:
 # every level at full size through detailed routing and GDS, with the
 # constraint, tap, floorplan and scan checks of each placed level, the fixed
 # outline's bad input, the spare-cell check of each final layout, the
-# channels of each top, the partitions inside each top's GDS in both
+# channels of each top, each top's sign-off views for the chip against its
+# netlist in both revisions, the partitions inside each top's GDS in both
 # revisions, and the respin with its XOR against a base that must be the
 # released one; in the respin each top's spare check also compares the used
 # flops' roles and wiring with the crossings of its configuration. The digest
@@ -54,12 +55,14 @@ ci-layout:
 	    check-spares check-spares-bad check-spares-gated-bad || exit 1; \
 	  $(MAKE) channels channels-bad CHANNELS_LEVEL=$$top || exit 1; \
 	  $(MAKE) LEVEL=$$top handoff-read handoff-read-bad || exit 1; \
+	  $(MAKE) LEVEL=$$top engine-view-timing engine-view-timing-bad || exit 1; \
 	done
 	$(MAKE) coil_group-handoff-read
 	$(partition_checks)
 	$(MAKE) coil_group-layout coil_group-signoff-views REVISION=respin
 	@for top in $(TOP_LEVELS); do \
 	  $(MAKE) LEVEL=$$top layout check-spares check-spares-roles-bad check-spares-bypass-bad REVISION=respin || exit 1; \
+	  $(MAKE) LEVEL=$$top engine-view-timing REVISION=respin || exit 1; \
 	done
 	$(MAKE) coil_group-check-spares REVISION=respin
 	$(call partition_checks,REVISION=respin)
@@ -122,7 +125,7 @@ ci-checks:
 # against its base, the respin held to the release's digests, and the
 # project's own checks of each revision: floorplan
 # targets on the placed and final layouts, spare cells, the partitions inside
-# each top's GDS, flat timing across
+# each top's GDS, each top's views for the chip against its netlist, flat timing across
 # both levels, equivalence, scan shift, unknown values and the hand-off
 # SDC, whose read-back slack must match each run's. SIGNOFF_ARGS = --release holds each run to the release bars. Each
 # top's run follows its partition's. It runs outside CI and takes about two
@@ -177,13 +180,13 @@ $(SIGNOFF_TOPS_RESPIN): signoff-%: signoff-coil_group_respin signoff-coil_group
 signoff-checks: signoff-layout
 	$(MAKE) -j1 $(addsuffix -check-floorplan,$(LEVELS)) $(addsuffix -check-floorplan-final,$(LEVELS))
 	$(MAKE) -j1 $(addsuffix -check-spares,$(LEVELS)) $(addsuffix -handoff-read,$(LEVELS))
-	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds || exit 1; done
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds engine-view-timing || exit 1; done
 	$(MAKE) -j1 $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck
 
 signoff-respin-checks: signoff-respin-layout signoff-checks
 	$(MAKE) -j1 $(addsuffix -check-floorplan-final,$(LEVELS)) $(addsuffix -check-spares,$(LEVELS)) REVISION=respin
 	$(MAKE) -j1 $(addsuffix -handoff-read,$(LEVELS)) REVISION=respin
-	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds REVISION=respin || exit 1; done
+	@for top in $(TOP_LEVELS); do $(MAKE) -j1 LEVEL=$$top partition-gds engine-view-timing REVISION=respin || exit 1; done
 	$(MAKE) -j1 $(addprefix equiv-,$(LEVELS)) $(addprefix scan-,$(LEVELS)) xcheck REVISION=respin
 
 # Flat timing compares with the tops' and the partition's sign-off reports, so it follows the

@@ -72,3 +72,42 @@ view-timing-bad:
 	@grep -E '^(PASS|FAIL) ' $(VIEW_CHECK_DIR)/bad/summary.txt
 	@grep -q '^FAIL func/SS setup pin .* over 1.5 ps' $(VIEW_CHECK_DIR)/bad/summary.txt
 	@echo "view-timing-bad: the check failed the layout's views, as it must"
+
+# A top's sign-off views, which the chip reads, in a one-cell wrapper against the top's own
+# netlist, port by port at each corner: make LEVEL=kspace_engine_compact engine-view-timing. Each
+# corner is timed in two sessions, the netlist's and the view's; a view may read a port's slack at
+# most ENGINE_TOLERANCE above the netlist's, as a partition view may against flat timing.
+.PHONY: engine-view-timing engine-view-timing-bad
+ENGINE_TOLERANCE := 1.5
+ENGINE_CHECK_DIR = $(BUILD)/engine_view_timing
+engine_view_timing = ENGINE_PHASE=$(1) ENGINE_LEVEL=$(LEVEL) ENGINE_CORNER=$(2) ENGINE_DIR=$(3) \
+	ENGINE_HANDOFF=$(HANDOFF_ROOT) ENGINE_BLOCK_VIEWS=$(SIGNOFF_VIEWS) ENGINE_VIEWS=$(4) \
+	ENGINE_TOLERANCE=$(ENGINE_TOLERANCE) sta -no_init -no_splash -exit scripts/engine_view_timing.tcl \
+	> $(3)/$(1).log 2>&1
+
+engine-view-timing: signoff-views
+	@test -n "$(filter $(LEVEL),$(TOP_LEVELS))" || { echo "engine-view-timing: LEVEL is a top, not $(LEVEL)"; exit 1; }
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  dir=$(ENGINE_CHECK_DIR)/$$corner; mkdir -p $$dir; rm -f $$dir/summary.txt $$dir/ports.tsv; \
+	  echo "engine-view-timing $(LEVEL) $$corner: running on $(BUILD)/signoff_views"; \
+	  $(call engine_view_timing,netlist,$$corner,$$dir,$(BUILD)/signoff_views) || \
+	    { echo "FAIL engine-view-timing $$corner: the netlist session failed, see $$dir/netlist.log"; failed=1; continue; }; \
+	  $(call engine_view_timing,view,$$corner,$$dir,$(BUILD)/signoff_views) || failed=1; \
+	  cat $$dir/summary.txt 2>/dev/null || { echo "FAIL engine-view-timing $$corner: no summary, see $$dir/view.log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The check must fail on the layout's views of the same top, written on the layout tool's
+# extraction and the partition's layout views, without the top's on-chip variation in their checks.
+engine-view-timing-bad: signoff-views views
+	@test -n "$(filter $(LEVEL),$(TOP_LEVELS))" || { echo "engine-view-timing-bad: LEVEL is a top, not $(LEVEL)"; exit 1; }
+	@dir=$(ENGINE_CHECK_DIR)/bad; mkdir -p $$dir; rm -f $$dir/summary.txt $$dir/ports.tsv; \
+	$(call engine_view_timing,netlist,SS,$$dir,$(BUILD)/views) || { echo "engine-view-timing-bad: the netlist session failed, see $$dir/netlist.log"; exit 1; }; \
+	if $(call engine_view_timing,view,SS,$$dir,$(BUILD)/views); then \
+	  echo "engine-view-timing-bad: the check passed the layout's views"; exit 1; \
+	fi; \
+	grep -E '^(PASS|FAIL) ' $$dir/summary.txt; \
+	grep -q '^FAIL SS setup ports .* [1-9][0-9]* over 1.5 ps' $$dir/summary.txt || \
+	  { echo "engine-view-timing-bad: the check did not fail the layout's views on setup"; exit 1; }; \
+	echo "engine-view-timing-bad: the check failed the layout's views, as it must"
