@@ -21,7 +21,8 @@ follow the same review of release 1.0.1, which found flat timing reading the
 top's and crossing paths 10.4 ps worse than the top's sign-off; they were
 worked out path by path on run 17's build (run 18). Findings 38 to 42 come
 from a review of the compact top's plan, made by reading alone, and from its
-trial layouts (run 19).
+trial layouts (run 19). Finding 43 follows an item that release 1.1 left
+open, worked out on run 20's build (run 21).
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +532,20 @@ trial layouts (run 19).
      - minor
      - The compact top keeps 12.8 um pair channels and the released grid.
      - trial g of run 19; sign-off IR drop of the compact top
+   * - 43
+     - The tops' Liberty views for the chip were written as the partition's
+       layout views are: on the layout tool's extraction, with the
+       partition's layout views inside and without the top's on-chip
+       variation in their checks. Against the compact top's netlist they
+       read 385 ports more than 1.5 ps optimistic at SS setup, up to
+       81.3 ps at ``scan_en``, and 383 at SS hold, up to 41.6 ps at a scan
+       input.
+     - serious
+     - Each top also gets sign-off's views, written as the partition's
+       are: on its hand-off SPEF, with its own derates and the partition's
+       sign-off views. These are the views for the chip; the layout's stay
+       as they were.
+     - ``make LEVEL=<top> engine-view-timing`` (every port within 1.5 ps
+       of the netlist at SS, TT and FF, both tops and both revisions) and
+       ``engine-view-timing-bad`` (the layout's views), in CI and
+       ``make signoff``

@@ -340,10 +340,12 @@ respin's in ``build/respin/<level>/``, after the base.
      - ``views/<level>.lef``
    * - Liberty
      - timing view of the level's ports at SS, TT and FF, each corner
-       written in a session of its own; the partition's sign-off views
-       beside them, as below
-     - ``views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``; partition
-       also ``signoff_views/``
+       written in a session of its own. Sign-off's views, timed on the
+       hand-off SPEF with the level's own on-chip variation, are the ones to
+       read: the partition's for a top, a top's for the chip. The layout's
+       views beside them are those that the layout read (see below)
+     - ``signoff_views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``;
+       the layout's in ``views/``
    * - netlist
      - Verilog timing netlist, without supplies, taps and fill
      - ``handoff/<level>.v``
@@ -459,9 +461,15 @@ and a new top uses them for its layout as well as its sign-off.
      - the partition's own: 5% on cells and nets, 10% on the weight
        memories
      - sign-off and hand-off of both tops, layout of a new top
-   * - top ``views/kspace_engine_<corner>.lib``
-     - the layout tool's, as the partition's layout views
+   * - top ``views/<top>_<corner>.lib``
+     - the layout tool's, as the partition's layout views, with the
+       partition's layout views inside
      - the coil memories' extra 5% alone
+     - nothing; kept as the layout wrote them
+   * - top ``signoff_views/<top>_<corner>.lib``
+     - sign-off's, read from the top's hand-off SPEF, with the partition's
+       sign-off views inside
+     - the top's own: 5% on cells and nets, 10% on the coil memories
      - the chip
    * - ``handoff/<level>_<corner>.spef``
      - sign-off's (the kit's rules and the platform's via resistances),
@@ -483,8 +491,25 @@ cell's. The layout's views therefore give each check at a partition input the
 partition's inner clock and data paths without on-chip variation. On run
 17's build the top read its worst window input 15.3 ps better on them than
 flat timing does (run 18). The clock-to-output arcs carry no derate in
-either set and take the top's 5%, as the flat paths do. The top's own
-Liberty views, which the chip reads, are still written the layout's way.
+either set and take the top's 5%, as the flat paths do.
+
+The same holds one level up. Since run 21 each top also has sign-off's
+views (``make LEVEL=<top> signoff-views``), written as the partition's are,
+and these are the views for the chip. ``make LEVEL=<top> engine-view-timing``
+checks them port by port: at each corner, one session times the top's
+hand-off netlist on its SPEF with the partition's sign-off views and the
+top's on-chip variation, a second times the top's view as the one cell of a
+wrapper with the same ports, and both time every data port at 0 ps against
+both clocks, with ideal clocks and no driver, load or uncertainty. A view may
+read at most 1.5 ps above the netlist. On run 20's layouts of both tops and
+both revisions, sign-off's views read at most 0.4 ps above the netlist at
+every port, corner and check, and at most 11.8 ps below it, the most at
+``ring_in_data`` in every run (the cause was not looked into). The layout's views of the
+compact top read 385 ports more than 1.5 ps above it at SS setup, up to
+81.3 ps at ``scan_en``, and 383 at SS hold, up to 41.6 ps at a scan input
+(``engine-view-timing-bad``). ``test_mode`` is read by no cell of the top and
+has no arc in either view. The figures at 0 ps are a model of the check, not
+budgets: the chip's budgets are those of the port tables above.
 
 ``make view-timing`` times the top on sign-off's views and compares the
 slack of every partition pin and top endpoint with flat timing of the same

@@ -108,8 +108,6 @@ next tapeout. `signoff/pending` is empty. What remains open:
   On the compact top the worst setup path is a coil memory read, the same
   on both view sets (+14.5 ps), and hold at FF falls from +6.1 to +3.2 ps,
   on a partition's scan input.
-- The top's own Liberty views for the chip are still written like the
-  partition's layout views, without the derates in their checks.
 - Eight mutants of the draw survive at the two levels, the same in both
   revisions and on both tops, and none has a directed test that kills it.
   Six are proved to change no output under the interface specification's
@@ -194,7 +192,8 @@ and coverage of the respin (the compact top shares the top's RTL and
 testbench), all three levels of both revisions at full size through detailed
 routing, GDS and views, with the early sign-off, the floorplan check
 of each placed level, the spare-cell check of each final layout, the hand-off
-SDC read back, the XOR of each respin level against its base, the router,
+SDC read back, each top's sign-off views for the chip against its
+netlist, the XOR of each respin level against its base, the router,
 slack and frozen checks of each routed level, the equivalence proofs, the
 scan shift simulation of every chain and the unknown-value simulation of each
 revision, the channel check of each top, the partitions inside each top's
@@ -203,8 +202,9 @@ digests, and each own check's bad input (among them a die 10% narrower, a
 base database with one cell moved, a partition GDS with one more wire, which
 must also make the top's GDS stage run again, swapped synchronizer stages in
 the respin's used spares, a second stage wired past the first, a pair of
-coil memories 20 um apart, a hand-off SPEF short of 50 nets, and an ingress
-that stops holding `s_axis_tready` low during a computation). A clean run of
+coil memories 20 um apart, a hand-off SPEF short of 50 nets, a top's
+layout views in place of its views for the chip, and an ingress that stops
+holding `s_axis_tready` low during a computation). A clean run of
 commit `ede087d` with an empty HOME took 113 minutes on this machine, which a
 release build shared.
 
@@ -230,7 +230,8 @@ Other targets (`REVISION=respin` builds and checks the respin in
 | `make check-floorplan LEVEL=...`, `check-floorplan-final`, `check-spares` | floorplan, scan and Vt targets of a placed or final level, and its spare cells |
 | `make equiv-coil_group`, `scan-kspace_engine`, `xcheck` | equivalence, scan shift and unknown values |
 | `make flat-timing FLAT_TOP=...` | flat timing of a top with the partition from their hand-off views, both modes, SS and FF |
-| `make coil_group-signoff-views` | the partition's sign-off views, on the hand-off SPEF with its own derates, which both tops are signed off on |
+| `make coil_group-signoff-views` | the partition's sign-off views, on the hand-off SPEF with its own derates, which both tops are signed off on; `make kspace_engine_compact-signoff-views` a top's, for the chip |
+| `make LEVEL=kspace_engine_compact engine-view-timing` | a top's sign-off views, in a one-cell wrapper, against the top's netlist port by port at each corner; `engine-view-timing-bad` runs it on the layout's views, which it must fail |
 | `make view-timing` | the top on the partition's sign-off views against flat timing, pin by pin, after `make flat-timing` |
 | `make check-views`, `view-digests` | the partition's views of both sets against `flow/coil_group/views.sha256`, or the digests written |
 | `make cell-classes` | count and area of every class of cell on each final layout |
