@@ -45,6 +45,13 @@ Hand-off
 - The GDS stage hashes every GDS and LEF that it merges, and a check
   compares each partition inside each top's GDS with the partition's own
   GDS.
+- Each top also has sign-off's Liberty views, written as the partition's
+  are, and these are the views for the chip (``signoff_views/``). The
+  layout's views of the compact top, which were the chip's before, read up
+  to 81.3 ps of setup and 41.6 ps of hold optimistic at a port against the
+  top's netlist; sign-off's read within 0.4 ps of it on both tops and both
+  revisions, and ``make LEVEL=<top> engine-view-timing`` holds them to
+  1.5 ps (run 21).
 - The hand-off comparison's bad input installs the SS file at FF, the
   channel check bounds every class of gap by its demand, and the spare check
   fails a second synchronizer stage wired past the first.
@@ -59,8 +66,10 @@ respin (29), ``kspace_engine`` (29) and its respin (30), and
 ``kspace_engine_compact`` (29) and its respin (30). Every base equals its
 digests. The project's own checks, flat timing of both tops with the
 partition, the view check, the XOR of each respin and the hand-off
-comparison passed. ``signoff run --release`` was not run on release 1.1's
-levels.
+comparison passed. Run 21 then ran ``signoff run --release`` on the same
+build at all six levels, with ``signoff/pending`` empty: ``SIGNOFF PASS``
+at each, with the ``lock``, ``record``, ``goals`` and ``mutants`` checks
+passed.
 
 .. list-table::
    :header-rows: 1

@@ -109,5 +109,5 @@ Not run
 
 ``signoff run --release`` was not run on the six levels in this session; the
 release bars of release 1.0.1's four levels passed in run 17 on the same
-layouts. The CI command ran on ``ede087d``; the later commits change the order of the
+layouts. Run 21 ran it on this build at all six levels afterwards. The CI command ran on ``ede087d``; the later commits change the order of the
 flat checks in ``make signoff``, documents and the record of figures.

@@ -215,6 +215,18 @@ the router's violations after detailed routing.
      - not read
      - 0
      - die 476.3 x 175.0 um (compact), 439.3 x 216.0 um
+   * - 21
+     - all six levels on run 20's build: the release bars, and the tops'
+       views for the chip
+     - ``signoff run --release``, PASS at all six levels with ``lock`` and
+       ``record`` judged; each top's sign-off views within 0.4 ps of its
+       netlist at every port
+     - as run 20
+     - 0
+     - as run 20
+     - not read
+     - 0
+     - unchanged
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

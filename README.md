@@ -34,15 +34,18 @@ is release 1.1: `make -j2 signoff` on a clean clone of commit `ede087d`,
 which rebuilt both revisions of all three levels, signed them off and ran
 every check of the project; its last steps (flat timing, the XOR, the
 hand-off comparison) ran from commit `63f7890`, which only reorders the flat
-checks. Later commits change documents and the record of figures. Its layouts of `coil_group` and `kspace_engine`
-equal release 1.0.1's (run 17, commit `9a035a9`) and release 1.0's (run 14)
-by SHA-256, and the compact top's equal run 19's, so figures marked with those
-runs hold for run 20's layouts too. Figures that rest on the SRAMs'
+checks. Run 20's layouts of `coil_group` and `kspace_engine` equal release
+1.0.1's (run 17, commit `9a035a9`) and release 1.0's (run 14) by SHA-256,
+and the compact top's equal run 19's, so figures marked with those runs hold
+for run 20's layouts too. Run 21 ran `signoff run --release` at all six
+levels on run 20's build, from commit `3495adb`, and checked the tops' views
+for the chip on the same build from commit `7e0cdc0`. Later commits change
+documents and the record of figures. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Required | Partition `coil_group`, base / respin | Compact top `kspace_engine_compact`, base / respin | Top `kspace_engine`, base / respin |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29 checks, `lock` judged [20] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20] |
+| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29 checks, `lock` judged [20]; with `--release` 29 / 30 [21] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20]; with `--release` 30 / 31 [21] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20]; with `--release` 30 / 31 [21] |
 | Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +14.5 / +14.5 ps [20] | +28.5 / +25.5 ps on the partition's sign-off views [20] (+38.0 / +25.5 ps on the layout views [17]) |
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +3.2 / +2.7 ps [20] | +4.8 / +5.0 ps [20] |
 | Flat timing with the partition | >= 0 | | setup +14.4 / +14.4 ps at SS, hold +3.7 / +3.2 ps at FF, 49,099 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [20] | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints; views within 1.5 ps of it [20] |
@@ -91,12 +94,10 @@ All six levels are signed off: `SIGNOFF PASS` for both revisions of the
 partition, the compact top and release 1.0.1's top, in one build from a
 clean checkout with the lock of the specification's limits judged and the
 record written, with the project's own checks, the XOR of each respin and
-the hand-off comparison (run 20). The compact top is the layout for the
+the hand-off comparison (run 20), and again under the release bars
+(`signoff run --release`, run 21). The compact top is the layout for the
 next tapeout. `signoff/pending` is empty. What remains open:
 
-- `signoff run --release` was not run on release 1.1's six levels; release
-  1.0.1's four levels passed it in run 17 on the same layouts, and run 20
-  ran the whole sign-off of all six with the record.
 - The compact top keeps 12.8 um pair channels. At 10 um the die would be
   465.102 um wide (81,374 um2), which placed and routed globally as well
   (run 19, trial g), but such channels missed the top's 1.0% IR share on the
