@@ -86,8 +86,15 @@ views at SS, failed as it must::
     FAIL SS hold ports   701 ports, 383 over 1.5 ps, most optimistic scan_in[48]: view -183.2 ps, netlist -224.8 ps, +41.6 ps
     engine-view-timing-bad: the check failed the layout's views, as it must
 
-So the views that release 1.1's tops handed to the chip as their Liberty
-were optimistic by up to 81.3 ps of setup and 41.6 ps of hold at a port;
+In the CI command's run of commit ``fd9f90b`` from a clean clone, whose
+rebuilt bases the respin's change stage found equal to their digests, the
+compact top gave the same lines and release 1.0.1's top failed as well::
+
+    FAIL SS setup ports  701 ports, 610 over 1.5 ps, most optimistic scan_en: view -1532.0 ps, netlist -1630.8 ps, +98.7 ps
+    FAIL SS hold ports   701 ports, 377 over 1.5 ps, most optimistic scan_in[55]: view -187.6 ps, netlist -226.3 ps, +38.7 ps
+
+So the views that the tops handed to the chip as their Liberty were
+optimistic by up to 98.7 ps of setup and 41.6 ps of hold at a port;
 the sign-off views are within 0.4 ps, and pessimistic by up to 11.8 ps at
 the ring inputs, whose cause was not looked into. The slacks at 0 ps input
 and output delay are the check's model, not the chip's budgets: ``scan_en``
