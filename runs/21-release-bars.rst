@@ -101,3 +101,11 @@ and output delay are the check's model, not the chip's budgets: ``scan_en``
 fans out to every scan flop and clock gate, is held by case analysis in
 ``func`` and changes only with both clocks at 100 MHz in ``shift``, and the
 ports' budgets are those of the integration notes, Port budgets.
+
+CI
+--
+
+The CI command (``.ci/run`` with an empty HOME) ran on a clean clone of
+commit ``fd9f90b``, the last commit of this run that changes a build file,
+and ended with ``ci: every step passed`` in 134 minutes, sharing the
+machine with the tops' release runs for its first hour.

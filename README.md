@@ -206,8 +206,8 @@ the respin's used spares, a second stage wired past the first, a pair of
 coil memories 20 um apart, a hand-off SPEF short of 50 nets, a top's
 layout views in place of its views for the chip, and an ingress that stops
 holding `s_axis_tready` low during a computation). A clean run of
-commit `ede087d` with an empty HOME took 113 minutes on this machine, which a
-release build shared.
+commit `fd9f90b` with an empty HOME took 134 minutes on this machine, which
+four sign-off runs of release 1.1 shared for its first hour (run 21).
 
 Other targets (`REVISION=respin` builds and checks the respin in
 `build/respin/` from the base's final databases):
