@@ -1475,6 +1475,57 @@ module kspace_engine_tb;
     end
   endtask
 
+  // A STATUS write taken at each ring_clk edge from the first at which
+  // ring_rst_n is low to the fourth after it rises, with block_error set.
+  // The node answers the writes at edges 1 and 2 and the fourth after the
+  // release, and drops those in between. A dropped write has no effect; an
+  // answered one takes effect once or not at all.
+  task automatic sweep_reset_write(input string name);
+    int id;
+    logic [1:0] status;
+    logic [15:0] value;
+    bit answered;
+    bit dropped;
+    string effects;
+    effects = "";
+    for (int number = 1; number <= 8; number++) begin
+      queue_bad_block();
+      wait_ingress(2000, name);
+      wait_ring_cycles(6);
+      expect_status(16'h0004, 16'h0004, $sformatf("%s edge %0d: block_error before the reset", name, number));
+      ring_idle();
+
+      // drive the write at the edge before the one that takes it
+      @(negedge ring_clk);
+      id = ring_post_after(ring_word(4'd0, 1'b0, 1'b1, 2'd0, ADDRESS_STATUS, 16'h0004),
+                           $realtime + ((number - 1) * RING_PERIOD_PS) * 1ps);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      #((RING_MIN_PERIODS * RING_PERIOD_PS) * 1ps);
+      ring_rst_n = 1'b1;
+      ring_wait(id);
+      wait_ring_cycles(8);
+      answered = ring_answered[id % RING_SLOTS];
+      dropped = number >= 3 && number <= 7;
+      if (answered == dropped) begin
+        fail($sformatf("%s edge %0d: STATUS write %s, expected %s", name, number,
+                       answered ? "answered" : "not answered", dropped ? "dropped" : "an answer"));
+      end else if (answered && ring_answers[id % RING_SLOTS][25:24] != RING_DONE) begin
+        fail($sformatf("%s edge %0d: STATUS write answered status %0d", name, number,
+                       ring_answers[id % RING_SLOTS][25:24]));
+      end
+      ring_access(1'b0, ADDRESS_STATUS, 16'h0000, status, value, answered);
+      if (!answered || status != RING_DONE) begin
+        fail($sformatf("%s edge %0d: STATUS read after the reset answered %0d", name, number, status));
+      end
+      effects = {effects, value[2] ? "0" : "1"};
+      if (dropped && !value[2]) begin
+        fail($sformatf("%s edge %0d: a STATUS write that the ring reset dropped cleared block_error", name, number));
+      end
+    end
+    $display("%s: write took effect at edges 1 to 8: %s", name, effects);
+  endtask
+
   task automatic run_reset_min();
     // random start state
     ingress_mode = 1;
@@ -1519,6 +1570,7 @@ module kspace_engine_tb;
     // resets over a STATUS write
     sweep_write_reset(1'b1, 1'b0, "reset_min sweep rst_n");
     sweep_write_reset(1'b0, 1'b1, "reset_min sweep ring_rst_n");
+    sweep_reset_write("reset_min write in a ring reset");
     sweep_write_reset(1'b1, 1'b1, "reset_min sweep both");
 
     // the engine works after them

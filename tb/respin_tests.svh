@@ -367,6 +367,8 @@
   task automatic run_ties();
     int differing;
     string other;
+    int rowset;
+    longint deadline;
     load_case("ties");
     other = respin ? "tests/cases/ties/egress.hex" : "tests/cases/ties/respin/egress.hex";
     foreach (other_egress[i]) begin
@@ -392,6 +394,32 @@
     header_guard = 1'b1;
     ring_traffic = 1;
     start_case();
+
+    // Send the row set once more and hold the egress from the last group of
+    // the first filled row until the second row set has loaded and waited
+    // 1,000 cycles, so that it is ready to start while the first row's last
+    // beats still wait. Both filled rows must come out whole and in order.
+    rowset = find_header(KIND_ROWSET, 1'b0);
+    for (int i = rowset; i < case_ingress_beats; i++) begin
+      queue_beat(case_ingress[i][255:0], case_ingress[i][256], case_ingress[i][257],
+                 case_flags[i][0], case_flags[i][1], case_flags[i][2]);
+    end
+    for (int i = 0; i < case_egress_beats; i++) begin
+      expect_beat(case_egress[i][257:0]);
+    end
+    deadline = cycle + 100000;
+    while (!(filled_open && block_beat >= 16 * groups - 8) && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (!(filled_open && block_beat >= 16 * groups - 8)) begin
+      fail("ties: the first filled row did not reach its last group");
+    end
+    egress_mode = 2;
+    $display("ties: egress held at beat %0d of the first filled row, clk cycle %0d", block_beat, cycle);
+    wait_ingress(20000, "ties: second row set with the egress held");
+    wait_cycles(1000);
+    egress_mode = 0;
+    $display("ties: egress released at clk cycle %0d", cycle);
     finish_case(200000, "ties");
   endtask
 
