@@ -27,7 +27,7 @@ prints it.
      - Verdict
      - Undefined pin
    * - top 1
-     - ``rtl/top/sequencer.sv:230``, window position 1 computed as the column
+     - ``rtl/top/sequencer.sv:231``, window position 1 computed as the column
        itself
      - proved equivalent: sequencer, every output in every cycle, no input
        rule. The column is always a multiple of ``LANES``, and only
@@ -39,12 +39,12 @@ prints it.
        P4
      - ``result_data`` while ``result_valid`` is low
    * - top 17
-     - ``rtl/top/kspace_engine.sv:211``, write enable of coil memory 2 held
+     - ``rtl/top/kspace_engine.sv:216``, write enable of coil memory 2 held
        on whenever the odd-word register holds coil 2
      - still surviving: no proof decided, and the directed cases below do
        not tell it apart
      -
-   * - top 108
+   * - top 110
      - rounding stage's output gate of ``u_group2``, enable held on
      - proved equivalent: rounding stage with its result assembly in the
        top, no input rule

@@ -65,9 +65,9 @@ ready-invariant-bad:
 	@rm -rf $(READY_BAD)
 	@mkdir -p $(READY_BAD)
 	cp -r rtl $(READY_BAD)/rtl
-	sed -i 's/assign hold = computing | handoff_pending | rowset_ready;/assign hold = handoff_pending | rowset_ready;/' \
+	sed -i 's/assign hold = computing | handoff_pending | rowset_loaded | rowset_ready;/assign hold = handoff_pending | rowset_loaded | rowset_ready;/' \
 	  $(READY_BAD)/$(READY_BAD_FILE)
-	@grep -q 'assign hold = handoff_pending | rowset_ready;' $(READY_BAD)/$(READY_BAD_FILE) \
+	@grep -q 'assign hold = handoff_pending | rowset_loaded | rowset_ready;' $(READY_BAD)/$(READY_BAD_FILE) \
 	  || { echo "ready-invariant-bad: the hold line was not changed"; exit 1; }
 	@printf '%s\n' --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
 	  $(addprefix $(READY_BAD)/,$(RTL_kspace_engine)) $(wildcard tb/models/*.sv) tb/kspace_engine_tb.sv tb/port_checker.sv \

@@ -80,7 +80,9 @@ module kspace_engine
   logic [7:0]   rowset_target_row;
   logic         weights_valid;
   logic [7:0]   weight_exponent;
+  logic         rowset_loaded;
   logic         computing;
+  logic         filled_open;
   logic         copy_valid;
   logic [255:0] copy_data;
   logic         copy_tuser;
@@ -117,7 +119,9 @@ module kspace_engine
     .rowset_target_row (rowset_target_row),
     .weights_valid     (weights_valid),
     .weight_exponent   (weight_exponent),
+    .rowset_loaded     (rowset_loaded),
     .computing         (computing),
+    .filled_open       (filled_open),
     .copy_valid        (copy_valid),
     .copy_data         (copy_data),
     .copy_tuser        (copy_tuser),
@@ -153,6 +157,7 @@ module kspace_engine
     .reset            (reset),
     .scan_en          (scan_en),
     .rowset_ready     (rowset_ready),
+    .rowset_loaded    (rowset_loaded),
     .rowset_exponent  (rowset_exponent),
     .rowset_target_row(rowset_target_row),
     .weight_exponent  (weight_exponent),
@@ -354,6 +359,7 @@ module kspace_engine
     .filled_row     (filled_row),
     .phase_issue    (phase_issue),
     .phase_room     (phase_room),
+    .filled_open    (filled_open),
     .result_valid   (result_valid),
     .result_data    (result_data)
   );

@@ -28,6 +28,7 @@ module merge_egress
   input  logic [7:0]          filled_row,
   input  logic                phase_issue,
   output logic                phase_room,
+  output logic                filled_open,
 
   // partition results, in lockstep
   input  logic [3:0]          result_valid,
@@ -163,7 +164,6 @@ module merge_egress
   // the wide multiplexer. A pending header or result beat implies an open
   // filled row, which keeps that heavily loaded register out of the credit
   // logic. The header goes before the results of its block.
-  logic       filled_open;
   logic       header_pending;
   logic [2:0] beats_left;
   logic [1:0] push_partition;

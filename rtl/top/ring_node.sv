@@ -113,7 +113,7 @@ module ring_node
   logic scratch_write;
 
   assign status_read = for_node & ~write & status_hit & ~clk_in_reset;
-  assign status_write = for_node & write & status_hit & ~clk_in_reset & ~busy;
+  assign status_write = for_node & write & status_hit & ~clk_in_reset & ~busy & ~ring_port_reset;
   assign scratch_write = for_node & write & scratch_hit;
 
   // answer

@@ -9,6 +9,7 @@ module sequencer
 
   // row-set handoff
   input  logic                rowset_ready,
+  input  logic                rowset_loaded,
   input  logic [7:0]          rowset_exponent,
   input  logic [7:0]          rowset_target_row,
   input  logic [7:0]          weight_exponent,
@@ -187,7 +188,7 @@ module sequencer
     end else begin
       phase_issue <= issue & phase_start;
       finished <= issue & final_slot;
-      lanes_waiting <= ~(computing | rowset_ready | beat_taken);
+      lanes_waiting <= ~(computing | rowset_ready | rowset_loaded | beat_taken);
     end
   end
 

@@ -37,7 +37,9 @@ module stream_ingress
   output logic [7:0]   rowset_target_row,
   output logic         weights_valid,
   output logic [7:0]   weight_exponent,
+  output logic         rowset_loaded,
   input  logic         computing,
+  input  logic         filled_open,
 
   // copies of acquired rows
   output logic         copy_valid,
@@ -135,7 +137,7 @@ module stream_ingress
   assign header_now = (state == HEADER) | ((state == SYNC) & head_user);
   assign copy_a_request = is_rowset & head_data[4] & weights_valid & ~head_last;
   assign copy_b_request = is_rowset & head_data[5] & weights_valid & ~head_last;
-  assign hold = computing | handoff_pending | rowset_ready;
+  assign hold = computing | handoff_pending | rowset_loaded | rowset_ready;
 
   // the block behind the buffer has ended and a header would be taken now
   assign header_open = ((state == HEADER) | (state == SYNC)) & ~head_valid & ~hold;
@@ -553,10 +555,25 @@ module stream_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       write_b_valid <= 1'b0;
-      rowset_ready <= 1'b0;
     end else begin
       write_b_valid <= c_write;
-      rowset_ready <= c_handoff;
+    end
+  end
+
+  // Hand a loaded row set over only once the egress has queued every beat
+  // of the previous filled row. A computation that starts earlier would
+  // open its own filled row over the old one's last beats.
+  logic handoff_now;
+
+  assign handoff_now = c_handoff | rowset_loaded;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rowset_loaded <= 1'b0;
+      rowset_ready <= 1'b0;
+    end else begin
+      rowset_loaded <= handoff_now & filled_open;
+      rowset_ready <= handoff_now & ~filled_open;
     end
   end
 

@@ -4,6 +4,7 @@ module miter (
   input        clk,
   input        reset_request,
   input        rowset_ready,
+  input        rowset_loaded,
   input  [7:0] rowset_exponent,
   input  [7:0] rowset_target_row,
   input  [7:0] weight_exponent,
@@ -38,7 +39,7 @@ module miter (
 
   gold gold (
     .clk(clk), .reset(reset), .scan_en(1'b0),
-    .rowset_ready(rowset_ready), .rowset_exponent(rowset_exponent), .rowset_target_row(rowset_target_row),
+    .rowset_ready(rowset_ready), .rowset_loaded(rowset_loaded), .rowset_exponent(rowset_exponent), .rowset_target_row(rowset_target_row),
     .weight_exponent(weight_exponent), .beat_taken(beat_taken), .phase_room(phase_room),
     .computing(gold_out[0]), .lanes_waiting(gold_out[1]), .filled_start(gold_out[2]),
     .filled_exponent(gold_out[10:3]), .filled_row(gold_out[18:11]), .phase_issue(gold_out[19]),
@@ -50,7 +51,7 @@ module miter (
 
   gate gate (
     .clk(clk), .reset(reset), .scan_en(1'b0),
-    .rowset_ready(rowset_ready), .rowset_exponent(rowset_exponent), .rowset_target_row(rowset_target_row),
+    .rowset_ready(rowset_ready), .rowset_loaded(rowset_loaded), .rowset_exponent(rowset_exponent), .rowset_target_row(rowset_target_row),
     .weight_exponent(weight_exponent), .beat_taken(beat_taken), .phase_room(phase_room),
     .computing(gate_out[0]), .lanes_waiting(gate_out[1]), .filled_start(gate_out[2]),
     .filled_exponent(gate_out[10:3]), .filled_row(gate_out[18:11]), .phase_issue(gate_out[19]),
