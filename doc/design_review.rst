@@ -549,3 +549,23 @@ open, worked out on run 20's build (run 21).
        of the netlist at SS, TT and FF, both tops and both revisions) and
        ``engine-view-timing-bad`` (the layout's views), in CI and
        ``make signoff``
+   * - 44
+     - With the egress held across the end of a filled row, the next row
+       set loads and starts to compute while beats of that row still wait.
+       Its header then goes out at beat 686 of the first filled row and its
+       own beats come from the copy port, with ``tlast`` on every beat.
+     - serious
+     - The ingress hands a loaded row set to the sequencer only once the
+       egress has queued the last beat of the previous filled row, and
+       ``lanes_waiting`` stays low while the row set waits.
+     - ``test=ties`` (a second row set with the egress held from the first
+       filled row's last group), on RTL and netlists of both revisions
+   * - 45
+     - A ``STATUS`` write taken at the third ``ring_clk`` edge with
+       ``ring_rst_n`` low gets no response but still clears its sticky
+       bits, because the ring pin reset is active one edge before the
+       node's.
+     - serious
+     - The node takes a ``STATUS`` write only while its pin reset is off.
+     - ``test=reset_min,seed=5`` (a ``STATUS`` write at each edge from the
+       first with ``ring_rst_n`` low to the fourth after the release)

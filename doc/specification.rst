@@ -189,7 +189,10 @@ consecutive beats go to different coil memories. The ingress writes the two
 through two write ports, and no memory sees two writes in one cycle. Loading
 and computing never overlap, because each coil memory holds exactly one row
 set. The acquired rows are forwarded to the egress while the row set loads.
-The weight exponent is latched when a row set starts to compute.
+A loaded row set starts to compute only after the egress has queued the last
+beat of the previous filled row, so two filled rows never meet in the egress
+(finding 44 of the design review). The weight exponent is latched when a row
+set starts to compute.
 
 Throughput
 ----------
