@@ -106,7 +106,7 @@ synchronous to ``ring_clk``, and the two resets, which are asynchronous.
    * - ``test_mode``
      - in
      - 1
-     - test mode
+     - not read by the engine
    * - ``scan_in``
      - in
      - 56
@@ -223,9 +223,11 @@ Acquired row
 
 For each of rows A and B whose copy flag is set, the engine sends an acquired
 row block while the row set loads: a header and the row's 512 payload beats,
-exactly as they came in (same order, same data, ``tuser[0]`` low). The header
-goes out with the row's first payload beat, so a row set cut before a row
-starts sends no block for that row. Row A's block is sent before row B's.
+exactly as they came in (same order, same data, ``tuser[0]`` low). Row A's
+header goes out when the row-set header is taken, and row B's with row B's
+first payload beat, so a row set that ends at its header sends no acquired
+row, and one that ends within row A sends none for row B. Row A's block is
+sent before row B's.
 ``tlast`` is on the 512th payload beat. Beats past the 2,048th of an overlong
 row set are consumed and not copied.
 
@@ -322,7 +324,8 @@ already loaded takes about ``2048 + 1280 * GROUPS`` cycles.
 - on weight payload, seven cycles in eight on average,
 - while the egress cannot take the beats of an acquired row.
 
-The engine never holds a payload beat of a row set without a copy flag.
+The engine never holds a payload beat of a row set that forwards no row (no
+copy flag, or ``weights_valid`` low at its header).
 
 ``s_axis_tready`` is low in every cycle in which the lanes compute or a
 loaded row set waits, that is from the cycle after the last beat of a row set
@@ -358,7 +361,7 @@ read only there.
    * - header beat without ``tuser[0]``, or of an unknown kind
      - the block is consumed up to its ``tlast`` and ``block_error`` is set
    * - weight header
-     - ``weights_valid`` is cleared at once
+     - ``weights_valid`` is cleared
    * - weight block ending with ``tlast`` on payload beat 640
      - the weights and exponent are taken, ``weights_valid`` is set
    * - weight block with ``tlast`` early, or none on beat 640
@@ -422,10 +425,11 @@ hops less one. It answers a request with hops of 0 in the same slot: the word
 leaves as a response with hops 0, the same write bit and address, its status,
 and the read data (for a read) or the write data (for a write). A read that
 is not done returns data 0, and so does a write to an unknown address or to
-``ID``. Words that reach the node while ``ring_clk`` is in reset are dropped
-with no response. The node leaves reset on the third ``ring_clk`` edge after
-``ring_rst_n`` rises, so a word in the first cycle after the reset ends is
-dropped too.
+``ID``. The node still answers a word that it samples at the first or second
+``ring_clk`` edge at which ``ring_rst_n`` is low. From the third such edge to
+the third edge after ``ring_rst_n`` rises it drops every word, with no
+response and no effect, and it answers again from the fourth edge after the
+rise.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +454,10 @@ dropped too.
 
 ``STATUS`` bits. The ``clk`` domain holds them, and a read returns them through
 two-flop synchronizers, so a read shows a change two to three ``ring_clk``
-cycles late.
+cycles late. A bit that a block sets or clears (``weights_valid``,
+``block_error``, ``rowset_dropped``) changes within 32 ``clk`` cycles of the
+beat that decides it, or of the egress taking the last acquired-row beat
+queued ahead of that beat, whichever is later.
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +499,13 @@ same cycle as the clear, the bit stays set.
      - no effect, status busy; the earlier write completes unchanged
    * - access to ``STATUS`` while the ``clk`` domain is in reset
      - no effect, status ``clk`` in reset (a write keeps its data in the
-       response, a read returns 0)
+       response, a read returns 0). Status 2 takes precedence over busy.
    * - access to an unknown address, or a write to ``ID``
      - no effect, status no register, data 0
    * - ``ring_rst_n`` while a ``STATUS`` write is crossing
      - the write, already answered done, takes effect once or not at all
+   * - read of ``STATUS`` while a write is crossing
+     - answered done; each bit shows its value from before or after the clear
    * - read of ``ID`` or ``SCRATCH``
      - always answered, in any ``clk`` state
    * - two requests for this node in consecutive words

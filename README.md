@@ -50,7 +50,7 @@ typical-only views are estimates.
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +3.2 / +2.7 ps [20] | +4.8 / +5.0 ps [20] |
 | Flat timing with the partition | >= 0 | | setup +14.4 / +14.4 ps at SS, hold +3.7 / +3.2 ps at FF, 49,099 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [20] | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints; views within 1.5 ps of it [20] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 | 1,280 |
-| Row set sent back to back | reported | 57,105 cycles (2,048 load + 43 x 1,280 + pipeline) | same | same |
+| Row set sent back to back | reported | 57,105 cycles between the last beats of consecutive filled rows, each row set forwarding one acquired row | same | same |
 | Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 31,061 placed; engine 144,501 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` | 16 `fakeram_256x128` |
 | Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 476.280 x 174.960 um (2.72:1), fixed in the settings | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
