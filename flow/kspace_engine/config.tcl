@@ -93,9 +93,10 @@ set spare_reserved {
   {status_sync ring_clk u_ring.request* 2}
 }
 
-# Slew and load repair keeps 10% under the limits: sign-off's extraction read
-# a long scan enable net's slew at 0.347 ns where the flow read under 0.32.
-set limit_margin 10
+# Slew and load repair keeps 15% under the limits. Sign-off's extraction
+# read a scan enable branch in the ingress at 0.329 ns, where the flow's
+# repair had kept it under 0.288 ns (10% under the 0.32 ns limit).
+set limit_margin 15
 
 # placement
 set place_density 0.60
@@ -123,17 +124,15 @@ set partition_clock_buffer BUFx6f_ASAP7_75t_L
 # and rounded up (make timing-scatter). That was 8.18 ps for setup, on long
 # broadcast and spine nets whose capacitance the flow's extraction reads
 # about 15% below sign-off's, and 3.20 ps for hold, from scan_in[5] into
-# the ingress. The routed hold margin stays at 3.1 ps, the value of the
-# released layout, whose sign-off read +4.8 ps of hold at FF; the rule above
-# would give 4.2 ps. The margins before routing stay as the trial runs set
-# them, since routing and the routed hold repair move the same endpoints by
-# up to 40 ps. A global route hold margin just under 0 stops the padding of
-# ends that meet hold.
+# the ingress, which give 9.2 and 4.2 ps. The margins before routing stay as
+# the trial runs set them, since routing and the routed hold repair move the
+# same endpoints by up to 40 ps. A global route hold margin just under 0
+# stops the padding of ends that meet hold.
 set setup_margin 10
 set hold_margin 8
 set groute_hold_margin -0.1
 set routed_setup_margin 9.2
-set routed_hold_margin 3.1
+set routed_hold_margin 4.2
 
 # Global routing: share of each layer's tracks held back for detailed
 # routing. The upper layers reach no cell pins and need less. With a quarter

@@ -6,17 +6,18 @@ STAGES_kspace_engine := floorplan scan spares global stitch timed detail clock g
 STAGES_kspace_engine_compact := $(STAGES_kspace_engine)
 
 # Partition views: the abstract and a timing view for each corner, and the GDS of every
-# partition that a top merges. The layout reads the layout's views, on which release 1.0.1 was
-# built. Hand-off and sign-off read sign-off's views, whose timing checks carry the partition's
-# own on-chip variation and sign-off's extraction.
+# partition that a top merges. Synthesis reads the layout's views. Layout, hand-off and sign-off
+# read sign-off's views, whose timing checks carry the partition's own on-chip variation and
+# sign-off's extraction: on the layout's views the compact top's layout held a partition scan
+# input to +3.7 ps at FF, which sign-off read as +0.7 ps.
 TOP_VIEWS ?= build/coil_group/views
 SIGNOFF_VIEWS ?= build/coil_group/signoff_views
 PARTITION_GDS ?= build/coil_group/gds/coil_group.gds
 BLOCK_GDS = $(PARTITION_GDS)
 TOP_VIEW_FILES := $(TOP_VIEWS)/coil_group.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/coil_group_$(corner).lib)
 SIGNOFF_VIEW_FILES := $(SIGNOFF_VIEWS)/coil_group.lef $(foreach corner,SS TT FF,$(SIGNOFF_VIEWS)/coil_group_$(corner).lib)
-STAGE_ENV_kspace_engine := BLOCK_VIEWS=$(TOP_VIEWS)
-STAGE_INPUTS_kspace_engine := $(TOP_VIEW_FILES) flow/kspace_engine/power_grid.tcl
+STAGE_ENV_kspace_engine := BLOCK_VIEWS=$(SIGNOFF_VIEWS)
+STAGE_INPUTS_kspace_engine := $(SIGNOFF_VIEW_FILES) flow/kspace_engine/power_grid.tcl
 STAGE_ENV_kspace_engine_compact := $(STAGE_ENV_kspace_engine)
 STAGE_INPUTS_kspace_engine_compact := $(STAGE_INPUTS_kspace_engine) flow/kspace_engine/config.tcl
 HANDOFF_ENV_kspace_engine := BLOCK_VIEWS=$(SIGNOFF_VIEWS)

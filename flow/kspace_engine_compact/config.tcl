@@ -1,7 +1,7 @@
 # Compact top level settings
 
 # The compact top takes the top's settings and changes its outline, its
-# spine, the partitions' clock delay and the routed hold margin.
+# spine and the partitions' clock delay.
 source flow/kspace_engine/config.tcl
 
 # Fixed die of the compact top, in um. The floorplan derives the least die
@@ -38,6 +38,3 @@ set utilization 0.68
 # buffers it missed setup by 64 ps at global route; the paths out of the
 # partitions keep over 50 ps with the delay.
 set partition_clock_buffers 7
-
-# The routed hold margin follows the rule in the top's settings, 4.2 ps.
-set routed_hold_margin 4.2
