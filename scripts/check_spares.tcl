@@ -456,9 +456,11 @@ proc loads_of {net} {
   return $loads
 }
 
-# whether a flop's output reaches scan inputs and scan outputs alone
+# Whether a flop's output reaches scan inputs and scan outputs alone. Hold
+# repair can pad a scan link with a long string of buffers (nine between
+# two spare flops of kspace_engine in run 22), so the bound only stops loops.
 proc scan_only {net depth} {
-  if {$depth > 8} {
+  if {$depth > 32} {
     return 0
   }
   foreach bterm [$net getBTerms] {
