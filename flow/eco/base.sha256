@@ -1,5 +1,5 @@
-# Released base of coil_group and kspace_engine and kspace_engine_compact: run 19, commit 24304c9, read from that run's build.
-# coil_group and kspace_engine keep the entries of release 1.0.1 (run 17, commit 9a035a9, the same content as run 14); kspace_engine_compact is new in release 1.1.
+# Released base of coil_group and kspace_engine and kspace_engine_compact: run 22, commit d870112, read from that run's build.
+# coil_group keeps the entries of release 1.0.1 (run 17, commit 9a035a9, the same content as run 14); both tops are laid out anew from the RTL of commit 12a4f8e.
 # Written by make base-digests (scripts/digests.py).
 # The respin's change stage and make xor stop when the base that they read
 # differs from these.
@@ -9,15 +9,15 @@ d867b72df81aba66208803fb7171bb524395a43f771b515effee4dff555e7cf9  coil_group/clo
 f2e762f22b2c1dd6d27443b7c3d4d3e86d053e4c2991b2299a46279301809960  coil_group/gds/coil_group.gds
 d1fbc704326fd816a7f4434356967a55246c307c96eedbf4e9dc6f28cd157902  coil_group/views/coil_group.lef
 0375060b56da9f0d953da90cfc58ef2e9ae6f3db9843a4c9ac00618ab76faa79  coil_group/final/final.v
-835c153186ae2859fdeaeb2c99c11af907997e21adfb8c908036138658b35835  kspace_engine/final/final.def
-f3b19c0ccaee0fd04899172ea550cbf2329d0a1b677c4c74443d0b363402ded5  kspace_engine/final/final.odb
-9327f45401ddb9f94e34ed154d3db6508b2c2ae1365ca06576ad38d10c7edf81  kspace_engine/clock/chains.txt
-6752f94e7b7743d39edbb74e7598dc21497a25b522fd193d286ebe8cabb98de2  kspace_engine/gds/kspace_engine.gds
-72a9ae606e728f568a234b448765bc0f40f5422028af883c84895fbdb592070d  kspace_engine/views/kspace_engine.lef
-138a6518d88a40002174e468ee37d47c2fbdb87de4faed36ccb24c018cac72a4  kspace_engine/final/final.v
-cd90bf543938f98f48bb39a3117dae61af0077c36c22387a91ae90241d93206a  kspace_engine_compact/final/final.def
-fc116de6f8c705c1b33e37b85756abf6c8a11e6e058f1dd257dff06c8fb1f20c  kspace_engine_compact/final/final.odb
-c3c43c90bc1abdc74ba8190db45aa506260580051ad5a5bdd5ec3ad57712b3f0  kspace_engine_compact/clock/chains.txt
-a10cc7d23586b7d88b03ca1894f7e663d2f247d2c2208078e8e3fdd1d8cac8d2  kspace_engine_compact/gds/kspace_engine_compact.gds
-9767d1d7763661ad770964b4c92eeee7e419ad183fdce6da0207f246dc4ecdd6  kspace_engine_compact/views/kspace_engine_compact.lef
-415484943d2a0b04b4e276bbbff4bd5f6b8659bf79a491df047aaf0b3252d558  kspace_engine_compact/final/final.v
+6b4d61f72f6b3e62c0594d370c91646e712a9f1c835a0ca6d239c16b869cda94  kspace_engine/final/final.def
+d77ff88c0a978fef77f33dca37ffc3ee0ee40529045f523910edf3641d895eea  kspace_engine/final/final.odb
+ceb4c1e5f7bce20e0d0bd8f1beb2914a3ddfe340f40c9823194b660357104895  kspace_engine/clock/chains.txt
+78af6c76acd472a214763acf24e31e6031eb5df5b57ca3d106c87e3c90ba1a00  kspace_engine/gds/kspace_engine.gds
+b982c5bc7d34e2aecd166433bccba2b0908f4e9b33f5e425f2b82a93b527b57c  kspace_engine/views/kspace_engine.lef
+9513187b351de6bbd835818763941e9eee56cff58935fa45669b9f18dddc35f9  kspace_engine/final/final.v
+60582b41f39c4a2feeccf1e5d13b53ec7c60c9a69b9b20b39cca722c4e679b45  kspace_engine_compact/final/final.def
+42dbc1c33be588b35850d7bee2b6f85958abdb50e6a1242b7a9236ac990bbe38  kspace_engine_compact/final/final.odb
+d1aeea76f80d37e2e694fe3ce723cf89161892742c4d661fc33ec4433df39971  kspace_engine_compact/clock/chains.txt
+23acef31812d5203e1e2f20d265745bf609446e14c7c9c951826cb1fa1ca4836  kspace_engine_compact/gds/kspace_engine_compact.gds
+035f71c659f69077e0bbfc6003dc2477b726ff0b5dc80924b85243cb94a68c1d  kspace_engine_compact/views/kspace_engine_compact.lef
+936d32fb8f48bdd67462ae982cc99c090c30be6d5212e7f99103df42e41d9042  kspace_engine_compact/final/final.v
