@@ -88,14 +88,14 @@ reason = "port kept for the test interface; the clock gates' test enable is scan
 # synchronizer wrapper, and every reset synchronizer of the reset wrapper.
 # In the respin's layout the sticky bit lanes_starved and both stages of its
 # synchronizer are spare flops, which keep their spare names: the sticky bit
-# spare_3_7_0_flop0 and the first stage spare_3_7_1_flop1, named below, and
+# spare_3_7_1_flop0 and the first stage spare_3_7_1_flop1, named below, and
 # the second stage spare_3_7_0_flop1, which the synchroniser scheme finds
 # behind the first. The spare check compares these names with the roles in
 # the change's list of used spares. No other spare flop takes part in a
 # crossing, since every unused spare holds its data input tied.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.weights_valid", "u_sequencer.lanes_waiting", "u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_3_7_0_flop0"]
+from = ["u_ingress.weights_valid", "u_sequencer.lanes_waiting", "u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_3_7_1_flop0"]
 to = ["u_ring.u_status_sync.first", "spare_3_7_1_flop1"]
 reason = "STATUS bits held in the clk domain, read on the ring side through two-flop synchronizers"
 
@@ -120,7 +120,7 @@ reason = "request of the four-phase STATUS write handshake, into the clk domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.clear_mask"]
-to = ["u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_3_7_0_flop0"]
+to = ["u_ring.u_status.block_error", "u_ring.u_status.rowset_dropped", "spare_3_7_1_flop0"]
 gated_by = ["u_ring.u_status.u_request_sync.q"]
 reason = "write-1-to-clear mask, held still from the accepted write until the next one, read only in the cycle after the synchronized request rises"
 
