@@ -227,6 +227,16 @@ the router's violations after detailed routing.
      - not read
      - 0
      - unchanged
+   * - 22
+     - both tops laid out anew with the top's RTL mends, and their respins
+     - sign-off's slack, electrical and frozen checks; first layouts: compact
+       top 36 slew pins over and +0.7 ps of hold; final layouts pass
+     - +6.2; +16.6 (compact); respins +6.2, +16.6
+     - 0
+     - +9.1; +3.0 (compact); respins +1.5, +3.0
+     - 3 edges; 44 edges (compact)
+     - 0
+     - unchanged
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
