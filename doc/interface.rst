@@ -244,6 +244,11 @@ where ``c + j`` is above 255. Samples ``LANES`` to 7 are zero. ``tlast`` is on
 the last beat of the last group, so the block has ``1 + 16 * GROUPS`` beats
 (833 at five lanes).
 
+Filled rows never overlap. A row set that has loaded while the egress still
+holds beats of the previous filled row waits, with ``s_axis_tready`` low,
+until the egress has queued that row's last beat, and only then starts to
+compute.
+
 Computation
 -----------
 
@@ -319,8 +324,8 @@ already loaded takes about ``2048 + 1280 * GROUPS`` cycles.
 ``s_axis_tready`` is low
 
 - while ``rst_n`` is low and for the cycles given under resets,
-- at every header while a row set is loading or computing, until the last
-  slot of its computation has left the lanes,
+- at every header while a row set is loading, waiting or computing, until
+  the last slot of its computation has left the lanes,
 - on weight payload, seven cycles in eight on average,
 - while the egress cannot take the beats of an acquired row.
 
