@@ -1,8 +1,9 @@
 # Top level flow
 
 # The supply grid and the pins are part of the floorplan stage, since the
-# pins must keep off the grid's M5 straps.
-STAGES_kspace_engine := floorplan scan spares global stitch timed detail clock groute route final
+# pins must keep off the grid's M5 straps. After routing, port registers
+# that the clock tree left far from their mean arrival move to another leaf.
+STAGES_kspace_engine := floorplan scan spares global stitch timed detail clock groute route skew final
 STAGES_kspace_engine_compact := $(STAGES_kspace_engine)
 
 # Partition views: the abstract and a timing view for each corner, and the GDS of every
