@@ -237,6 +237,17 @@ the router's violations after detailed routing.
      - 3 edges; 44 edges (compact)
      - 0
      - unchanged
+   * - 23
+     - all six levels from a clean checkout, with the new tops
+     - sign-off: PASS at the partition, its respin and the compact top;
+       ``kspace_engine`` FAIL on port skew at TT and FF (40.8, 44.4 ps);
+       skew stage added and timed
+     - +2.8; +6.2; +16.6 (compact); ``kspace_engine`` after the stage +6.0
+     - 0
+     - +8.6; +9.1; +3.0 (compact); ``kspace_engine`` after the stage +9.4
+     - not read
+     - 0
+     - unchanged
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.
