@@ -57,9 +57,9 @@ its bad input, the coil reset value mutant, still ends in a counterexample.
 First layouts
 -------------
 
-Both tops were laid out again from the new netlist (13,094 cells, 57 more)
-with the settings of release 1.1, and timed with ``signoff run --only
-slack,electrical``::
+Both tops were laid out again from the new netlist (13,074 cells by
+sign-off's count, 37 more) with the settings of release 1.1, and timed with
+``signoff run --only slack,electrical``::
 
     kspace_engine_compact  FAIL electrical: slew/func/SS: 36 pins over; worst u_ingress.weight_data[5]$_DFF_P_/SE 0.3293 ns (at most 0.32)
     kspace_engine_compact  slack: setup_slack_ns=0.016095 hold_slack_ns=0.000738
