@@ -428,13 +428,14 @@ open, worked out on run 20's build (run 21).
        inputs up to 7.9 ps better than flat at FF hold.
      - moderate
      - Sign-off's views (``make signoff-views``) take the partition's
-       derates and the hand-off SPEF. Both tops are signed off and their
-       hand-off resolved on them. The layout's views stay as released, so
-       the release 1.0.1 top builds to its digests.
+       derates and the hand-off SPEF. Both tops are laid out and signed
+       off on them, and their hand-off is resolved on them. Synthesis reads
+       the layout's views.
      - ``make view-timing`` (every partition pin and top endpoint within
        1.5 ps of flat timing, both modes, SS and FF, both revisions) and
        ``view-timing-bad`` (the layout's views, up to 18.7 ps over), in
-       ``make signoff``; the top's slack check on sign-off's views in run 18
+       ``make signoff``; the top's slack check on sign-off's views in run 18;
+       both tops' layouts on them in run 22
    * - 34
      - The views were timed on the layout tool's extraction while the
        hand-off SPEF and sign-off use sign-off's. On the crossing paths
@@ -521,10 +522,10 @@ open, worked out on run 20's build (run 21).
      - serious
      - The change script pads the flop's input with the nearest free spare
        buffers while its hold slack lies under the level's routed hold
-       margin. On release 1.0.1's top the slack is 21.4 ps before routing,
-       so no buffer is added and its respin stays equal to its digests.
-     - the compact respin's change stage (three spare buffers), its
-       sign-off slack, ``make check-respin`` of release 1.0.1's respin
+       margin. On release 1.2's layouts it adds two buffers on the compact
+       top and none on ``kspace_engine`` (25.0 ps before routing).
+     - the compact respin's change stage (three spare buffers in run 19,
+       two in run 22), its sign-off slack, ``make check-respin``
    * - 42
      - Pair channels of 10 um would make the compact die 2.4% smaller, but
        on the released grid such channels missed the top's 1.0% share of IR

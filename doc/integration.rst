@@ -48,11 +48,11 @@ engine's registers, which the timing view carries in its arcs.
      - Mean insertion delay
      - Skew at the port registers
    * - ``clk``
-     - 353 ps
-     - 21.8 ps at most from the mean (limit 35.5 ps)
+     - 376 ps
+     - 33.5 ps at most from the mean (limit 35.5 ps)
    * - ``ring_clk``
-     - 110 ps
-     - 5.4 ps at most from the mean (limit 400 ps)
+     - 133 ps
+     - 2.5 ps at most from the mean (limit 400 ps)
 
 Resets
 ------
@@ -167,7 +167,7 @@ Channels
 ~~~~~~~~
 
 The table gives every gap between the partitions, the spine, the coil
-memories and the die edges on the routed base layout of run 14.
+memories and the die edges on the routed base layout of run 23.
 ``make channels`` measures them on the top's final database and writes the
 full report, with rows, cells by class, wire and tracks by layer and the pins
 that face each channel, to ``build/kspace_engine/channels/channels.txt``.
@@ -182,7 +182,7 @@ that face each channel, to ``build/kspace_engine/channels/channels.txt``.
    * - between the upper and lower partition of a column
      - 2
      - 9.504 um
-     - wires only, 22 and 25 nets
+     - wires only, 22 and 29 nets
    * - between a partition and the spine
      - 4
      - 5.000 um west, 5.034 um east
@@ -191,7 +191,7 @@ that face each channel, to ``build/kspace_engine/channels/channels.txt``.
      - 8
      - 12.800 um
      - the 267 signal pins of each memory (M4), and 311 rows of 8.748 um
-       with repeaters and spine logic on 7% to 66% of their area
+       with repeaters and spine logic on 8% to 70% of their area
    * - centre band between the two memory rows
      - 1
      - 37.224 um
@@ -285,8 +285,9 @@ grid above the straps is not part of it. The SRAMs are taken at 5 mW per coil
 memory and 2 mW per weight memory, which is 80 mW + 40 mW = 120 mW for the 36
 SRAMs. On the sustained workload the engine takes 379 mW at TT (an
 estimate, since the SRAMs' power comes from their typical views and the
-figures above), and the static drop reads 0.67% on ``VDD`` and 0.71% on
-``VSS`` in the top, and 0.54% and 0.69% in a partition (run 14).
+figures above), and the static drop reads 0.65% on ``VDD`` and 0.65% on
+``VSS`` in ``kspace_engine`` (0.65% and 0.66% in the compact top), and 0.54%
+and 0.69% in a partition (run 24).
 
 Scan
 ----
@@ -372,19 +373,22 @@ respin's in ``build/respin/<level>/``, after the base.
 
 The SHA-256 of each level's released base stand in ``flow/eco/base.sha256``:
 the final DEF, the final database and the scan chains that the respin's
-change stage opens, the GDS, the LEF view and the final netlist. They were
-written from the build of run 17 (commit ``9a035a9``). The entries of release
-1.0 (run 14, commit ``3a9c2cd``) kept their values, and run 17 found both
-final databases equal to run 14's. ``make check-base LEVEL=<level>`` compares
-a build with them, so you can tell whether the views in front of you are the
-released base. A rebuild from the release commit at
-8 threads gives the same files, and the GDS carries no time stamp. The
-respin's change stage and ``make xor`` stop when the base that they read
-differs from these digests.
+change stage opens, the GDS, the LEF view and the final netlist. The
+partition's entries were written from the build of run 17 (commit
+``9a035a9``) and equal those of release 1.0 (run 14). Both tops' entries
+were written from the build of run 23 (commit ``2f0d3b2``), whose layouts
+carry the RTL mends of findings 44 and 45 of the design review, and run 24
+rebuilt every level equal to them from a clean checkout.
+``make check-base LEVEL=<level>`` compares a build with them, so you can
+tell whether the views in front of you are the released base. A rebuild
+from the release commit at 8 threads gives the same files, and the GDS
+carries no time stamp. The respin's change stage and ``make xor`` stop when
+the base that they read differs from these digests.
 
-The signed-off respin of run 17 stands in ``flow/eco/respin.sha256``: the
-final DEF and GDS of each level, and the partition's SS and FF timing views,
-which the top's change reads. ``make check-respin`` compares the respin in
+The signed-off respin stands in ``flow/eco/respin.sha256``: the final DEF
+and GDS of each level, and the partition's SS and FF layout views. The
+partition's entries are those of run 17, and the tops' were written from runs
+22 and 23. ``make check-respin`` compares the respin in
 ``build/respin/`` with them, so a rebuilt release can be shown equal to the
 signed-off one. Every build cuts the respin again from the base, so only a
 respin that passes this check is the released one.
@@ -424,26 +428,21 @@ rounds half to even in the respin, which shows in the filled rows on
 respin's top is timed with the respin's partition views.
 
 ``make flat-timing`` times both levels flat from these views, in ``func`` and
-``shift`` at SS and FF. On the base of run 14, with the SPEF of the
-hand-off stage above, it read 20.8 ps of setup slack at SS and 5.4 ps of
-hold slack at FF over 49,131 endpoints, and on the respin 20.8 ps and
-5.4 ps. With the layout tool's own extraction, which the hand-off stage used
-before, it had read 17.6 ps and 4.6 ps on the base, and 17.7 ps and 4.6 ps
-on the respin. Since run 18 it counts the top's port budgets from the
-register that the top's hand-off SDC of the same mode and corner names, as
-sign-off does, and the top's hold at FF reads 4.9 ps (base) and 5.0 ps
-(respin).
+``shift`` at SS and FF. It counts the top's port budgets from the register
+that the top's hand-off SDC of the same mode and corner names, as sign-off
+does. On the bases of run 24 it read +3.3 ps of setup slack at SS and
++8.7 ps of hold slack at FF over 49,133 endpoints with ``kspace_engine``
+(+3.3 ps and +5.4 ps on its respin), and +17.5 ps and +3.0 ps over 49,101
+endpoints with the compact top (the same on its respin).
 
 Extraction of each view
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition has two sets of views, written from the same final database.
-The layout's views are those that release 1.0.1's top was placed, routed and
-synthesized with, and they stay byte for byte as released, so that the top
-rebuilds to the digests of ``flow/eco/base.sha256``. Sign-off's views are
-timed on sign-off's extraction with the partition's own on-chip variation.
-Both tops are signed off on them, their hand-off SDC is resolved on them,
-and a new top uses them for its layout as well as its sign-off.
+The layout's views are timed on the layout tool's extraction, and synthesis
+of both tops reads them. Sign-off's views are timed on sign-off's extraction
+with the partition's own on-chip variation. Both tops are laid out and
+signed off on them, and their hand-off SDC is resolved on them.
 
 .. list-table::
    :header-rows: 1
@@ -460,15 +459,15 @@ and a new top uses them for its layout as well as its sign-off.
    * - partition ``views/coil_group_<corner>.lib``
      - the layout tool's, on the final database in the view session
      - the weight memories' extra 5% alone
-     - layout and synthesis of release 1.0.1's top
+     - synthesis of both tops
    * - partition ``signoff_views/coil_group_<corner>.lib``
      - sign-off's, read from the hand-off SPEF
      - the partition's own: 5% on cells and nets, 10% on the weight
        memories
-     - sign-off and hand-off of both tops, layout of a new top
+     - layout, sign-off and hand-off of both tops
    * - top ``views/<top>_<corner>.lib``
      - the layout tool's, as the partition's layout views, with the
-       partition's layout views inside
+       partition's sign-off views inside
      - the coil memories' extra 5% alone
      - nothing; kept as the layout wrote them
    * - top ``signoff_views/<top>_<corner>.lib``
@@ -506,22 +505,29 @@ hand-off netlist on its SPEF with the partition's sign-off views and the
 top's on-chip variation, a second times the top's view as the one cell of a
 wrapper with the same ports, and both time every data port at 0 ps against
 both clocks, with ideal clocks and no driver, load or uncertainty. A view may
-read at most 1.5 ps above the netlist. On run 20's layouts of both tops and
-both revisions, sign-off's views read at most 0.4 ps above the netlist at
-every port, corner and check, and at most 11.8 ps below it, the most at
-``ring_in_data`` in every run (the cause was not looked into). The layout's views of the
-compact top read 385 ports more than 1.5 ps above it at SS setup, up to
-81.3 ps at ``scan_en``, and 383 at SS hold, up to 41.6 ps at a scan input
-(``engine-view-timing-bad``). ``test_mode`` is read by no cell of the top and
-has no arc in either view. The figures at 0 ps are a model of the check, not
-budgets: the chip's budgets are those of the port tables above.
+read at most 1.5 ps above the netlist. On the bases of run 24, sign-off's
+views read at most 0.4 ps above the netlist at every port, corner and check,
+and at most 11.4 ps below it (``s_axis_tlast`` on ``kspace_engine``,
+``m_axis_tready`` on the compact top; the cause was not looked into). The
+layout's views read 405 ports of ``kspace_engine`` and 378 of the compact
+top more than 1.5 ps above the netlist at SS setup, up to 81.4 ps at
+``scan_en``, and 414 and 628 ports at SS hold, up to 39.3 ps at a scan input
+(``engine-view-timing-bad``, in CI on commit ``dd15877``). ``test_mode`` is
+read by no cell of the top and has no arc in either view. The figures at
+0 ps are a model of the check, not budgets: the chip's budgets are those of
+the port tables above.
 
 ``make view-timing`` times the top on sign-off's views and compares the
 slack of every partition pin and top endpoint with flat timing of the same
 mode and corner. A view may read at most 1.5 ps above flat timing: a view
 holds one delay table per arc, taken on the late slews inside the partition,
 which puts the clock-to-output arcs up to 1.3 ps above the early paths of
-flat timing at hold. ``flow/coil_group/views.sha256`` holds the digests of
+flat timing at hold. On run 24 the compact top is within that at every pin,
+corner and mode. ``kspace_engine`` is too, except the setup slack of two
+partition scan outputs that run to the top's ``scan_out`` ports
+(``u_group2/scan_out[11]`` up to 1.84 ps above flat timing, and
+``u_group0/scan_out[11]`` up to 1.56 ps at FF), so take those two ports'
+setup figures from flat timing. ``flow/coil_group/views.sha256`` holds the digests of
 both sets of both revisions, and the top's synthesis, change stage, hand-off
 and sign-off stop when a view differs (``make check-views``).
 
@@ -566,11 +572,9 @@ Note that the slacks differ by only 1.2 and 2.1 ps, little more than the
 tolerance. The reference registers are what tells the files apart.
 ``scripts/compare_handoff.py`` generates the tables
 of this section into ``build/handoff_compare/tables.rst``. The table below
-is its output for the base of run 14, in which every pair agrees to within
-0.01 ps. On the respin of run 14 every pair agrees to within 0.01 ps as
-well, and every budget counts from sign-off's register. Run 17, the
-clean-checkout build of release 1.0.1, passed the same comparison on both
-revisions, its base giving this table again.
+is its output for the base of run 24, the clean-checkout build of release
+1.2, in which every pair agrees to within 0.01 ps and every budget counts
+from sign-off's register.
 
 .. list-table:: Worst slack in ps, read back and at sign-off
    :header-rows: 1
@@ -634,61 +638,99 @@ revisions, its base giving this table again.
    * - kspace_engine
      - func
      - SS
-     - 37.98
-     - 37.98
-     - 22.19
-     - 22.19
+     - 6.01
+     - 6.01
+     - 30.27
+     - 30.27
      - same
    * - kspace_engine
      - func
      - TT
-     - 134.37
-     - 134.37
-     - 11.80
-     - 11.80
+     - 123.06
+     - 123.06
+     - 17.06
+     - 17.06
      - same
    * - kspace_engine
      - func
      - FF
-     - 180.32
-     - 180.32
-     - 4.84
-     - 4.84
+     - 178.29
+     - 178.29
+     - 9.39
+     - 9.39
      - same
    * - kspace_engine
      - shift
      - SS
-     - 4489.84
-     - 4489.84
-     - 22.19
-     - 22.19
+     - 4472.89
+     - 4472.90
+     - 30.27
+     - 30.27
      - same
    * - kspace_engine
      - shift
      - TT
-     - 4656.79
-     - 4656.79
-     - 11.80
-     - 11.80
+     - 4640.64
+     - 4640.64
+     - 17.37
+     - 17.36
      - same
    * - kspace_engine
      - shift
      - FF
-     - 4744.61
-     - 4744.61
-     - 4.84
-     - 4.84
+     - 4733.20
+     - 4733.20
+     - 9.39
+     - 9.39
      - same
-
-Insertion delay and hold budgets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mean clock insertion delay is the sign-off command's mean arrival at
-each level's own registers, from the clock pin, on the layouts of run 14.
-The top's figure leaves out the partitions' registers, whose mean arrival in
-flat timing at FF lies 8 to 18 ps after the top's (214.0 ps in ``u_group0``
-to 224.3 ps in ``u_group2``). The respin's figures differ by less than
-0.1 ps.
+   * - kspace_engine_compact
+     - func
+     - SS
+     - 16.63
+     - 16.63
+     - 23.10
+     - 23.10
+     - same
+   * - kspace_engine_compact
+     - func
+     - TT
+     - 89.27
+     - 89.27
+     - 9.99
+     - 9.99
+     - same
+   * - kspace_engine_compact
+     - func
+     - FF
+     - 126.19
+     - 126.19
+     - 2.97
+     - 2.97
+     - same
+   * - kspace_engine_compact
+     - shift
+     - SS
+     - 4486.77
+     - 4486.77
+     - 23.10
+     - 23.10
+     - same
+   * - kspace_engine_compact
+     - shift
+     - TT
+     - 4654.66
+     - 4654.66
+     - 9.99
+     - 9.99
+     - same
+   * - kspace_engine_compact
+     - shift
+     - FF
+     - 4744.97
+     - 4744.97
+     - 2.97
+     - 2.97
+     - same
 
 .. list-table:: Mean clock insertion delay in ps
    :header-rows: 1
@@ -705,34 +747,481 @@ to 224.3 ps in ``u_group2``). The respin's figures differ by less than
      - 109.7
    * - kspace_engine
      - ``clk``
-     - 352.6
-     - 258.5
-     - 206.0
+     - 375.7
+     - 275.9
+     - 220.5
    * - kspace_engine
      - ``ring_clk``
-     - 110.2
-     - 80.4
-     - 63.5
+     - 132.9
+     - 97.9
+     - 78.0
    * - kspace_engine_compact
      - ``clk``
-     - 391.6
-     - 292.7
-     - 237.5
+     - 366.9
+     - 272.6
+     - 219.4
    * - kspace_engine_compact
      - ``ring_clk``
-     - 108.5
+     - 120.1
+     - 87.7
+     - 69.4
+
+.. list-table:: Minimum delays and port hold slack of coil_group in ps, func
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Minimum delay
+     - Hold slack, SS
+     - Hold slack, TT
+     - Hold slack, FF
+   * - ``result_data``
+     - output
+     - ``clk``
+     - 0
+     - 123.3
+     - 80.8
+     - 57.5
+   * - ``result_valid``
+     - output
+     - ``clk``
+     - 0
+     - 104.9
+     - 70.6
+     - 51.4
+   * - ``rst_n``
+     - input
+     - ``clk``
+     - 0
+     - 60.5
+     - 37.3
+     - 20.6
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - input
+     - ``clk``
+     - 0
+     - 48.1
+     - 28.1
+     - 16.1
+   * - ``scan_out``
+     - output
+     - ``clk``
+     - 0
+     - 84.7
+     - 55.7
+     - 39.9
+   * - ``step_addr``
+     - input
+     - ``clk``
+     - 0
+     - 52.8
+     - 30.6
+     - 16.1
+   * - ``step_bank``
+     - input
+     - ``clk``
+     - 0
+     - 61.0
+     - 36.7
+     - 20.3
+   * - ``step_first``
+     - input
+     - ``clk``
+     - 0
+     - 62.1
+     - 38.1
+     - 21.1
+   * - ``step_last``
+     - input
+     - ``clk``
+     - 0
+     - 62.3
+     - 38.1
+     - 20.6
+   * - ``step_valid``
+     - input
+     - ``clk``
+     - 0
+     - 54.9
+     - 33.1
+     - 18.3
+   * - ``weight_addr``
+     - input
+     - ``clk``
+     - 0
+     - 52.3
+     - 30.2
+     - 15.8
+   * - ``weight_bank``
+     - input
+     - ``clk``
+     - 0
+     - 64.0
+     - 39.3
+     - 21.1
+   * - ``weight_data``
+     - input
+     - ``clk``
+     - 0
+     - 53.0
+     - 30.3
+     - 15.8
+   * - ``weight_write``
+     - input
+     - ``clk``
+     - 0
+     - 57.8
+     - 31.8
+     - 17.1
+   * - ``window_data``
+     - input
+     - ``clk``
+     - 0
+     - 41.5
+     - 20.6
+     - 9.9
+   * - ``window_load``
+     - input
+     - ``clk``
+     - 0
+     - 42.6
+     - 27.8
+     - 19.9
+
+.. list-table:: Minimum delays and port hold slack of kspace_engine in ps, func
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Minimum delay
+     - Hold slack, SS
+     - Hold slack, TT
+     - Hold slack, FF
+   * - ``m_axis_tdata``
+     - output
+     - ``clk``
+     - 0
+     - 149.8
+     - 104.1
+     - 77.5
+   * - ``m_axis_tlast``
+     - output
+     - ``clk``
+     - 0
+     - 207.2
+     - 141.5
+     - 104.1
+   * - ``m_axis_tready``
+     - input
+     - ``clk``
+     - 0
+     - 66.8
+     - 45.4
+     - 33.0
+   * - ``m_axis_tuser``
+     - output
+     - ``clk``
+     - 0
+     - 209.1
+     - 137.8
+     - 96.8
+   * - ``m_axis_tvalid``
+     - output
+     - ``clk``
+     - 0
+     - 203.1
+     - 138.0
+     - 101.5
+   * - ``ring_in_data``
+     - input
+     - ``ring_clk``
+     - 0
+     - 37.6
+     - 21.5
+     - 9.4
+   * - ``ring_in_valid``
+     - input
+     - ``ring_clk``
+     - 0
+     - 53.6
+     - 30.0
+     - 16.4
+   * - ``ring_out_data``
+     - output
+     - ``ring_clk``
+     - 0
+     - 94.8
+     - 63.2
+     - 43.8
+   * - ``ring_out_valid``
+     - output
+     - ``ring_clk``
+     - 0
+     - 124.2
+     - 83.5
+     - 58.3
+   * - ``s_axis_tdata``
+     - input
+     - ``clk``
+     - 0
+     - 46.9
+     - 21.9
+     - 9.5
+   * - ``s_axis_tlast``
+     - input
+     - ``clk``
+     - 0
+     - 68.2
+     - 46.6
+     - 32.1
+   * - ``s_axis_tready``
+     - output
+     - ``clk``
+     - 0
+     - 206.5
+     - 139.5
+     - 102.5
+   * - ``s_axis_tuser``
+     - input
+     - ``clk``
+     - 0
      - 79.5
+     - 46.5
+     - 29.1
+   * - ``s_axis_tvalid``
+     - input
+     - ``clk``
+     - 0
+     - 71.8
+     - 44.1
+     - 30.3
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - input
+     - ``clk``, ``ring_clk``
+     - 0
+     - 63.9
+     - 35.7
+     - 20.1
+   * - ``scan_out``
+     - output
+     - ``clk``, ``ring_clk``
+     - 0
+     - 117.8
+     - 80.2
+     - 58.3
+   * - ``test_mode``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+
+.. list-table:: Minimum delays and port hold slack of kspace_engine_compact in ps, func
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Minimum delay
+     - Hold slack, SS
+     - Hold slack, TT
+     - Hold slack, FF
+   * - ``m_axis_tdata``
+     - output
+     - ``clk``
+     - 0
+     - 96.2
      - 63.1
+     - 44.0
+   * - ``m_axis_tlast``
+     - output
+     - ``clk``
+     - 0
+     - 101.7
+     - 67.0
+     - 47.0
+   * - ``m_axis_tready``
+     - input
+     - ``clk``
+     - 0
+     - 63.8
+     - 40.1
+     - 26.3
+   * - ``m_axis_tuser``
+     - output
+     - ``clk``
+     - 0
+     - 113.3
+     - 75.4
+     - 53.8
+   * - ``m_axis_tvalid``
+     - output
+     - ``clk``
+     - 0
+     - 174.3
+     - 114.2
+     - 81.5
+   * - ``ring_in_data``
+     - input
+     - ``ring_clk``
+     - 0
+     - 23.6
+     - 10.0
+     - 3.0
+   * - ``ring_in_valid``
+     - input
+     - ``ring_clk``
+     - 0
+     - 27.9
+     - 15.7
+     - 4.9
+   * - ``ring_out_data``
+     - output
+     - ``ring_clk``
+     - 0
+     - 97.0
+     - 63.3
+     - 45.4
+   * - ``ring_out_valid``
+     - output
+     - ``ring_clk``
+     - 0
+     - 102.1
+     - 67.6
+     - 47.9
+   * - ``s_axis_tdata``
+     - input
+     - ``clk``
+     - 0
+     - 50.3
+     - 25.8
+     - 10.7
+   * - ``s_axis_tlast``
+     - input
+     - ``clk``
+     - 0
+     - 51.8
+     - 27.6
+     - 14.7
+   * - ``s_axis_tready``
+     - output
+     - ``clk``
+     - 0
+     - 137.6
+     - 91.4
+     - 65.7
+   * - ``s_axis_tuser``
+     - input
+     - ``clk``
+     - 0
+     - 58.1
+     - 30.8
+     - 15.8
+   * - ``s_axis_tvalid``
+     - input
+     - ``clk``
+     - 0
+     - 90.9
+     - 55.1
+     - 34.4
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - input
+     - ``clk``, ``ring_clk``
+     - 0
+     - 35.5
+     - 13.8
+     - 3.4
+   * - ``scan_out``
+     - output
+     - ``clk``, ``ring_clk``
+     - 0
+     - 88.2
+     - 56.9
+     - 39.4
+   * - ``test_mode``
+     - input
+     - ``clk``
+     - 0
+     - untimed
+     - untimed
+     - untimed
+
+Insertion delay and hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock insertion delay is the sign-off command's mean arrival at
+each level's own registers, from the clock pin, on the layouts of run 24.
+The top's figure leaves out the partitions' registers, which the top's
+tree clocks as sinks whose insertion delay comes from the partition's
+timing view.
+
+.. list-table:: Mean clock insertion delay in ps
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - coil_group
+     - ``clk``
+     - 187.2
+     - 137.6
+     - 109.7
+   * - kspace_engine
+     - ``clk``
+     - 375.7
+     - 275.9
+     - 220.5
+   * - kspace_engine
+     - ``ring_clk``
+     - 132.9
+     - 97.9
+     - 78.0
+   * - kspace_engine_compact
+     - ``clk``
+     - 366.9
+     - 272.6
+     - 219.4
+   * - kspace_engine_compact
+     - ``ring_clk``
+     - 120.1
+     - 87.7
+     - 69.4
 
 Every minimum input and output delay of the engine is 0 ps, counted from the
 register nearest the mean arrival of its clock, that is from the clock edge
 at the engine's pin plus the insertion delay above at that corner. An input
 must therefore hold its value until that long after the edge at the pin
-(206 ps for ``clk`` at FF, 353 ps at SS). At an output, the neighbour's
+(221 ps for ``clk`` at FF, 376 ps at SS). At an output, the neighbour's
 hold time, plus any lateness of its clock behind that point, must not
 exceed 0 ps. The hold slack below is the margin
 that the engine leaves beyond these budgets in ``func``, from the read-back
-of run 14; a port under case analysis in ``func`` (``scan_en``,
+of run 24; a port under case analysis in ``func`` (``scan_en``,
 ``test_mode``) is untimed there and keeps the same budget in ``shift``. The
 partition's budgets, which the top keeps, are in the generated file.
 
@@ -750,99 +1239,99 @@ partition's budgets, which the top keeps, are in the generated file.
      - output
      - ``clk``
      - 0
-     - 95.9
-     - 64.9
-     - 46.5
+     - 149.8
+     - 104.1
+     - 77.5
    * - ``m_axis_tlast``
      - output
      - ``clk``
      - 0
-     - 175.9
-     - 121.9
-     - 90.9
+     - 207.2
+     - 141.5
+     - 104.1
    * - ``m_axis_tready``
      - input
      - ``clk``
      - 0
-     - 53.7
-     - 34.8
-     - 24.1
+     - 66.8
+     - 45.4
+     - 33.0
    * - ``m_axis_tuser``
      - output
      - ``clk``
      - 0
-     - 166.9
-     - 115.6
-     - 86.0
+     - 209.1
+     - 137.8
+     - 96.8
    * - ``m_axis_tvalid``
      - output
      - ``clk``
      - 0
-     - 177.2
-     - 125.4
-     - 94.7
+     - 203.1
+     - 138.0
+     - 101.5
    * - ``ring_in_data``
      - input
      - ``ring_clk``
      - 0
-     - 35.6
-     - 17.8
+     - 37.6
+     - 21.5
      - 9.4
    * - ``ring_in_valid``
      - input
      - ``ring_clk``
      - 0
-     - 44.5
-     - 26.5
-     - 15.3
+     - 53.6
+     - 30.0
+     - 16.4
    * - ``ring_out_data``
      - output
      - ``ring_clk``
      - 0
-     - 100.3
-     - 65.2
-     - 45.0
+     - 94.8
+     - 63.2
+     - 43.8
    * - ``ring_out_valid``
      - output
      - ``ring_clk``
      - 0
-     - 111.4
-     - 71.5
-     - 49.0
+     - 124.2
+     - 83.5
+     - 58.3
    * - ``s_axis_tdata``
      - input
      - ``clk``
      - 0
-     - 39.7
-     - 23.6
-     - 11.3
+     - 46.9
+     - 21.9
+     - 9.5
    * - ``s_axis_tlast``
      - input
      - ``clk``
      - 0
-     - 32.6
-     - 19.9
-     - 13.6
+     - 68.2
+     - 46.6
+     - 32.1
    * - ``s_axis_tready``
      - output
      - ``clk``
      - 0
-     - 153.4
-     - 105.8
-     - 79.5
+     - 206.5
+     - 139.5
+     - 102.5
    * - ``s_axis_tuser``
      - input
      - ``clk``
      - 0
-     - 64.2
-     - 39.2
-     - 22.7
+     - 79.5
+     - 46.5
+     - 29.1
    * - ``s_axis_tvalid``
      - input
      - ``clk``
      - 0
-     - 73.8
-     - 47.2
+     - 71.8
+     - 44.1
      - 30.3
    * - ``scan_en``
      - input
@@ -855,16 +1344,16 @@ partition's budgets, which the top keeps, are in the generated file.
      - input
      - ``clk``, ``ring_clk``
      - 0
-     - 22.2
-     - 11.8
-     - 4.8
+     - 63.9
+     - 35.7
+     - 20.1
    * - ``scan_out``
      - output
      - ``clk``, ``ring_clk``
      - 0
-     - 88.4
-     - 59.5
-     - 42.9
+     - 117.8
+     - 80.2
+     - 58.3
    * - ``test_mode``
      - input
      - ``clk``
@@ -874,10 +1363,10 @@ partition's budgets, which the top keeps, are in the generated file.
      - untimed
 
 The compact top's figures come from its sign-off (insertion delay) and the
-read-back of its hand-off (hold slack) on the layout of run 19, which run 20
-built again bit for bit. Its ``clk`` tree is about 39 ps longer at SS than
-``kspace_engine``'s, and its inputs must hold that much longer after the
-edge at the pin (238 ps at FF, 392 ps at SS).
+read-back of its hand-off (hold slack) on the layout of run 22, which run 24
+built again bit for bit. Its ``clk`` tree is about 9 ps shorter at SS than
+``kspace_engine``'s, and its inputs must hold that long after the edge at
+the pin (219 ps at FF, 367 ps at SS).
 
 .. list-table:: Minimum delays and port hold slack of kspace_engine_compact in ps, func
    :header-rows: 1
@@ -893,100 +1382,100 @@ edge at the pin (238 ps at FF, 392 ps at SS).
      - output
      - ``clk``
      - 0
-     - 97.2
-     - 65.4
-     - 45.1
+     - 96.2
+     - 63.1
+     - 44.0
    * - ``m_axis_tlast``
      - output
      - ``clk``
      - 0
-     - 107.2
-     - 70.9
-     - 48.7
+     - 101.7
+     - 67.0
+     - 47.0
    * - ``m_axis_tready``
      - input
      - ``clk``
      - 0
-     - 88.1
-     - 51.4
-     - 30.7
+     - 63.8
+     - 40.1
+     - 26.3
    * - ``m_axis_tuser``
      - output
      - ``clk``
      - 0
-     - 108.7
-     - 71.4
-     - 48.9
+     - 113.3
+     - 75.4
+     - 53.8
    * - ``m_axis_tvalid``
      - output
      - ``clk``
      - 0
-     - 160.1
-     - 110.0
-     - 80.5
+     - 174.3
+     - 114.2
+     - 81.5
    * - ``ring_in_data``
      - input
      - ``ring_clk``
      - 0
-     - 36.4
-     - 20.4
-     - 10.5
+     - 23.6
+     - 10.0
+     - 3.0
    * - ``ring_in_valid``
      - input
      - ``ring_clk``
      - 0
-     - 44.5
-     - 27.1
-     - 14.1
+     - 27.9
+     - 15.7
+     - 4.9
    * - ``ring_out_data``
      - output
      - ``ring_clk``
      - 0
-     - 97.3
-     - 62.9
-     - 43.3
+     - 97.0
+     - 63.3
+     - 45.4
    * - ``ring_out_valid``
      - output
      - ``ring_clk``
      - 0
-     - 122.4
-     - 79.9
-     - 55.4
+     - 102.1
+     - 67.6
+     - 47.9
    * - ``s_axis_tdata``
      - input
      - ``clk``
      - 0
-     - 47.4
-     - 22.1
-     - 9.2
+     - 50.3
+     - 25.8
+     - 10.7
    * - ``s_axis_tlast``
      - input
      - ``clk``
      - 0
      - 51.8
-     - 25.4
-     - 12.9
+     - 27.6
+     - 14.7
    * - ``s_axis_tready``
      - output
      - ``clk``
      - 0
-     - 142.9
-     - 95.0
-     - 66.5
+     - 137.6
+     - 91.4
+     - 65.7
    * - ``s_axis_tuser``
      - input
      - ``clk``
      - 0
-     - 50.0
-     - 24.2
-     - 12.2
+     - 58.1
+     - 30.8
+     - 15.8
    * - ``s_axis_tvalid``
      - input
      - ``clk``
      - 0
-     - 49.2
-     - 25.3
-     - 14.1
+     - 90.9
+     - 55.1
+     - 34.4
    * - ``scan_en``
      - input
      - ``clk``
@@ -998,16 +1487,16 @@ edge at the pin (238 ps at FF, 392 ps at SS).
      - input
      - ``clk``, ``ring_clk``
      - 0
-     - 31.7
-     - 14.6
-     - 3.2
+     - 35.5
+     - 13.8
+     - 3.4
    * - ``scan_out``
      - output
      - ``clk``, ``ring_clk``
      - 0
-     - 105.2
-     - 69.6
-     - 48.4
+     - 88.2
+     - 56.9
+     - 39.4
    * - ``test_mode``
      - input
      - ``clk``
@@ -1138,7 +1627,12 @@ take most of them, and each is timing-bound. Most of the top's end caps
 memories. A placement that kept fewer of its own repairs saved only 64
 repeaters and lost setup, so no change was made there.
 
-The engine holds 4 x 28,360 + 30,631 = 144,071 standard cells without fill,
-taps and end caps (154,239 with them), against the "about 300,000" of the
-requirements. The specification's section Sizing gives the planned size,
+On the layouts of run 23, ``kspace_engine`` holds 4 x 28,360 + 31,904 =
+145,344 standard cells without fill, taps and end caps (155,512 with them),
+and ``kspace_engine_compact`` 4 x 28,360 + 30,875 = 144,315 (155,195),
+against the "about 300,000" of the requirements. The top of run 23 has 4,375
+hold buffers and 11,871 repeaters, 995 and 882 more than run 14's. It is
+laid out with a routed hold margin of 4.2 ps in place of 3.1 ps and on the
+partition's sign-off views in place of its layout views, and 365 of the hold
+buffers come from the repair after its skew stage moved one clock leaf. The specification's section Sizing gives the planned size,
 corrected for six lanes, the top of the accepted range.

@@ -665,7 +665,12 @@ Clocks
 The ``clk`` tree of the top accounts for each partition's insertion delay,
 taken from the partition's timing view, so the partitions' registers and the
 spine's registers are balanced. ``ring_clk`` has its own small tree in the
-ring node.
+ring node. The coil memories hang on the register tree, each from the parent
+of its nearest leaf. Sign-off holds the registers that the data ports reach,
+or that reach them, to 5% of the period (35.45 ps) from their mean arrival at
+every corner, so after routing the layout feeds a leaf that holds one of them
+more than 25 ps from the mean from one level higher up the tree (the skew
+stage).
 
 The clocks are asynchronous. Every crossing between them is in the ring node
 and goes through the ``synchronizer`` wrapper or a four-phase handshake whose
@@ -1034,7 +1039,7 @@ shows, and no logic is added to reach them. The outline and die were derived
 from the measured area and are now fixed (see Floorplan), which is why they
 are smaller than the plan's 154 x 103 um and 510 x 216 um.
 
-.. list-table:: Measured size at six lanes (run 14)
+.. list-table:: Measured size at six lanes (runs 14 and 23)
    :header-rows: 1
 
    * - Level
@@ -1052,18 +1057,18 @@ are smaller than the plan's 154 x 103 um and 510 x 216 um.
    * - ``kspace_engine``, own logic
      - 30,000
      - 13,000
-     - 13,037 (16 SRAMs and 4 partitions counted as cells)
-     - 30,631
+     - 13,074 (16 SRAMs and 4 partitions counted as cells)
+     - 31,904
      - 439.3 x 216.0
    * - engine in all
      - 298,000
      - 105,000
-     - about 105,600
-     - 144,071
+     - about 105,630
+     - 145,344
      - 439.3 x 216.0
 
 Synthesized counts are those of the flow's synthesis at the commit that the
 README names. Placed cells exclude fill, taps and end caps, as ``make
-cell-classes`` counts them (154,239 with taps and end caps). The partition's
+cell-classes`` counts them (155,512 with taps and end caps). The partition's
 28,360 placed cells include the scan flops, 119 clock gates after splitting,
 the clock tree, 1,325 hold buffers and the spare clusters.

@@ -10,11 +10,12 @@ sets on a 256-bit AXI4-Stream ingress, sends acquired and filled rows on a
 ASAP7 for 1.41 GHz at SS in two levels: the top and the partition
 `coil_group`, placed four times, with 36 SRAMs in all.
 
-The top has two layouts of the same netlist. `kspace_engine_compact`, new in
-release 1.1 (`doc/release-1.1.rst`), is 476.280 x 174.960 um (83,330 um2) and
-is the layout for the next tapeout. `kspace_engine`, release 1.0.1's layout
-of 439.290 x 216.000 um (94,887 um2), stays in the repository and builds as
-released, so either top can be integrated. Each level has two revisions.
+The top has two layouts of the same netlist. `kspace_engine_compact`, of
+476.280 x 174.960 um (83,330 um2), is the layout for the next tapeout.
+`kspace_engine`, of 439.290 x 216.000 um (94,887 um2), keeps the outline of
+release 1.0.1, so either top can be integrated. Release 1.2
+(`doc/release-1.2.rst`) lays out both tops again with two mends of the top's
+RTL; the partition is unchanged. Each level has two revisions.
 The base is the design as first signed off. The respin is made from the
 base's final databases by two metal-only changes on spare cells: round half
 to even in each partition, and a sticky `STATUS` bit 4 (`lanes_starved`) that
@@ -22,58 +23,56 @@ a host gap sets.
 
 ![Routed compact top: four partition abstracts about the spine of 16 coil memories and the vertical centre band](doc/images/kspace_engine_compact.png)
 
-The picture is the routed compact top of run 19, with the partitions drawn
-as their abstracts; run 20 rebuilt the same layout, equal by SHA-256.
-`doc/images/kspace_engine.png` shows release 1.0.1's top and
+The picture is the routed compact top of run 22, with the partitions drawn
+as their abstracts; run 24 rebuilt the same layout, equal by SHA-256.
+`doc/images/kspace_engine.png` shows the other top (run 23) and
 `doc/images/coil_group.png` the routed partition.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` (run numbers in brackets). Run 20
-is release 1.1: `make -j2 signoff` on a clean clone of commit `ede087d`,
-which rebuilt both revisions of all three levels, signed them off and ran
-every check of the project; its last steps (flat timing, the XOR, the
-hand-off comparison) ran from commit `63f7890`, which only reorders the flat
-checks. Run 20's layouts of `coil_group` and `kspace_engine` equal release
-1.0.1's (run 17, commit `9a035a9`) and release 1.0's (run 14) by SHA-256,
-and the compact top's equal run 19's, so figures marked with those runs hold
-for run 20's layouts too. Run 21 ran `signoff run --release` at all six
-levels on run 20's build, from commit `3495adb`, and checked the tops' views
-for the chip on the same build from commit `7e0cdc0`. Later commits change
-documents and the record of figures. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures are from the runs named in `runs/` (run numbers in brackets). Run 24
+is release 1.2: `make -j2 signoff` on a clean clone of commit `dd15877`,
+which rebuilt both revisions of all three levels, signed them off with the
+lock of the specification's limits judged and the record written, and ran
+the project's checks until the view check of `kspace_engine` failed; the
+steps after it ran by hand on the same build. Its layouts equal the digests of runs 22 and 23
+(the compact top from run 22, `kspace_engine` with its skew stage from run
+23) and, for the partition, those of release 1.0.1 (run 17) and release 1.0
+(run 14). Later commits change documents and the record of figures. The
+release bars (`signoff run --release`) were not run on release 1.2. Figures
+that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Required | Partition `coil_group`, base / respin | Compact top `kspace_engine_compact`, base / respin | Top `kspace_engine`, base / respin |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29 checks, `lock` judged [20]; with `--release` 29 / 30 [21] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20]; with `--release` 30 / 31 [21] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [20]; with `--release` 30 / 31 [21] |
-| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [14, 17] | +14.5 / +14.5 ps [20] | +28.5 / +25.5 ps on the partition's sign-off views [20] (+38.0 / +25.5 ps on the layout views [17]) |
-| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [14, 17] | +3.2 / +2.7 ps [20] | +4.8 / +5.0 ps [20] |
-| Flat timing with the partition | >= 0 | | setup +14.4 / +14.4 ps at SS, hold +3.7 / +3.2 ps at FF, 49,099 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [20] | setup +20.8 / +20.8 ps at SS, hold +4.9 / +5.0 ps at FF, 49,131 endpoints; views within 1.5 ps of it [20] |
+| Sign-off command | SIGNOFF PASS | **PASS** 28 checks / **PASS** 29 checks, `lock` judged [24] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [24] | **PASS** 29 checks / **PASS** 30 checks, `lock` judged [24] |
+| Setup slack at SS, 709 ps | >= 0 | +2.8 / +2.8 ps [24] | +16.6 / +16.6 ps [24] | +6.0 / +6.0 ps [24] |
+| Hold slack at FF | >= 0 | +8.6 / +8.6 ps [24] | +3.0 / +3.0 ps [24] | +9.4 / +5.5 ps [24] |
+| Flat timing with the partition | >= 0 | | setup +17.5 / +17.5 ps at SS, hold +3.0 / +3.0 ps at FF, 49,101 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [24] | setup +3.3 / +3.3 ps at SS, hold +8.7 / +5.4 ps at FF, 49,133 endpoints; views within 1.5 ps of it except the setup of two partition scan outputs, up to 1.84 ps (listed open) [24] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 | 1,280 |
 | Row set sent back to back | reported | 57,105 cycles between the last beats of consecutive filled rows, each row set forwarding one acquired row | same | same |
-| Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,037 synthesized, 31,061 placed; engine 144,501 placed | 13,037 synthesized, 30,631 placed; engine 144,071 placed (154,239 with taps and end caps) |
+| Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,074 synthesized, 30,875 placed; engine 144,315 placed | 13,074 synthesized, 31,904 placed; engine 145,344 placed (155,512 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` | 16 `fakeram_256x128` |
 | Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 476.280 x 174.960 um (2.72:1), fixed in the settings | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
-| Die area (goal) | <= 10,100 / 85,000 (compact) / 95,000 um2 | 10,092 um2 [14] | 83,330 um2 [19] | 94,887 um2 [14] |
-| Channels | <= 10 um (plain) | | wires only: 9.5 um between partitions, 5.0 um to the spine; rows: eight 12.8 um pair channels (12% to 32% filled, against 16.0 um from the spine's cells at 66%; their pins need 10.1 to 10.3 um), the 6.94 um gap between the memory rows (67% filled, against 17.2 um) and the 37 um centre band (49% to 55%, against 50.0 um) (`make channels` [19]) | wires only: 9.5 um and 5.0 um; rows: eight 12.8 um pair channels (7% to 66% filled, against 13.9 um), the 37.2 um centre band and the 5.4 um edge strips (against 42.2 and 10.4 um) [17]; 10 um pair channels missed the top's IR share [16] |
+| Die area (goal) | <= 10,100 / 85,000 (compact) / 95,000 um2 | 10,092 um2 [24] | 83,330 um2 [24] | 94,887 um2 [24] |
+| Channels | <= 10 um (plain) | | wires only: 9.5 um between partitions, 5.0 um to the spine; rows: eight 12.8 um pair channels (11% to 23% filled, against 15.8 um from the spine's cells at 66%; their pins need 10.1 to 10.3 um), the 6.94 um gap between the memory rows (62% filled, against 16.5 um) and the 37 um centre band (50% to 61%, against 49.1 um) (`make channels` [22]) | wires only: 9.5 um and 5.0 um; rows: eight 12.8 um pair channels (8% to 70% filled, against 14.1 um), the 37.2 um centre band and the 5.4 um edge strips (against 43.2 and 11.3 um) [23]; 10 um pair channels missed the top's IR share [16] |
 | Pin sides | spine edge; ingress S, egress and ring N | all 423 ports on the spine edge, upper half | 704 of 704 on their edge | 704 of 704 on their edge |
 | Routing layers | M1-M6 / M1-M7 | M6 top layer, M6 supply pins | M7 top layer, M7 supply straps | M7 top layer, M7 supply straps |
-| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [14] | 0.65% VDD, 0.66% VSS [19] | 0.67% VDD, 0.71% VSS [14] |
-| Clock slew at clock pins, TT | <= 60 ps | 32.9 ps [14] | 42.2 ps [19] | 42.9 ps [14] |
-| Skew at port registers, SS | <= 35.45 ps | 5.8 ps [14] | 18.0 ps `clk`, 1.5 ps `ring_clk` [19] | 21.8 ps `clk`, 5.4 ps `ring_clk` [14] |
+| Static IR drop | 2.0% / 1.0% of 3% | 0.54% VDD, 0.69% VSS [24] | 0.65% VDD, 0.66% VSS [24] | 0.65% VDD, 0.65% VSS [24] |
+| Clock slew at clock pins, TT | <= 60 ps | 32.9 ps [24] | 55.9 ps [24] | 47.7 ps [24] |
+| Skew at port registers, SS | <= 35.45 ps | 5.8 ps [24] | 16.2 ps `clk`, 14.1 ps `ring_clk` [24] | 33.5 ps `clk`, 2.5 ps `ring_clk` [24] |
 | SLVT share | <= 35% of cells | 0% | 0% | 0% |
-| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (648), 1 on `ring_clk` | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
-| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.20%, farthest site 24.0 um, 48 clusters, every cluster clock with a free-running leaf within 30 um has a flop on one, the 4 reserved ones among them | 3.85%, farthest site 23.4 um, 80 of 218 `clk` and 4 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
-| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again [17] | 0 (`frozen`), 10 spare gates and 4 spare flops used, 24 nets routed again [19, 20] | 0 (`frozen`), 7 spare gates and 4 spare flops used, 20 nets routed again [17] |
+| Scan chains | 12 / 8 | 12 of 412 to 413 flops | 7 on `clk` (647 to 648), 1 on `ring_clk` (74; 73 in the respin) | 7 on `clk` (652 to 653), 1 on `ring_clk` (74; 73 in the respin) |
+| Spare cells | >= 2% of cell area, 25 um, on leaves of both clocks | 2.43%, farthest site 15.7 um, 15 of 100 flops on free-running leaves | 3.27%, farthest site 24.0 um, 48 clusters, 96 of 186 `clk` and 3 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them | 3.75%, farthest site 23.4 um, 87 of 218 `clk` and 5 of 6 `ring_clk` flops on free-running leaves, the 4 reserved ones among them |
+| Respin: cells added, removed, resized, moved | 0 | 0 (`frozen`), 1 spare gate used, 5 nets routed again [24] | 0 (`frozen`), 9 spare gates and 4 spare flops used, 22 nets routed again [22, 24] | 0 (`frozen`), 7 spare gates and 4 spare flops used, 20 nets routed again [23, 24] |
 | Respin: XOR below M1 | no difference | 0 on 21 layers, none above M7 (`make xor`) | 0 on 21 layers, none above M7 | 0 on 21 layers, none above M7 |
-| Respin: change size | < 30 gates each | 1 | 14 cells | 11 cells |
-| Power on the workload | reported | 57.5 mW [14] | 379.9 mW, partitions included [19] | 379.1 mW, partitions included [14] |
-| Wire length | reported | | 655,390 um [19] | 560,452 um [17] |
+| Respin: change size | < 30 gates each | 1 | 13 cells | 11 cells |
+| Power on the workload | reported | 57.5 mW [24] | 380.0 mW, partitions included [24] | 379.1 mW, partitions included [24] |
+| Wire length | reported | | 661,610 um [24] | 572,124 um [24] |
 | Coverage, lines and branches | 90% | 100%, 100% (both) | 100%, 100% (both; one unreachable arm excluded) | 100%, 100% (both; one unreachable arm excluded) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) [17] | 27 of 30, 19 of 20 [19] | 27 of 30, 19 of 20 (both) [17] |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (both) [24] | 27 of 30, 19 of 20 (both) [24] | 27 of 30, 19 of 20 (both) [24] |
 
 The compact top's die holds its partitions (40,368 um2, 48.4%), its coil
-memories (22,472 um2, 27.0%) and its own cells (4,656 um2 with taps and end
+memories (22,472 um2, 27.0%) and its own cells (4,558 um2 with taps and end
 caps); its rows lie in the 221.9 x 175.0 um spine alone. The die is as high
 as the partition stack, the coil memories stand in two rows at its south and
 north edges, and the top's logic sits in a centre band of 37 um between the
@@ -83,32 +82,38 @@ more wire and 1,846 more repeaters and saves 1,678 hold buffers.
 
 The spare, chain, channel, pin-side, utilization and threshold figures come
 from `make check-spares`, `check-floorplan` and `check-floorplan-final` on
-the layouts of runs 14 and 19, the cell counts from `make cell-classes` (fill,
+the layouts of runs 22 and 23, the cell counts from `make cell-classes` (fill,
 taps and end caps left out). The SDC sets no slew limit on clock paths, so the
 project has no clock-pin slew check of its own; the row above is the sign-off
 command's clock check.
 
 ## What is open
 
-All six levels are signed off: `SIGNOFF PASS` for both revisions of the
-partition, the compact top and release 1.0.1's top, in one build from a
-clean checkout with the lock of the specification's limits judged and the
-record written, with the project's own checks, the XOR of each respin and
-the hand-off comparison (run 20), and again under the release bars
-(`signoff run --release`, run 21). The compact top is the layout for the
-next tapeout. `signoff/pending` is empty. What remains open:
+The sign-off command gives `SIGNOFF PASS` for both revisions of the
+partition, the compact top and `kspace_engine`, in one build from a clean
+checkout with the lock of the specification's limits judged and the record
+written (run 24). The project's own checks, the XOR of each respin and the
+hand-off comparison pass on the same build, with one exception, so the
+partition and the compact top, the layout for the next tapeout, are signed
+off, and `kspace_engine` is not. What remains open:
 
+- `make view-timing` fails on `kspace_engine`, base and respin: on the
+  partition's sign-off views the top reads the setup slack of two partition
+  scan outputs (`u_group2/scan_out[11]` and `u_group0/scan_out[11]`, to top ports
+  `scan_out[43]` and `scan_out[19]`) up to 1.84 ps above flat timing, where
+  the check allows 1.5 ps; every hold check and every other pin is within
+  it. The row stands in `signoff/pending`. `make signoff` stops there, so
+  run 24's later steps were run by hand on the same build.
+- The release bars (`signoff run --release`) have not been run on release
+  1.2; release 1.1 passed them (run 21).
+- `kspace_engine`'s port register skew at SS is 33.5 ps against 35.45 ps, on
+  the spare flop `spare_3_0_0_flop1`, which ends a scan chain and hangs on a
+  coil memory's clock leaf; the skew stage leaves such leaves alone, since
+  the memory's read paths hold no margin for an earlier clock.
 - The compact top keeps 12.8 um pair channels. At 10 um the die would be
   465.102 um wide (81,374 um2), which placed and routed globally as well
   (run 19, trial g), but such channels missed the top's 1.0% IR share on the
   released grid (run 16), and the grid in the channel rows was not changed.
-- The compact top's layout reads the partition's layout views, as release
-  1.0.1's top did; its sign-off and hand-off read the sign-off views, whose
-  checks carry the partition's own derates. The layout therefore saw the
-  partition's input checks up to about 19 ps more optimistic than sign-off.
-  On the compact top the worst setup path is a coil memory read, the same
-  on both view sets (+14.5 ps), and hold at FF falls from +6.1 to +3.2 ps,
-  on a partition's scan input.
 - Eight mutants of the draw survive at the two levels, the same in both
   revisions and on both tops, and none has a directed test that kills it.
   Six are proved to change no output under the interface specification's
@@ -129,13 +134,15 @@ next tapeout. `signoff/pending` is empty. What remains open:
   pin about 385 ps after the partition's clock, against the step ports'
   input budget of 500 ps, and two hold buffers (73 ps at SS) that the ports'
   hold budget of 0 ps asks for sit on the path. Narrower step budgets need a
-  new partition layout, which release 1.1 does not make.
-- `kspace_engine` keeps its released routed hold margin of 3.1 ps, where the
-  scatter rule gives 4.2 ps; the compact top uses 4.2 ps.
+  new partition layout, which release 1.2 does not make.
 - The top's GDS holds every standard cell's shapes twice, once from the
-  kit's cell GDS and once from the partition's GDS, 15,178 shapes more than
-  needed; the XOR and the partition comparison see no difference, and
-  changing the merge would change the released GDS.
+  kit's cell GDS and once from the partition's GDS (15,178 shapes more than
+  needed on release 1.0.1's top); the XOR and the partition comparison see
+  no difference. The merge was not changed.
+- The tops' sign-off views for the chip are checked against the netlist
+  (`make LEVEL=<top> engine-view-timing`) but not held to digests, as the
+  partition's views are. They read some input ports up to 11.4 ps
+  pessimistic against the netlist (run 24), for a cause not found.
 - The channel check names gaps by where they lie: on the compact top the gap
   between the memory rows is reported as the centre band and the centre band
   as two gaps between coil memories. Its wide-pair bad input also fails the
@@ -157,22 +164,27 @@ next tapeout. `signoff/pending` is empty. What remains open:
   files it sources) use the sign-off command's SDC procedures; the resolved
   `<level>_<mode>_<corner>.sdc` files beside them stand alone.
 
-RTL freeze: the base RTL is frozen at commit `ca67b84`; the respin's RTL is
-that RTL with the two patches in `eco/`. The outlines are fixed in
-`flow/coil_group/config.tcl` (die 122.148 x 82.620 um, core 119.988 x
-80.460 um), `flow/kspace_engine/config.tcl` (die 439.290 x 216.000 um) and
-`flow/kspace_engine_compact/config.tcl` (die 476.280 x 174.960 um); the
-floorplan still derives them, prints the derived size beside the fixed one,
-and stops when the netlist no longer fits (`make <level>-floorplan-bad`).
-The SHA-256 of each level's released final DEF, final database, scan chains,
-GDS, LEF view and final netlist are in `flow/eco/base.sha256` (release
-1.0.1's entries from run 17, commit `9a035a9`, equal to run 14's; the
-compact top's from run 19), and the respin's change stage and `make xor` stop
-on a base that differs. The signed-off respin's final DEF and GDS of each
-level, and the partition's timing views that the top's change reads, are in
-`flow/eco/respin.sha256`, and the partition's views of both sets in
-`flow/coil_group/views.sha256`. A later RTL change needs a reason from a
-report, a review or a failing test.
+RTL freeze: the base RTL was frozen at commit `ca67b84` and changed at
+commit `12a4f8e` by the two mends of findings 44 and 45 of the design review,
+for the tests `test=ties` and `test=reset_min,seed=5` of the specification's
+testbench; the respin's RTL is that RTL with the two patches in `eco/`. The
+outlines are fixed in `flow/coil_group/config.tcl` (die 122.148 x 82.620 um,
+core 119.988 x 80.460 um), `flow/kspace_engine/config.tcl` (die 439.290 x
+216.000 um) and `flow/kspace_engine_compact/config.tcl` (die 476.280 x
+174.960 um); the floorplan still derives them, prints the derived size
+beside the fixed one, and stops when the netlist no longer fits (`make
+<level>-floorplan-bad`). The SHA-256 of each level's released final DEF,
+final database, scan chains, GDS, LEF view and final netlist are in
+`flow/eco/base.sha256` (the partition's from run 17, commit `9a035a9`, equal
+to run 14's; both tops' from run 22, commit `d870112`), and the respin's
+change stage and `make xor` stop on a base that differs. The signed-off
+respin's final DEF and GDS of each level, and the partition's layout views,
+are in `flow/eco/respin.sha256`, and the partition's views of both sets in
+`flow/coil_group/views.sha256`. No change script or patch of the respin
+went out of use with the new layouts. Release 1.1's layouts of both tops,
+which the present RTL no longer builds, rebuild from its commit `ede087d`
+(run 20). A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Using the repository
 
@@ -206,8 +218,8 @@ the respin's used spares, a second stage wired past the first, a pair of
 coil memories 20 um apart, a hand-off SPEF short of 50 nets, a top's
 layout views in place of its views for the chip, and an ingress that stops
 holding `s_axis_tready` low during a computation). A clean run of
-commit `fd9f90b` with an empty HOME took 134 minutes on this machine, which
-four sign-off runs of release 1.1 shared for its first hour (run 21).
+commit `dd15877` with an empty HOME took 77 minutes on this machine, which
+it shared with the sign-off runs of run 24.
 
 Other targets (`REVISION=respin` builds and checks the respin in
 `build/respin/` from the base's final databases):
