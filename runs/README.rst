@@ -248,6 +248,18 @@ the router's violations after detailed routing.
      - not read
      - 0
      - unchanged
+   * - 24
+     - all six levels from a clean checkout, release 1.2
+     - sign-off, PASS at all six levels with ``lock`` judged and the record;
+       bases and respins equal to their digests; own checks pass but
+       ``kspace_engine``'s view check (1.84 ps against 1.5 ps); CI passed on
+       the same commit
+     - +2.8; +6.0; +16.6 (compact); respins +2.8, +6.0, +16.6
+     - 0
+     - +8.6; +9.4; +3.0 (compact); respins +8.6, +5.5, +3.0
+     - not read
+     - 0
+     - die 476.3 x 175.0 um (compact), 439.3 x 216.0 um
 
 ``signoff.csv`` holds the figures that the record check compares, written by
 the sign-off command's ``--record`` option.

@@ -35,67 +35,67 @@ kspace_engine,bench_compute_from_ns,5269
 kspace_engine,bench_compute_to_ns,84799
 kspace_engine,bench_group_cycles,1280
 kspace_engine,bench_rowset_cycles,57105
-kspace_engine,cell_area_um2,4325.78
+kspace_engine,cell_area_um2,4443.2
 kspace_engine,core_area_um2,39949.2
 kspace_engine,die_area_um2,94886.6
 kspace_engine,excepted_endpoints,44
 kspace_engine,exceptions,8
-kspace_engine,hold_slack_ns,0.004837
+kspace_engine,hold_slack_ns,0.009393
 kspace_engine,max_delays_ns,10.709
 kspace_engine,period_ns,0.709
-kspace_engine,power_mw,379.074
-kspace_engine,setup_slack_ns,0.028476
-kspace_engine,synth_cells,13037
-kspace_engine,timed_endpoints,26430
-kspace_engine,wire_length_um,560161
+kspace_engine,power_mw,379.09
+kspace_engine,setup_slack_ns,0.00601
+kspace_engine,synth_cells,13074
+kspace_engine,timed_endpoints,26434
+kspace_engine,wire_length_um,572124
 kspace_engine_compact,bench_compute_from_ns,5269
 kspace_engine_compact,bench_compute_to_ns,84799
 kspace_engine_compact,bench_group_cycles,1280
 kspace_engine_compact,bench_rowset_cycles,57105
-kspace_engine_compact,cell_area_um2,4458.86
+kspace_engine_compact,cell_area_um2,4360.32
 kspace_engine_compact,core_area_um2,38830.6
 kspace_engine_compact,die_area_um2,83329.9
 kspace_engine_compact,excepted_endpoints,44
 kspace_engine_compact,exceptions,8
-kspace_engine_compact,hold_slack_ns,0.003185
+kspace_engine_compact,hold_slack_ns,0.002967
 kspace_engine_compact,max_delays_ns,10.709
 kspace_engine_compact,period_ns,0.709
-kspace_engine_compact,power_mw,379.921
-kspace_engine_compact,setup_slack_ns,0.014477
-kspace_engine_compact,synth_cells,13037
-kspace_engine_compact,timed_endpoints,26366
-kspace_engine_compact,wire_length_um,655389
+kspace_engine_compact,power_mw,379.978
+kspace_engine_compact,setup_slack_ns,0.016629
+kspace_engine_compact,synth_cells,13074
+kspace_engine_compact,timed_endpoints,26370
+kspace_engine_compact,wire_length_um,661610
 kspace_engine_compact_respin,bench_compute_from_ns,5269
 kspace_engine_compact_respin,bench_compute_to_ns,84799
 kspace_engine_compact_respin,bench_group_cycles,1280
 kspace_engine_compact_respin,bench_rowset_cycles,57105
-kspace_engine_compact_respin,cell_area_um2,4458.86
+kspace_engine_compact_respin,cell_area_um2,4360.32
 kspace_engine_compact_respin,core_area_um2,38830.6
 kspace_engine_compact_respin,die_area_um2,83329.9
 kspace_engine_compact_respin,excepted_endpoints,52
 kspace_engine_compact_respin,exceptions,8
-kspace_engine_compact_respin,hold_slack_ns,0.002674
+kspace_engine_compact_respin,hold_slack_ns,0.002966
 kspace_engine_compact_respin,max_delays_ns,10.709
 kspace_engine_compact_respin,period_ns,0.709
-kspace_engine_compact_respin,power_mw,379.923
-kspace_engine_compact_respin,setup_slack_ns,0.014476
-kspace_engine_compact_respin,synth_cells,13126
-kspace_engine_compact_respin,timed_endpoints,26372
-kspace_engine_compact_respin,wire_length_um,655666
+kspace_engine_compact_respin,power_mw,379.979
+kspace_engine_compact_respin,setup_slack_ns,0.016631
+kspace_engine_compact_respin,synth_cells,13063
+kspace_engine_compact_respin,timed_endpoints,26376
+kspace_engine_compact_respin,wire_length_um,661851
 kspace_engine_respin,bench_compute_from_ns,5269
 kspace_engine_respin,bench_compute_to_ns,84799
 kspace_engine_respin,bench_group_cycles,1280
 kspace_engine_respin,bench_rowset_cycles,57105
-kspace_engine_respin,cell_area_um2,4325.78
+kspace_engine_respin,cell_area_um2,4443.2
 kspace_engine_respin,core_area_um2,39949.2
 kspace_engine_respin,die_area_um2,94886.6
 kspace_engine_respin,excepted_endpoints,52
 kspace_engine_respin,exceptions,8
-kspace_engine_respin,hold_slack_ns,0.004956
+kspace_engine_respin,hold_slack_ns,0.005465
 kspace_engine_respin,max_delays_ns,10.709
 kspace_engine_respin,period_ns,0.709
-kspace_engine_respin,power_mw,379.076
-kspace_engine_respin,setup_slack_ns,0.025537
-kspace_engine_respin,synth_cells,13126
-kspace_engine_respin,timed_endpoints,26436
-kspace_engine_respin,wire_length_um,560452
+kspace_engine_respin,power_mw,379.092
+kspace_engine_respin,setup_slack_ns,0.006007
+kspace_engine_respin,synth_cells,13063
+kspace_engine_respin,timed_endpoints,26440
+kspace_engine_respin,wire_length_um,572346
