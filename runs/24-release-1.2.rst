@@ -85,13 +85,12 @@ On the partition's sign-off views the top reads the setup slack of
 at SS and 1.84 ps at FF, and of ``u_group0/scan_out[11]`` into
 ``scan_out[19]`` 1.56 ps above it at FF, against the check's 1.5 ps. Every
 hold check and every other partition pin and top endpoint is within it, and
-the compact top passes at every pin. Both paths start with the partition's
-longest clock-to-output arcs: the arc to ``u_group2/scan_out[11]`` is
-315 ps at SS, where scan outputs such as ``scan_out[10]`` take far less,
-since the chain's end passes hold buffers inside the partition. The check's
-1.5 ps was set from the slew spread of a view's single table, not from arcs
-of that length; whether the arc's length is the cause was not tested. The
-miss stands in ``signoff/pending``.
+the compact top passes at every pin. The partition's scan outputs carry the
+view's longest clock-to-output arcs, about 310 ps at SS (315 ps to
+``u_group2/scan_out[11]``, 308 ps to ``u_group2/scan_out[10]``, which passes),
+and the check's 1.5 ps was set from the slew spread of a view's single
+table. Why these two ports alone go over was not found. The miss stands in
+``signoff/pending``.
 
 The worst setup path at SS and hold path at FF of each base, from ``make
 worst-paths``::
