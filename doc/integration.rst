@@ -33,9 +33,9 @@ Clocks
      - asynchronous to ``clk``, ring ports only
 
 The engine works at any ``clk`` up to 1.41 GHz and any ``ring_clk`` up to
-125 MHz, in any ratio. Counts of ``ring_clk`` cycles for a ``clk``-domain
-event, such as the five busy cycles after a ``STATUS`` write, hold at the
-rated frequencies only.
+125 MHz, as long as ``clk`` is at least as fast as ``ring_clk``. Counts of
+``ring_clk`` cycles for a ``clk``-domain event, such as the five busy cycles
+after a ``STATUS`` write, hold at the rated frequencies only.
 
 The two clocks need no phase relation. All crossings between them are inside
 the engine. The port budgets count from the mean clock arrival at the

@@ -49,7 +49,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Hold slack at FF | >= 0 | +8.6 / +8.6 ps [24] | +3.0 / +3.0 ps [24] | +9.4 / +5.5 ps [24] |
 | Flat timing with the partition | >= 0 | | setup +17.5 / +17.5 ps at SS, hold +3.0 / +3.0 ps at FF, 49,101 endpoints, on the hand-off SPEF, a second extraction equal to sign-off's (`make flat-timing`); the top on the partition's sign-off views within 1.5 ps of it at every partition pin and top endpoint (`make view-timing`) [24] | setup +3.3 / +3.3 ps at SS, hold +8.7 / +5.4 ps at FF, 49,133 endpoints; views within 1.5 ps of it except the setup of two partition scan outputs, up to 1.84 ps (listed open) [24] |
 | Group rate, four partitions | <= 1,280 cycles | 1,280 (`test=workload`) | 1,280 | 1,280 |
-| Row set sent back to back | reported | 57,105 cycles between the last beats of consecutive filled rows, each row set forwarding one acquired row | same | same |
+| Row set sent back to back | reported | 57,105 cycles between the last beats of consecutive filled rows when the later row set forwards row B (57,104 with no acquired row, 57,120 with row A, 57,121 with both) | same | same |
 | Cells | about 300,000 (planned 67,000 / 30,000) | 23,139 synthesized, 28,360 placed | 13,074 synthesized, 30,875 placed; engine 144,315 placed | 13,074 synthesized, 31,904 placed; engine 145,344 placed (155,512 with taps and end caps) |
 | SRAMs | 36 | 5 `fakeram7_256x32` (x4) | 16 `fakeram_256x128` | 16 `fakeram_256x128` |
 | Outline and aspect | partition 1.5:1 at 66% | die 122.148 x 82.620 um (1.48:1), core 119.988 x 80.460 um (1.49:1), fixed in the settings, 66.3% on the final layout | die and core 476.280 x 174.960 um (2.72:1), fixed in the settings | die and core 439.290 x 216.000 um (2.03:1), fixed in the settings |
